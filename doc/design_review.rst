@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone.
+Each row gives a failing case that they showed, its severity, the fix that the plan now carries, and the test or run that covers it.
+Rows S1 to S4 come from a second reading of the plan, made after the RTL was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Root-gate enables computed a cycle ahead can't see an arrival, so an idle engine with ``tready`` high loses a beat whose capture edge is gated off. The first AXI4-Lite request after idle is lost the same way.
+     - serious
+     - Port registers hang on leaf gates off the ungated trunk, enabled in the same cycle by ``valid`` and ``ready``.
+     - Bench run ``late_tick`` (first event and first AXI4-Lite request after 100 idle cycles), ``partial_load``
+   * - R2
+     - With an occupancy enable at 0 from a random start, egress's ``tvalid`` flop never sees its synchronous reset and a spurious match leaves. A configuration reset with the bus idle keeps the old pattern.
+     - serious
+     - Each domain's registered reset is ORed into every root and leaf enable, resets last at least four core cycles, and the bucket clear sequence always runs.
+     - Gate-level runs from random starts, the four-state simulation after reset, bench runs ``core_reset`` and ``cfg_reset``
+   * - R3
+     - A ``cfg_phase`` that marks the cycle ending on a 530 MHz edge puts ``cfg_clk`` one core cycle late, leaving 15 ps for every AXI4-Lite path, which neither timing nor a zero-delay simulation shows.
+     - serious
+     - ``cfg_phase`` marks the core cycle that begins on a 530 MHz rising edge, and its registered copy enables the gate.
+     - Bench assertion in every run that AXI4-Lite outputs change only on the 530 MHz reference edge
+   * - R4
+     - 32-bit time fails near zero and at the wrap. With WINDOW 1000, A at 100 and B at 200 give a bound that wraps, and the match is lost.
+     - serious
+     - Every time compare is modulo 2^32 with WINDOW below 2^31.
+     - Bench run ``time_wrap``
+   * - R5
+     - Results depend on timing that an untimed model can't see, through the tick, through a window raised while entries wait, and through purge.
+     - serious
+     - The tick is defined exactly, the model takes each event's idle gap, locked registers refuse writes unless matching is disabled and the engine empty, enabling clears the bucket state, and the overwrite counter is checked within bounds.
+     - Bench runs ``late_tick``, ``config_access``
+   * - R6
+     - BIST started with items in flight takes the banks from them, so a probe reads march data or a good bank fails.
+     - serious
+     - On a start ``tready`` falls, purge stops, the march waits until the engine is empty, and the bucket state is cleared after it.
+     - Bench run ``bist``, BIST on the final netlist
+   * - R7
+     - The kit's SRAM view charges 1.345 pJ on every clock edge, so power and IR would count each bank at 2.85 mW whenever its clock runs.
+     - serious
+     - A clock gate per bank enabled by its own access, and a run-time copy of the view with energy scaled to 2.0 mW at an access every cycle. IR figures are estimates.
+     - Sign-off power and IR on the routed layout, the bank enable-rate report
+   * - R8
+     - A four-hit group at the last node leaves at cycles 9 to 12, so its later matches exceed 10 cycles.
+     - minor
+     - Latency is defined to an event's first match, and the rest follow one a cycle.
+     - Bench run ``latency``
+   * - R9
+     - During a core reset alone, AXI4-Lite would accept a BIST start or a counter read although the logic behind it is in reset.
+     - minor
+     - AXI4-Lite ready signals are low while either reset or the clear sequence is active.
+     - Bench run ``core_reset``
+   * - R10
+     - A BIST compare at the west edge pulls 768 read-data bits through the channels and 200 um west.
+     - minor
+     - The compare sits in each bank wrapper, and one fail bit per bank leaves.
+     - Congestion map at global route
+   * - R11
+     - The unit table summed to 54,400 cells and 14,000 flops, not the 50,000 and 13,000 stated.
+     - minor
+     - Totals corrected, ``EMIT_DEPTH`` set from the first synthesis, and the outline and chain length follow the count.
+     - Cell count at first synthesis in the run table
+   * - S1
+     - A core reset would clear ``now`` to 0, so a stream whose first timestamp is 0x9000_0000 counts as older than ``now`` and is dropped, and so is every later event until the timestamps wrap.
+     - serious
+     - A TIME_VALID flag, cleared by core reset and by enabling matching. While it is clear no event is late, and the first accepted event loads ``now``.
+     - Bench run ``time_wrap``
+   * - S2
+     - Nodes 2 and 3 hold only the start timestamp, so with A at 10, B at 20 and C at 20 the match A-B-C is reported, while A at 20 then B at 20 is refused at node 1. One tie is treated two ways.
+     - serious
+     - One rule at every node. Equal timestamps are allowed and ordered by acceptance, so a lane hits when ``0 <= ts - start <= WINDOW``.
+     - Bench run ``time_wrap`` (ties at every node)
+   * - S3
+     - An expired entry that purge has not reached hits again once the timestamps have advanced by about 2^32, and the outcome depends on purge timing. At full load the banks are never idle, so no scan runs.
+     - serious
+     - Each node records when the scanner last began a full pass, and before issuing an event 2^31 or more beyond that time it stalls and completes a pass.
+     - Bench run ``time_wrap``
+   * - S4
+     - A configuration reset alone returns the pattern registers to their defaults under items in flight, so a waiting partial match either leaves as a false match or a finished match is lost, whatever the default length.
+     - serious
+     - A configuration reset also discards every item and group held in ingress, the queues and the nodes, while a match beat already offered stays until it is accepted.
+     - Bench run ``cfg_reset``

@@ -1,0 +1,262 @@
+Danang-CEP specification
+========================
+
+Danang-CEP matches SEQUENCE patterns of up to four event types over a stream of 256-bit events.
+It is one engine of a stream-processing offload card, whose ASIC carries eight of them.
+Each engine is one flat block, ``cep_top``, in ASAP7 at 1.06 GHz, with twelve ``fakeram_256x64`` memories and about 50,000 standard cells.
+What you see at the ports and registers is specified in the interface document (Danang-CEP interface), and this document covers how the block is built.
+
+Function
+--------
+
+Events enter on a 256-bit AXI4-Stream port.
+Ingress registers each accepted beat, and in the next cycle it selects the key, timestamp, attribute and type from aligned lanes, classifies the type against eight filters, hashes the key to a bucket and a tag, computes the window bound and checks the event against ``now``.
+The pattern of two to four positions compiles into a chain of three join nodes.
+Node *k* holds the partial matches of length *k*, four per bucket, one per SRAM bank, and every node processes the events in order.
+An event at position *k* probes node *k*, and its hits form a group that is written into node *k*\ +1, or that leaves as matches from the last node of the pattern.
+Matches leave on a 128-bit AXI4-Stream port, and configuration uses a 32-bit AXI4-Lite port.
+
+The item
+~~~~~~~~
+
+Ingress, the three node queues and egress pass one item format, 304 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - key
+     - 64
+     - Key of the event, carried for the match beat
+   * - tag, bucket
+     - 16, 8
+     - Bits 23 to 8 and 7 to 0 of the hash
+   * - ts, bound
+     - 32, 32
+     - Timestamp, and timestamp minus WINDOW
+   * - attr
+     - 16
+     - Attribute
+   * - probe
+     - 3
+     - One bit for each node that the event probes
+   * - group
+     - 4 + 4 x 32
+     - Valid bits and start timestamps of up to four partial matches, oldest first
+   * - final
+     - 1
+     - The group is a set of matches
+
+An item with no probe left and no group is dropped by the node that empties it, so later nodes see only the events that concern them.
+
+Time compare
+~~~~~~~~~~~~
+
+Every time compare is made modulo 2^32 with WINDOW below 2^31.
+A lane hits when ``(start - bound) mod 2^32 <= WINDOW``, which holds exactly when ``0 <= ts - start <= WINDOW``.
+Equal timestamps are allowed at every node, and order among them is the order of acceptance, which the in-order pipeline keeps.
+The purge unit clears an entry when ``(start - bound_node)`` has bit 31 set, where ``bound_node`` is the node's time minus WINDOW.
+Such an entry can never hit a later event, because timestamps that are not late never decrease.
+
+Modular compares alias once an entry is 2^32 time units old.
+Each node therefore records the time at which the purge scanner last began a complete pass over its 256 rows.
+Before the node issues an event whose timestamp is 2^31 or more beyond that time, it stalls and completes a pass at its own time.
+After such a pass no entry is older than WINDOW plus 2^31, so no entry can alias into the window.
+The stall takes about 256 cycles, and it comes at most once in 2^31 time units.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Event beat accepted into the input register at the pins
+   * - 1
+     - Extract, classify, hash, window bound, late check, push into node 1's queue
+   * - 2, 3
+     - Node 1 issue, compare
+   * - 4, 5
+     - Node 2 issue, compare
+   * - 6, 7
+     - Node 3 issue, compare, group into egress
+   * - 8
+     - Output register loaded
+   * - 9
+     - ``m_axis_match_tvalid`` high
+
+The latency to the first match of an event is 9 cycles without contention, against the specification's limit of 10.
+The other matches of a group follow one a cycle, because the output carries one match a beat.
+
+Each node handles an item in one cycle, or in two when the event both probes the node and brings a group for it, probe first.
+At one event every two cycles a node therefore needs at most two cycles per event, so no queue grows in steady state and throughput does not depend on ``EMIT_DEPTH``.
+The queues absorb bursts of four-match groups and stalls of the output stream.
+A node issues only when the queue downstream has room for the item that it issues and the one in its compare stage, because SRAM read data is valid for one cycle only.
+
+Issue and compare
+~~~~~~~~~~~~~~~~~
+
+In the issue stage the node reads its bucket state (four valid bits and a two-bit ring pointer per bucket, held in flops), enables the banks of the valid slots for a probe, or writes a group into consecutive slots from the ring pointer, and updates the valid bits and pointer in the same cycle.
+A group written in cycle *t* is therefore seen by a probe issued in cycle *t*\ +1, and the SRAM returns the written word to that read.
+In the compare stage four lanes check the tag, the window and the node's attribute predicate on the read data, and the hits are rotated into age order and pushed downstream.
+Purge clears from the compare stage and a group write can meet on one row in one cycle, and the write wins on its own slots.
+
+Memories
+--------
+
+Each node has four banks, one per ring slot, each a ``fakeram_256x64`` (16.72 x 42.0 um, single port, pins on its west edge on M4).
+An entry is one 64-bit word: key tag (bits 63 to 48), start timestamp (47 to 16) and attribute (15 to 0).
+Each bank sits behind the wrapper ``cep_sram_bank``, which adds the BIST multiplexer and compare, forces the enable low in scan shift, and gates the bank's clock with its own access.
+A probe enables only the banks whose slot is valid, and no enable is asserted in a cycle without a read whose data is used or a write.
+
+The kit's view of the macro charges 1.345 pJ on every clock edge, whether or not the bank is enabled.
+With the bank's clock gated by its own access, every edge that it sees is an access.
+For power and IR analysis, the specification's figure of 2.0 mW at an access every cycle stands in for the kit's energy, through a copy of the view that the flow makes at run time with the energy scaled to 1.89 pJ an access.
+Figures that rest on it are estimates.
+The macro has only a typical timing view, so its arcs take a 10% derate at every corner.
+
+The kit's simulation model of the macro ORs a write into the stored word, which no real memory does.
+The project's model overwrites, and the sign-off configuration names it.
+
+A march C- test (``cep_bist``) runs on all twelve banks in parallel.
+Each bank wrapper compares its own read data, so only one fail bit per bank leaves the bank group.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Mode
+   * - ``clk``
+     - 943 ps
+     - Port ``clk`` through ``cep_clock_mux``
+     - func
+   * - ``cfg_clk``
+     - 1886 ps
+     - Generated on the output of the configuration clock gate, edges 1, 2 and 5 of ``clk``
+     - func
+   * - ``test_clk``
+     - 10 ns
+     - Port ``test_clk`` through ``cep_clock_mux``
+     - shift
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
+``cfg_phase`` is registered on ``clk``, and the register enables the gate that makes ``cfg_clk`` in the following cycle.
+The interface document states the contract on ``cfg_phase``.
+Transfers between ``clk`` and ``cfg_clk`` are synchronous and timed.
+A one-cycle pulse on ``cfg_clk`` spans two core cycles, so the configuration registers pass their commands to the core as toggles, which the core turns into single-cycle pulses.
+
+Both resets are synchronous at the pins, ``rst_n`` on ``clk`` and ``s_axil_aresetn`` on ``cfg_clk``.
+No flop has an asynchronous reset, because no ASAP7 scan flop has one.
+A synchronous reset acts only on a clocked flop, so each domain's registered reset is ORed into every root and leaf gate enable of that domain.
+
+Mode ``func`` has ``clk`` and ``cfg_clk`` with ``test_mode`` and ``scan_en`` held at 0.
+Mode ``shift`` has ``test_clk`` with both held at 1, and ``scan_en`` opens every clock gate.
+Full scan uses eight chains, stitched by location after global placement.
+ASAP7's scan flop has only an inverted output, so chains invert.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates sit at two levels.
+A root gate for each join node and each unit (ingress, egress, configuration, counters, BIST) is placed near the clock root.
+Leaf gates serve each register group (bucket row, queue entry, pipeline register, SRAM bank).
+Root-gate enables come from flops that are computed one cycle ahead from the queue and pipeline occupancy, because the root gates see the clock early.
+An arrival at a port can't be predicted, so the port registers (event input register, AXI4-Lite address and data registers) hang on leaf gates off the ungated trunk, enabled in the same cycle by ``valid`` and ``ready``.
+Every enable also includes its domain's registered reset, and the node enables include the clear sequence, BIST and purge requests.
+When the block is idle only the root tree, ``now``, the tick and the purge scheduler run.
+
+Floorplan
+---------
+
+The core is a rectangle of about 1.4:1 with its long edge north, at 53% starting utilization of cells and macros.
+Its exact outline follows the first synthesis and is fixed at RTL freeze.
+
+.. list-table:: Planned sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 12 x 16.72 x 42.0 um
+     - 8,427 um2
+   * - Standard-cell area
+     - First synthesis
+     - about 9,300 um2
+   * - Core area
+     - (macros + cells) / 0.53
+     - about 33,500 um2
+   * - Core outline
+     - 1.4:1
+     - about 215 x 155 um
+   * - North pin pitch
+     - 388 pins over about 213 um
+     - 0.55 um
+   * - Bank group
+     - two columns of 16.72 um and a 20 um channel, two banks high
+     - about 53.4 x 84 um
+   * - Scan chain length
+     - flops / 8
+     - about 1,750
+
+The banks sit in three groups of four along the south edge, flush with the core edge: node 1 south-east, node 2 in the middle and node 3 south-west, so the data flows west from the input pins to the output pins.
+A group is two columns of two banks.
+The west column is mirrored (MY) so that its pins face east, the east column is unrotated so that its pins face west, and the channel of about 20 um between them holds the comparators, read data capture and write steering.
+Each node's bucket state and queue sit north of its group.
+Ingress sits under the input pins in the north-east and egress under the output pins in the north-west.
+Configuration, BIST and counters sit near the west edge above node 3.
+
+The north edge carries, west to east, ``m_axis_match_tdata[0]`` to ``[127]``, ``m_axis_match_tvalid``, ``m_axis_match_tready``, then ``s_axis_evt_tdata[0]`` to ``[255]``, ``s_axis_evt_tvalid`` and ``s_axis_evt_tready``.
+These 388 pins alternate between M5 and M7.
+The west edge, above the bank groups, carries the AXI4-Lite port, the clock, the resets, ``cfg_phase`` and the test pins.
+Signals route on M2 to M7.
+
+Timing budgets
+--------------
+
+The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow corner before derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Content
+     - Budget
+   * - Probe
+     - SRAM clock-to-output, four lanes (tag equality, 32-bit modular subtract and compare, attribute compare), hit rotation, push register
+     - 915 ps, about 770 ps estimated before placement
+   * - Bucket state loop
+     - 256-to-1 select of the row, ring-pointer arithmetic, bank enables (``ce_in``) and the row update
+     - 915 ps, about 680 ps estimated before placement
+   * - Event input
+     - 380 ps outside, the rest to the input register at the pins
+     - 535 ps inside
+   * - Match output
+     - Output register at the pins, 420 ps outside
+     - 495 ps inside
+   * - AXI4-Lite
+     - 900 ps outside on the 1886 ps configuration clock
+     - 958 ps inside
+
+Power
+-----
+
+The specification's power targets are ratios of standard-cell power at the slow corner: idle at most 15% of full load, and partial load at most 40%.
+Full load is the testbench's sustained workload at one event every two cycles with full bucket rows.
+Partial load is one event every eight cycles, and idle is no events with the purge unit tracking time.
+
+The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the banks that join their M4 supply pins, and M7, M8 and M9 straps.
+Bumps sit on M9 at 50 um pitch for each rail, the two rails offset by half a pitch, and IR analysis feeds each rail at the bump footprints.
+The static drop must stay within 3% at 1.25 times full-load power, which is 2.4% at full-load power, since the drop scales with the current.
+Each SRAM counts 2.0 mW times its enable rate in the full-load run.
+
+Cells are LVT by default, SLVT only on paths that need it (at most 28% of cells), and RVT where slack allows.

@@ -1,0 +1,71 @@
+# Danang-CEP engine, the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 50,000 cells before scan
+cells = 100000
+
+[limits]
+# 3% at 1.25 times full-load power is 2.4% at the full-load workload
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+
+[power]
+corner = "SS"
+workload = "test=full_load"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+# Configuration clock, every second core edge
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 1.886
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "test_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = "s_axis_evt_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_match_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Sustained rate of the full-load run
+[[goal]]
+figure = "bench_cycles_per_event"
+max = 2.0
+
+# Event-to-match latency without contention
+[[goal]]
+figure = "bench_latency_cycles"
+max = 10
