@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone.
 Each row gives a failing case that they showed, its severity, the fix that the plan now carries, and the test or run that covers it.
-Rows S1 to S4 come from a second reading of the plan, made after the RTL was started.
+Rows S1 to S5 come from a second reading of the plan, made after the RTL was started.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,8 @@ Rows S1 to S4 come from a second reading of the plan, made after the RTL was sta
      - serious
      - A configuration reset also discards every item and group held in ingress, the queues and the nodes, while a match beat already offered stays until it is accepted.
      - Bench run ``cfg_reset``
+   * - S5
+     - CRC-32 is linear, so its seed XORs one constant into every hash. Which keys share a bucket or a tag, and therefore every match and counter, is the same for every seed, and the seed gives no protection against keys chosen to collide.
+     - minor
+     - None in this engine. The plan's hash is kept, and the interface document states that the seed only relabels buckets. A keyed hash that is not linear would be needed for that protection.
+     - Bench run ``patterns`` (two seeds give the same beats)

@@ -149,6 +149,7 @@ The key is hashed with CRC-32 in its reflected form (polynomial 0xEDB88320), sta
 The bucket is bits 7 to 0 of the result, and the key tag is bits 23 to 8.
 Two events belong together when their bucket and tag are both equal.
 Different keys with equal bucket and tag are treated as one key.
+Because the hash is linear, HASH_SEED only relabels the buckets: which keys share a bucket or a tag does not depend on it, and no match or counter at the ports does either.
 
 Time
 ~~~~
@@ -265,6 +266,7 @@ If a read and a write are both ready to start in one cycle, the write goes first
 WSTRB is ignored: every write sets the whole word.
 Address bits 1 and 0 are ignored.
 A read of an unmapped address returns zero with SLVERR, and a write to one returns SLVERR.
+A write to a read-only register completes with OKAY and changes nothing.
 
 ``AWREADY``, ``WREADY`` and ``ARREADY`` are low while either reset is asserted, and during the bucket clear sequence.
 
@@ -290,7 +292,7 @@ A read of an unmapped address returns zero with SLVERR, and a write to one retur
      - STATUS
      - RO
      - 0
-     - [0] BUSY, [1] CLEARING, [2] BIST_RUN, [3] BIST_DONE, [4] BIST_PASS, [5] TIME_VALID
+     - [0] BUSY, [2] BIST_RUN, [3] BIST_DONE, [4] BIST_PASS, [5] TIME_VALID
    * - 0x00C
      - BIST_FAIL
      - RO
@@ -366,11 +368,12 @@ Bits not listed read as zero and ignore writes.
 Counters are 32 bits and wrap.
 They are cleared by a core reset and by writing COUNTER_CLEAR.
 
-A locked register can be written only while CTRL.ENABLE is 0 and STATUS.BUSY, CLEARING and BIST_RUN are all 0.
+A locked register can be written only while CTRL.ENABLE is 0, the engine is empty (STATUS.BUSY is 0), no BIST runs and no clear sequence runs.
 A write at any other time completes with SLVERR and changes nothing.
 A write of a LENGTH outside 2 to 4 completes with SLVERR and changes nothing.
 
-Writing CTRL with ENABLE rising starts the bucket clear sequence, which takes 256 cycles and sets CLEARING meanwhile, and clears TIME_VALID.
+Writing CTRL with ENABLE rising starts the bucket clear sequence, which takes 256 cycles, and clears TIME_VALID.
+The port stalls while the sequence runs, so no status bit shows it.
 No entry therefore outlives the configuration that made it.
 Writing ENABLE low stops new events from entering matching, and the events already accepted complete normally.
 
@@ -422,7 +425,7 @@ Both resets are synchronous and active low.
    * - Core reset alone
      - Clears ingress, queues, nodes, egress, counters, ``now`` and TIME_VALID, drops an offered match beat, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends. The configuration registers keep their values, CTRL.ENABLE included.
    * - Configuration reset alone
-     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters and ``now`` keep their values.
+     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now`` and TIME_VALID keep their values. A BIST in progress stops, and the bucket clear sequence runs.
    * - Both
      - The effects of both.
 

@@ -253,7 +253,7 @@ module cep_cfg (
         case (read_index)
             INDEX_ID: read_value = BLOCK_ID;
             INDEX_CTRL: read_value = {31'd0, ctrl_enable};
-            INDEX_STATUS: read_value = {26'd0, time_valid, bist_pass, bist_done, bist_run, clearing, engine_busy};
+            INDEX_STATUS: read_value = {26'd0, time_valid, bist_pass, bist_done, bist_run, 1'b0, engine_busy};
             INDEX_BIST_FAIL: read_value = {20'd0, bist_fail};
             INDEX_PATTERN: read_value = {13'd0, select[11:9], 1'b0, select[8:6], 1'b0, select[5:3], 1'b0, select[2:0], 1'b0, length};
             INDEX_WINDOW: read_value = {1'b0, window};
