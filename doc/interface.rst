@@ -425,7 +425,7 @@ Both resets are synchronous and active low.
    * - Core reset alone
      - Clears ingress, queues, nodes, egress, counters, ``now`` and TIME_VALID, drops an offered match beat, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends. The configuration registers keep their values, CTRL.ENABLE included.
    * - Configuration reset alone
-     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now`` and TIME_VALID keep their values. A BIST in progress stops, and the bucket clear sequence runs.
+     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now`` and TIME_VALID keep their values. A BIST in progress stops, and the bucket clear sequence then runs.
    * - Both
      - The effects of both.
 

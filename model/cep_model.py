@@ -148,6 +148,9 @@ class Engine:
 
     def __init__(self):
         self.registers = {}
+        # Refuse a late decision within this many tick steps of its boundary. A case may take 0 where
+        # TICK is far above the cycles that the engine takes to become empty.
+        self.tick_margin = 2
         self.config_reset()
         self.core_reset()
 
@@ -210,7 +213,7 @@ class Engine:
         return bool(self.enable) or busy
 
     def write(self, address, value, busy=False):
-        """Apply a write and return its response, or None where the interface leaves it open."""
+        """Apply a write and return its response."""
         address &= 0xFFC
         value &= MASK32
         if address == CTRL:
@@ -235,7 +238,7 @@ class Engine:
             return OKAY
         if address in (ID, STATUS, BIST_FAIL, EVENT_COUNT, LATE_COUNT, PARTIAL_COUNT,
                        OVERWRITE_COUNT, MATCH_COUNT, NOW):
-            return None
+            return OKAY
         return SLVERR
 
     def read(self, address, busy=False):
@@ -317,7 +320,7 @@ class Engine:
     def is_late(self, ts):
         if not self.time_valid:
             return False
-        margin = 2 if self.ticked else 0
+        margin = self.tick_margin if self.ticked else 0
         decisions = set()
         for steps in range(self.tick_low - margin, self.tick_high + margin + 1):
             now = (self.now + max(0, steps)) & MASK32

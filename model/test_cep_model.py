@@ -126,6 +126,15 @@ class TimeTest(unittest.TestCase):
         self.assertEqual(len(send(model, TYPE_B, 1006, gap=40)), 1)
         self.assertEqual(model.now, 1006)
 
+    def test_tick_restarts_when_busy(self):
+        # Gaps of 100 and 150 cycles each stay below a tick of 200, because the count restarts
+        model = engine(tick=200)
+        model.tick_margin = 0
+        send(model, TYPE_A, 1000)
+        send(model, TYPE_A, 1000, gap=100)
+        self.assertEqual(len(send(model, TYPE_B, 1000, gap=150)), 2)
+        self.assertEqual(model.counters.late, 0)
+
     def test_tick_near_boundary_is_refused(self):
         model = engine(tick=64)
         send(model, TYPE_A, 1000)
@@ -210,6 +219,13 @@ class RegisterTest(unittest.TestCase):
         for length in (0, 1, 5, 6, 7):
             self.assertEqual(model.write(m.PATTERN, length), m.SLVERR)
         self.assertEqual(model.read(m.PATTERN)[0], 2)
+
+    def test_read_only_write(self):
+        model = m.Engine()
+        self.assertEqual(model.write(m.ID, 0), m.OKAY)
+        self.assertEqual(model.write(m.NOW, 5), m.OKAY)
+        self.assertEqual(model.read(m.ID)[0], m.ID_VALUE)
+        self.assertEqual(model.read(m.NOW)[0], 0)
 
     def test_unmapped(self):
         model = m.Engine()

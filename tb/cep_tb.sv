@@ -29,6 +29,7 @@ module cep_tb;
   localparam logic [7:0] OP_WAIT_READY = 8'h0F;
   localparam logic [7:0] OP_REPORT = 8'h10;
   localparam logic [7:0] OP_NOTE = 8'h11;
+  localparam logic [7:0] OP_OVERLAP = 8'h12;
   localparam logic [7:0] OP_HEADER = 8'hFE;
   localparam logic [7:0] OP_END = 8'hFF;
 
@@ -178,6 +179,8 @@ module cep_tb;
   logic [33:0] previous_read;
   bit axi_immediate;
   logic [31:0] last_read_value;
+  bit read_open;
+  bit write_open;
 
   task automatic fail(input string message);
     if (finished) return;
@@ -366,8 +369,8 @@ module cep_tb;
     end
     if (s_axis_evt_tready === 1'b1) last_tready_high = cycle;
 
-    // Check match beats
-    if (m_axis_match_tvalid === 1'b1) begin
+    // Check match beats once reset has acted, since the output is arbitrary before
+    if (reset_acted && m_axis_match_tvalid === 1'b1) begin
       if (!beat_pending) begin
         beat_pending = 1;
         beat_first_cycle = cycle;
@@ -439,6 +442,24 @@ module cep_tb;
           fail("event ready still low long after core reset");
           clear_watch = 0;
         end
+      end
+    end
+
+    // Serve one AXI4-Lite transaction at a time
+    if (cycle % 2 == 1) begin
+      if (s_axil_aresetn !== 1'b1) begin
+        read_open = 0;
+        write_open = 0;
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) read_open = 0;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) write_open = 0;
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        if (read_open || write_open) fail("read address taken while another transaction is open");
+        read_open = 1;
+      end
+      if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)) begin
+        if (read_open) fail("write taken while a read is open");
+        write_open = 1;
       end
     end
 
@@ -615,6 +636,73 @@ module cep_tb;
     end
   endtask
 
+  // Offer a second transaction while the answer to the first is held back
+  task automatic axi_overlap(input logic [11:0] read_address, input logic [11:0] write_address, input logic [31:0] value,
+                             input bit read_first, input int hold, output logic [1:0] write_response,
+                             output logic [31:0] read_value, output logic [1:0] read_response);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit first_done;
+    bit write_answered;
+    bit read_answered;
+    int held;
+    int waited;
+    write_response = 2'bxx;
+    read_value = 'x;
+    read_response = 2'bxx;
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    write_answered = 0;
+    read_answered = 0;
+    held = 0;
+    waited = 0;
+    cfg_drive_point();
+    s_axil_awaddr = write_address;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = read_address;
+    s_axil_arvalid = read_first;
+    s_axil_awvalid = !read_first;
+    s_axil_wvalid = !read_first;
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    while (!(write_answered && read_answered)) begin
+      cfg_sample_point();
+      if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1;
+      if (s_axil_arvalid && s_axil_arready === 1'b1) read_done = 1;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready && !write_answered) begin
+        write_response = s_axil_bresp;
+        write_answered = 1;
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rready && !read_answered) begin
+        read_value = s_axil_rdata;
+        read_response = s_axil_rresp;
+        read_answered = 1;
+      end
+      first_done = read_first ? read_done : (address_done && data_done);
+      if (first_done) held++;
+      cfg_drive_point();
+      s_axil_arvalid = !read_done && (read_first || first_done);
+      s_axil_awvalid = !address_done && (!read_first || first_done);
+      s_axil_wvalid = !data_done && (!read_first || first_done);
+      s_axil_rready = !read_answered && read_done && (!read_first || held > hold);
+      s_axil_bready = !write_answered && address_done && data_done && (read_first || held > hold);
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("overlapping read of %03h and write of %03h not answered", read_address, write_address));
+        break;
+      end
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+  endtask
+
   // Compare a read value with its expected range
   task automatic check_read(input logic [11:0] address, input logic [31:0] value, input logic [1:0] response,
                             input logic [255:0] data);
@@ -694,6 +782,8 @@ module cep_tb;
     previous_read = '0;
     axi_immediate = 0;
     last_read_value = '0;
+    read_open = 0;
+    write_open = 0;
     for (int i = 0; i < COMMAND_DEPTH; i++) accept_cycle[i] = -1;
 
     // Hold inputs at rest
@@ -770,7 +860,7 @@ module cep_tb;
 
         OP_WRITE: begin
           axi_write(argument[11:0], data[31:0], data[35:32], data[39:38], response);
-          if (!data[40] && response !== data[37:36]) begin
+          if (response !== data[37:36]) begin
             fail($sformatf("write of %08h to %03h answered %0d, expected %0d", data[31:0], argument[11:0], response, data[37:36]));
           end
         end
@@ -785,6 +875,17 @@ module cep_tb;
           if (response !== data[101:100]) fail($sformatf("write to %03h answered %0d, expected %0d", argument[11:0], response, data[101:100]));
           if (read_response !== data[97:96] || (value & data[95:64]) !== data[63:32]) begin
             fail($sformatf("read of %03h started with a write gave %08h answered %0d, expected %08h answered %0d",
+                           argument[11:0], value & data[95:64], read_response, data[63:32], data[97:96]));
+          end
+        end
+
+        OP_OVERLAP: begin
+          axi_overlap(argument[11:0], data[139:128], data[31:0], data[144], int'(data[151:148]), response, value, read_response);
+          if (response !== data[141:140]) begin
+            fail($sformatf("write to %03h beside a read answered %0d, expected %0d", data[139:128], response, data[141:140]));
+          end
+          if (read_response !== data[97:96] || (value & data[95:64]) !== data[63:32]) begin
+            fail($sformatf("read of %03h beside a write gave %08h answered %0d, expected %08h answered %0d",
                            argument[11:0], value & data[95:64], read_response, data[63:32], data[97:96]));
           end
         end

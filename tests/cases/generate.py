@@ -31,6 +31,7 @@ OP_STALL_FROM = 0x0E
 OP_WAIT_READY = 0x0F
 OP_REPORT = 0x10
 OP_NOTE = 0x11
+OP_OVERLAP = 0x12
 OP_HEADER = 0xFE
 OP_END = 0xFF
 
@@ -137,15 +138,12 @@ class Case:
 
     # Register access
 
-    def write(self, address, value, response=None, order=0, strobe=0xF, check=True, locked=False):
+    def write(self, address, value, response=None, order=0, strobe=0xF, locked=False):
         was_enabled = self.model.enable
         model_response = self.model.write(address, value, busy=self.busy or locked)
         if response is None:
             response = model_response
-        if response is None:
-            check = False
-            response = 0
-        data = (value & m.MASK32) | (strobe << 32) | (response << 36) | (order << 38) | ((0 if check else 1) << 40)
+        data = (value & m.MASK32) | (strobe << 32) | (response << 36) | (order << 38)
         self.command(OP_WRITE, argument=address, data=data, cycles=12,
                      comment="write %03x %08x" % (address, value & m.MASK32))
         if self.model.enable and not was_enabled:
@@ -169,6 +167,19 @@ class Case:
         data |= response << 100
         self.command(OP_WRITE_READ, argument=address, data=data, cycles=16,
                      comment="write and read %03x" % address)
+
+    def overlap(self, read_address, write_address, value, read_first, hold=3, mask=m.MASK32):
+        if read_first:
+            read_value, _, read_response = self.model.read(read_address, busy=self.busy)
+            write_response = self.model.write(write_address, value, busy=self.busy)
+        else:
+            write_response = self.model.write(write_address, value, busy=self.busy)
+            read_value, _, read_response = self.model.read(read_address, busy=self.busy)
+        data = (value & m.MASK32) | ((read_value & mask) << 32) | (mask << 64) | (read_response << 96)
+        data |= (write_address << 128) | (write_response << 140) | (int(read_first) << 144) | (hold << 148)
+        first = "read %03x then write %03x" if read_first else "write %03x then read %03x"
+        self.command(OP_OVERLAP, argument=read_address, data=data, cycles=30,
+                     comment=first % ((read_address, write_address) if read_first else (write_address, read_address)))
 
     def poll(self, address, value, mask, timeout_reads=400, stall_mask=0, cycles=100):
         data = value | (mask << 64) | (stall_mask << 96)
@@ -506,6 +517,7 @@ def config_reset():
     case.ready(0xFFFF)
     case.drain()
     case.wait_idle()
+    case.read(m.STATUS)
 
     case.note("Offer events while disabled")
     case.read(m.EVENT_COUNT)
@@ -631,8 +643,88 @@ def late_tick():
     low, high = case.model.now_after(300, 420)
     case.read(m.NOW, low=low, high=high)
     case.check_counters(now=case.model.now_after(300, 900))
+
+    # A tick of 200 cycles dwarfs the time that the engine takes to become empty, so gaps of
+    # 100 and 150 cycles give no step. A count that kept running through the busy cycles would
+    # step once before the third event and make it late.
+    case.note("Restart the tick count when busy")
+    case.configure(length=2, window=50, fields=(2, 7, 0, 12), tick=200)
+    case.model.tick_margin = 0
+    ts = 0x5000
+    case.event(key, ts, 1, TYPE_A)
+    case.event(key, ts, 1, TYPE_A, interval=100, flags=STRICT, gap=100)
+    assert len(case.event(key, ts, 1, TYPE_B, interval=150, flags=STRICT, gap=150)) == 2
+    case.event(key, ts, 1, TYPE_A, interval=130, flags=STRICT, gap=130)
+    assert len(case.event(key, ts, 1, TYPE_B, interval=170, flags=STRICT, gap=170)) == 3
+    case.model.tick_margin = 2
+    case.sync()
+    case.drain()
+    case.check_counters(now=case.model.now_after(0, 900))
     case.end()
     return case
+
+
+def full_turn(case, key, stepper, stepper_type):
+    """Leave an entry in every node, move time on by 2^32 in four steps, then probe every node.
+
+    The steps come from events that reach only some of the nodes, or none, so that each node
+    must follow time while idle and purge its entry before the turn makes it look new again.
+    """
+    case.configure(length=4, window=100, fields=(1, 0, 12, 6))
+    ts = 0x10000000
+    for type_ in (TYPE_A, TYPE_B, TYPE_C):
+        ts += 1
+        case.event(key, ts, 1, type_, interval=2)
+    # Leave each step time for a purge pass over the 256 rows
+    for _ in range(4):
+        ts = (ts + (1 << 30)) & m.MASK32
+        case.event(stepper, ts, 2, stepper_type, interval=700)
+    before = case.model.counters.copy()
+    for type_ in (TYPE_D, TYPE_B, TYPE_C, TYPE_D):
+        ts = (ts + 1) & m.MASK32
+        case.event(key, ts, 1, type_, interval=2)
+    assert (case.model.counters.partial, case.model.counters.match) == (before.partial, before.match)
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+
+def half_turn(case, key, other):
+    """Move time on by just under 2^31 with an entry left, idle, and time a match after it.
+
+    Only a node that followed time while idle has a complete purge pass at the new time, and
+    so issues the next event without first stalling for a pass.
+    """
+    case.configure(length=2, window=100, fields=(1, 0, 12, 6))
+    ts = 0x30000000
+    case.event(key, ts, 1, TYPE_A, interval=2)
+    ts = (ts + (1 << 31) - 1) & m.MASK32
+    case.event(other, ts, 1, TYPE_NONE, interval=2)
+    case.event(other, ts + 1, 1, TYPE_A, interval=700)
+    assert len(case.event(other, ts + 2, 1, TYPE_B, interval=2, latency=True)) == 1
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+
+def window_edge(case, keys, window):
+    """Leave entries in every node that start exactly one window before now, idle, and probe them."""
+    case.configure(length=4, window=window, fields=(1, 0, 12, 6))
+    start = 0x20000000
+    for type_ in (TYPE_A, TYPE_B, TYPE_C):
+        for key in keys:
+            case.event(key, start, 1, type_, interval=2)
+    edge = (start + window) & m.MASK32
+    case.event(keys[0], edge, 1, TYPE_NONE, interval=2)
+    case.wait(1200)
+    matches = len(case.expected)
+    for type_ in (TYPE_D, TYPE_C, TYPE_B, TYPE_D):
+        for key in keys:
+            case.event(key, edge, 1, type_, interval=2)
+    assert len(case.expected) - matches == 3 * len(keys)
+    case.sync()
+    case.drain()
+    case.check_counters()
 
 
 def time_wrap():
@@ -677,6 +769,17 @@ def time_wrap():
     for type_ in (TYPE_B, TYPE_A, TYPE_C, TYPE_D):
         case.event(key[1][0], 0x7FFFFFF5, 1, type_, interval=2)
 
+    case.note("Turn time with idle nodes")
+    turn_keys = keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)
+    for stepper_type in (TYPE_NONE, TYPE_A, TYPE_C, TYPE_D):
+        full_turn(case, turn_keys[0][0], turn_keys[1][0], stepper_type)
+    half_turn(case, turn_keys[0][0], turn_keys[1][0])
+
+    case.note("Keep entries at the window edge")
+    edge_keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 8, 1)]
+    for window in (0x7FFFF, 0x2AAAAAAA):
+        window_edge(case, edge_keys, window)
+
     case.note("Age an entry by a full turn")
     case.configure(length=3, window=100, fields=(1, 0, 12, 6))
     before = case.model.counters.copy()
@@ -699,6 +802,30 @@ def time_wrap():
     case.check_counters()
     case.end()
     return case
+
+
+def row_sweep(case, keys, counts, ts):
+    """Write counts[b] starts into the row of bucket b, and carry them through every node to matches.
+
+    Each kind of probe visits the buckets in a random order and then in the reverse order, so that
+    a row that wrongly takes another row's state is probed after that row in one of the passes.
+    """
+    order = list(range(len(keys)))
+    for fill in range(4):
+        case.rng.shuffle(order)
+        for bucket in order:
+            if fill < counts[bucket]:
+                ts = next_time(case.rng, ts)
+                case.event(keys[bucket], ts, 1, TYPE_A, interval=1)
+    for type_ in (TYPE_B, TYPE_C, TYPE_D):
+        case.rng.shuffle(order)
+        for bucket in order + order[::-1]:
+            ts = next_time(case.rng, ts)
+            case.event(keys[bucket], ts, 1, type_, interval=1)
+    case.sync()
+    case.drain()
+    case.check_counters()
+    return ts
 
 
 def bist():
@@ -765,6 +892,38 @@ def bist():
     case.sync()
     case.drain()
     case.check_counters()
+
+    case.note("Stop BIST by configuration reset")
+    case.write(m.CTRL, m.ENABLE | m.BIST_START)
+    case.wait(600)
+    case.read(m.STATUS, low=m.BIST_RUN, high=m.BIST_RUN, mask=m.BIST_RUN | m.BIST_DONE)
+    case.config_reset()
+    case.read(m.STATUS)
+    case.read(m.BIST_FAIL)
+    case.read(m.CTRL)
+
+    # A row's number of entries follows the count of set bits in its bucket, so that buckets
+    # one bit apart never hold the same state.
+    case.note("Fill every row of every node")
+    case.configure(length=4, window=0x100000, fields=(0, 4, 5, 12))
+    sweep_keys = sorted((group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, m.ROWS, 1)),
+                        key=lambda key: m.bucket_and_tag(key, 0xFFFFFFFF)[0])
+    ones = [bin(bucket).count("1") for bucket in range(m.ROWS)]
+    ts = row_sweep(case, sweep_keys, [4] * m.ROWS, 0x01000000)
+
+    case.note("Sweep the rows after enabling")
+    case.write(m.CTRL, 0)
+    case.wait_idle()
+    case.write(m.CTRL, m.COUNTER_CLEAR)
+    case.write(m.CTRL, m.ENABLE)
+    ts = row_sweep(case, sweep_keys, [1 + count % 4 for count in ones], ts)
+
+    case.note("Sweep the rows after BIST")
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.write(m.CTRL, m.ENABLE | m.BIST_START)
+    case.stall_from()
+    case.poll(m.STATUS, m.BIST_DONE, m.BIST_DONE, timeout_reads=1500, stall_mask=m.BIST_RUN, cycles=4000)
+    row_sweep(case, sweep_keys, [4 - count % 4 for count in ones], ts)
     case.end()
     return case
 
@@ -791,10 +950,9 @@ def registers():
             case.write(address, 0xFFFFFFFF, order=(address >> 2) % 3)
     for address in readable:
         case.read(address)
-    case.write(m.ID, 0, check=False)
-    case.write(m.STATUS, 0xFFFFFFFF, check=False)
-    case.read(m.ID)
-    case.read(m.STATUS)
+    for address in (m.ID, m.STATUS, m.BIST_FAIL, m.EVENT_COUNT, m.NOW):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
 
     case.note("Ignore strobes and low addresses")
     case.write(m.WINDOW | 2, 0x12345678, strobe=0x0)
@@ -814,6 +972,15 @@ def registers():
     case.write_read(m.WINDOW, 0x00000ABC)
     case.write_read(m.TICK, 0x0000FFFF)
     case.write_read(0x030, 0x1, response=m.SLVERR, mask=0)
+
+    case.note("Hold a write behind a read")
+    case.overlap(m.WINDOW, m.WINDOW, 0x00000DEF, read_first=True)
+    case.overlap(m.TICK, m.FILTER + 4 * 2, 0x0001A5A5, read_first=True, hold=6)
+    case.overlap(m.ID, 0x030, 0x1, read_first=True)
+    case.note("Hold a read behind a write")
+    case.overlap(m.WINDOW, m.WINDOW, 0x00000123, read_first=False)
+    case.overlap(m.FILTER + 4 * 2, m.TICK, 0x00004321, read_first=False, hold=6)
+    case.overlap(0x030, m.PREDICATE, 0x00000765, read_first=False)
 
     case.note("Refuse locked writes, enabled")
     case.configure(length=2, window=4000, fields=(0, 2, 8, 20))
