@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Four-state simulation after reset
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=${FOUR_STATE_DIR:-build/four_state}
+rtl=${FOUR_STATE_RTL:-rtl}
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+mkdir -p "$out"
+
+# Take the clock gate from the kit's cell models, renamed to the flavour that the RTL instantiates
+cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ ! -f "$cells" ]; then
+    echo "four-state: missing cell models $cells"
+    exit 1
+fi
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells" > "$out/seq_cells.v"
+
+# List the sources, with the RTL taken from the chosen folder
+sources=()
+for file in $(python3 scripts/design_files.py files); do
+    sources+=("$rtl/${file#rtl/}")
+done
+echo "four-state: simulating ${#sources[@]} files from $rtl"
+
+# Run from unknown registers and memories, without timing checks
+status=0
+poppy sim -nospecify --timescale 1ns/1ps +incdir+"$rtl" --top cep_reset_tb \
+    -v "$out/seq_cells.v" tb/fakeram_256x64_model.v "${sources[@]}" tb/cep_reset_tb.sv \
+    > "$out/four_state.log" 2>&1 || status=$?
+grep -E "^(Applying|Resets|Event ready|ID reads|Checked|ERROR)" "$out/four_state.log" || true
+
+# Pass only on a clean exit and the bench's own verdict
+if [ "$status" -ne 0 ] || ! grep -q "^FOUR-STATE PASS" "$out/four_state.log"; then
+    tail -20 "$out/four_state.log"
+    echo "four-state: FAIL (exit $status), log in $out/four_state.log"
+    exit 1
+fi
+echo "four-state: PASS, log in $out/four_state.log"
