@@ -5,6 +5,7 @@ module cep_emit_queue #(
     parameter WIDTH = 304
 ) (
     input wire clk,
+    input wire data_clk,
     input wire reset,
     input wire push_possible,
     input wire push,
@@ -15,6 +16,7 @@ module cep_emit_queue #(
     output wire head_loading,
     output wire [WIDTH-1:0] head_next,
     output wire [3:0] free,
+    output wire store_busy,
     output wire busy
 );
 
@@ -48,7 +50,7 @@ genvar i;
 
 generate
     for (i = 0; i < STORE; i = i + 1) begin : gen_entry
-        always @(posedge clk) begin
+        always @(posedge data_clk) begin
             if (push_possible && write_select[i]) begin
                 store[i] <= push_data;
             end
@@ -62,7 +64,7 @@ endgenerate
 wire head_load = head_open & (~store_empty | push_possible);
 wire [WIDTH-1:0] head_candidate = store_empty ? push_data : oldest_part[STORE];
 
-always @(posedge clk) begin
+always @(posedge data_clk) begin
     if (head_load) begin
         head_q <= head_candidate;
     end
@@ -106,6 +108,7 @@ assign head_data = head_q;
 assign head_loading = head_load;
 assign head_next = head_candidate;
 assign free = free_q;
+assign store_busy = ~store_empty;
 assign busy = head_valid_q | ~store_empty;
 
 endmodule

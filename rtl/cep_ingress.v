@@ -120,8 +120,10 @@ endfunction
 reg [255:0] beat;
 reg beat_valid;
 reg root_enable;
+reg time_enable;
 reg [15:0] tick_count;
 wire gated_clock;
+wire time_clock;
 
 // Register the input beat
 wire beat_load = s_axis_evt_tvalid & s_axis_evt_tready;
@@ -206,11 +208,9 @@ always @(posedge clk_root) begin
     s_axis_evt_tready <= ready_next;
 end
 
-// Open the root gate a cycle ahead of any work
-wire tick_on = time_valid & (tick != 16'd0);
-
+// Open the root gate a cycle ahead of an event or a reset
 always @(posedge clk_root) begin
-    root_enable <= core_reset_input | core_reset | beat_load | tick_on | enable_rise_next;
+    root_enable <= core_reset_input | core_reset | beat_load | enable_rise_next;
 end
 
 cep_clock_gate u_root_gate (
@@ -220,6 +220,22 @@ cep_clock_gate u_root_gate (
     .gated_clock(gated_clock)
 );
 
+// Open the time gate a cycle ahead of an event, a reset or a running tick
+// The tick counter runs in every cycle of an empty engine, so the tick and now
+// have a gate of their own and the root gate closes while the engine is idle.
+wire tick_on = time_valid & (tick != 16'd0);
+
+always @(posedge clk_root) begin
+    time_enable <= core_reset_input | core_reset | beat_load | tick_on | enable_rise_next;
+end
+
+cep_clock_gate u_time_gate (
+    .clk(clk_root),
+    .enable(time_enable),
+    .test_enable(test_enable),
+    .gated_clock(time_clock)
+);
+
 // Tick while the engine is empty
 // Count down from TICK to 1, so that the step is a test of the counter alone.
 wire tick_running = tick_on & engine_empty;
@@ -227,20 +243,25 @@ wire tick_step = tick_running & (tick_count == 16'd1);
 wire tick_restart = core_reset | ~tick_running | tick_step | (tick_count > tick);
 wire tick_count_enable = core_reset | tick_running | (tick_count != tick);
 
-always @(posedge gated_clock) begin
+always @(posedge time_clock) begin
     if (tick_count_enable) begin
         tick_count <= tick_restart ? tick : tick_count - 16'd1;
     end
 end
 
 // Keep the time of the latest event
-always @(posedge gated_clock) begin
-    if (core_reset) begin
-        now <= 32'd0;
-    end else if (event_taken) begin
-        now <= timestamp;
-    end else if (tick_step) begin
-        now <= now + 32'd1;
+// The enable takes any held beat, so that it leaves out the late check.
+wire now_enable = core_reset | beat_valid | tick_step;
+
+always @(posedge time_clock) begin
+    if (now_enable) begin
+        if (core_reset) begin
+            now <= 32'd0;
+        end else if (event_taken) begin
+            now <= timestamp;
+        end else if (tick_step) begin
+            now <= now + 32'd1;
+        end
     end
 end
 

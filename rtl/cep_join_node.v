@@ -109,9 +109,11 @@ endfunction
 
 wire pipe_reset = core_reset | flush;
 
-// Root clock gate
+// Root clock gate, and the gates of the queue entries and the bucket state
 reg root_enable;
 wire clk;
+wire queue_clock;
+wire state_clock;
 
 cep_clock_gate u_root_gate (
     .clk(clk_root),
@@ -162,6 +164,7 @@ end
 
 // Input queue
 wire queue_busy;
+wire store_busy;
 wire head_valid;
 wire head_pop;
 wire [ITEM_W-1:0] head_item;
@@ -177,6 +180,7 @@ cep_emit_queue #(
     .WIDTH(ITEM_W)
 ) u_queue (
     .clk(clk),
+    .data_clk(queue_clock),
     .reset(pipe_reset),
     .push_possible(push_possible),
     .push(in_push),
@@ -187,6 +191,7 @@ cep_emit_queue #(
     .head_loading(head_loading),
     .head_next(head_next),
     .free(in_free),
+    .store_busy(store_busy),
     .busy(queue_busy)
 );
 
@@ -202,8 +207,7 @@ wire head_writes = (head_group_valid != 4'd0) & ~head_item[ITEM_FINAL];
 
 // Node time, the last event issued, or now while the engine is empty
 // While idle the node wakes for now only when the table holds entries and now
-// leads by more than the window, so that the tick starts at most one purge pass
-// a window. A node time that lags only delays purge.
+// leads by more than the window. A node time that lags only delays purge.
 reg [31:0] node_time;
 reg [31:0] node_bound;
 wire [31:0] now_bound = now - {1'b0, window_q};
@@ -231,7 +235,6 @@ reg head_near;
 wire any_valid;
 wire [7:0] scan_row;
 wire scan_step;
-wire pass_active;
 wire purge_wake;
 wire room = (out_free > 4'd1) | ((out_free == 4'd1) & ~stage_valid);
 wire wrap_stall = any_valid & ~head_near;
@@ -254,9 +257,12 @@ wire [31:0] next_timestamp = head_next[ITEM_TS +: 32];
 wire head_near_next;
 
 cep_purge u_purge (
+    .clk_root(clk_root),
     .clk(clk),
     .reset(pipe_reset),
     .stop(maint_hold),
+    .forced(force_pass),
+    .clock_open(root_enable),
     .any_valid(any_valid),
     .node_time(node_time),
     .time_behind(time_behind),
@@ -268,7 +274,6 @@ cep_purge u_purge (
     .scan_row(scan_row),
     .scan_step(scan_step),
     .head_near_next(head_near_next),
-    .pass_active(pass_active),
     .wake(purge_wake)
 );
 
@@ -515,7 +520,7 @@ wire [3:0] issue_valid = kept_valid | write_slot;
 wire [1:0] issue_pointer = state_pointer + group_count[1:0];
 
 cep_bucket_state u_state (
-    .clk(clk),
+    .clk(state_clock),
     .reset(core_reset),
     .read_row(state_row),
     .read_valid(state_valid),
@@ -607,10 +612,12 @@ always @(posedge clk) begin
 end
 
 // Counter increments, one cycle after the event
+// The masks keep their value while the node sleeps, so a flag on the ungated
+// clock passes them for the one cycle after they load.
 reg [3:0] partial_mask;
 reg [3:0] overwrite_mask;
-wire counts_held = (partial_mask != 4'd0) | (overwrite_mask != 4'd0);
-wire count_enable = pipe_reset | stage_valid | do_write | counts_held;
+reg counts_fresh;
+wire count_enable = pipe_reset | stage_valid | do_write;
 
 always @(posedge clk) begin
     if (count_enable) begin
@@ -619,15 +626,58 @@ always @(posedge clk) begin
     end
 end
 
-assign partial_inc = count_ones(partial_mask);
-assign overwrite_inc = count_ones(overwrite_mask);
+always @(posedge clk_root) begin
+    if (count_enable | counts_fresh) begin
+        counts_fresh <= ~pipe_reset & count_enable;
+    end
+end
+
+assign partial_inc = {3{counts_fresh}} & count_ones(partial_mask);
+assign overwrite_inc = {3{counts_fresh}} & count_ones(overwrite_mask);
 
 // Open the root gate a cycle ahead of any work
-wire root_enable_next = pipe_reset | in_coming | in_push | queue_busy | stage_valid | stage_read | force_pass | pass_active | purge_wake | maint_hold | clear_row_valid;
+// The head's next state keeps the node open, so it closes in the cycle after its last pop.
+// The scanner wakes the node for each step and the compare after it, not for a whole pass.
+// A row cleared by a scan may leave any_valid high until the bucket state is next clocked,
+// which only costs the scanner one more step.
+wire queue_busy_next = (head_valid & ~head_pop) | head_loading;
+wire root_enable_next = pipe_reset | in_coming | in_push | queue_busy_next | stage_load | force_pass | purge_wake | maint_hold | clear_row_valid;
 
 always @(posedge clk_root) begin
     root_enable <= root_enable_next;
 end
+
+// Open the queue gate a cycle ahead of a push or a head load
+// The entries and the head change only then, while the queue's control follows the node clock.
+reg queue_enable;
+
+always @(posedge clk_root) begin
+    queue_enable <= pipe_reset | in_coming | (in_push & head_valid) | store_busy;
+end
+
+cep_clock_gate u_queue_gate (
+    .clk(clk_root),
+    .enable(queue_enable),
+    .test_enable(test_enable),
+    .gated_clock(queue_clock)
+);
+
+// Open the bucket state gate a cycle ahead of a row update
+// A row changes on a group write, on a clear from the compare stage and in the clear
+// sequence. A head that probes writes only after its probe, which the read covers.
+wire next_probes = head_next[ITEM_PROBE + NODE - 1];
+reg state_enable;
+
+always @(posedge clk_root) begin
+    state_enable <= pipe_reset | clear_row_valid | read_now | (head_valid & ~head_pop) | (head_loading & ~next_probes);
+end
+
+cep_clock_gate u_state_gate (
+    .clk(clk_root),
+    .enable(state_enable),
+    .test_enable(test_enable),
+    .gated_clock(state_clock)
+);
 
 assign busy = queue_busy | stage_valid;
 

@@ -1,9 +1,12 @@
 // Purge scanner
 
 module cep_purge (
+    input wire clk_root,
     input wire clk,
     input wire reset,
     input wire stop,
+    input wire forced,
+    input wire clock_open,
     input wire any_valid,
     input wire [31:0] node_time,
     input wire time_behind,
@@ -15,50 +18,91 @@ module cep_purge (
     output wire [7:0] scan_row,
     output wire scan_step,
     output wire head_near_next,
-    output wire pass_active,
     output wire wake
 );
 
-reg pass_active_q;
+// Step a background pass one row every PURGE_SPACING cycles.
+// Each step opens the node's clock for two cycles, so an idle node with entries
+// is clocked in 2 of 32 cycles, and a pass takes 8,192 cycles. Purge only frees
+// slots early and never changes a match, and a forced pass steps every cycle.
+localparam integer PURGE_SPACING = 32;
+localparam integer SPACING_RELOAD = PURGE_SPACING - 1;
+
+reg pass_active;
 reg [7:0] scan_row_q;
 reg [31:0] pass_time;
 reg [31:0] complete_time;
+reg [4:0] spacing_count;
 
 // Start a pass when node time has moved since the last start
 wire table_empty = ~any_valid;
 wire time_moved = node_time != pass_time;
-wire pending = any_valid & ~stop & ~pass_active_q & time_moved;
+wire pending = any_valid & ~stop & ~pass_active & time_moved;
 
-// Step through the rows while the banks are idle
-wire step = pass_active_q & scan_allowed & ~stop;
+// Step through the rows while the banks are idle, paced unless forced or urgent
+// A pass is urgent once node time is 2^30 beyond the last complete pass, so that
+// after a long jump of time a pass ends before an event needs the forced one.
+// The count runs while the node sleeps, so a due step also waits for the node's clock.
+wire [31:0] time_since = node_time - complete_time;
+wire urgent = time_since >= 32'h4000_0000;
+wire spacing_due = spacing_count == 5'd0;
+wire step = pass_active & scan_allowed & ~stop & clock_open & (forced | urgent | spacing_due);
 wire last_row = scan_row_q == 8'hFF;
+wire pass_end = step & last_row;
+wire pass_abort = table_empty & pass_active;
 
 // An empty table counts as a pass completed at the time of the next event.
 wire [31:0] empty_time = head_valid ? head_timestamp : node_time;
-wire pass_enable = reset | table_empty | pending | step;
+
+// Track the pass
+wire active_enable = reset | pending | pass_end | pass_abort;
 
 always @(posedge clk) begin
-    if (pass_enable) begin
+    if (active_enable) begin
+        pass_active <= ~reset & pending;
+    end
+end
+
+// Step the row, back to row 0 after a pass or an abort
+wire row_enable = reset | step | pass_abort;
+
+always @(posedge clk) begin
+    if (row_enable) begin
+        scan_row_q <= (reset | pass_abort) ? 8'd0 : scan_row_q + 8'd1;
+    end
+end
+
+// Note the start time of a pass
+wire pass_time_enable = table_empty | pending;
+
+always @(posedge clk) begin
+    if (pass_time_enable) begin
+        pass_time <= table_empty ? empty_time : node_time;
+    end
+end
+
+// Note the start time of the last complete pass
+wire complete_enable = table_empty | pass_end;
+
+always @(posedge clk) begin
+    if (complete_enable) begin
+        complete_time <= table_empty ? empty_time : pass_time;
+    end
+end
+
+// Count the cycles between background steps
+wire spacing_enable = reset | step | ~spacing_due;
+
+always @(posedge clk_root) begin
+    if (spacing_enable) begin
         if (reset) begin
-            pass_active_q <= 1'b0;
-            scan_row_q <= 8'd0;
+            spacing_count <= 5'd0;
         end
-        else if (table_empty) begin
-            pass_active_q <= 1'b0;
-            scan_row_q <= 8'd0;
-            pass_time <= empty_time;
-            complete_time <= empty_time;
-        end
-        else if (pending) begin
-            pass_active_q <= 1'b1;
-            pass_time <= node_time;
+        else if (step) begin
+            spacing_count <= SPACING_RELOAD[4:0];
         end
         else begin
-            scan_row_q <= scan_row_q + 8'd1;
-            if (last_row) begin
-                pass_active_q <= 1'b0;
-                complete_time <= pass_time;
-            end
+            spacing_count <= spacing_count - 5'd1;
         end
     end
 end
@@ -73,7 +117,8 @@ wire next_near = next_since < 32'h8000_0000;
 assign head_near_next = head_loading ? next_near : head_near;
 assign scan_row = scan_row_q;
 assign scan_step = step;
-assign pass_active = pass_active_q;
-assign wake = pending | (any_valid & time_behind);
+
+// Wake the node for a pass start, a due or urgent step, the compare after a step, or a lagging time
+assign wake = pending | (pass_active & (spacing_due | urgent)) | step | (any_valid & time_behind);
 
 endmodule
