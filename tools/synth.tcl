@@ -1,0 +1,47 @@
+# Synthesis of cep_top
+
+set top $env(SYNTH_TOP)
+set out $env(SYNTH_OUT)
+file mkdir $out
+puts "synthesis: $top into $out"
+
+# Read libraries, slow corner, standard cells first
+foreach lib $env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+set_thread_count $env(SYNTH_THREADS)
+
+# Bar cells without a scan twin, asynchronous flops, latches and scan flops
+set_dont_use $env(SYNTH_DONT_USE)
+
+# Keep every register of the source, in its own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Infer leaf gates from register enables
+set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+
+# Read the design
+set include_args {}
+foreach dir $env(SYNTH_INCLUDES) {
+    lappend include_args -I $dir
+}
+read_verilog -top $top {*}$include_args {*}$env(SYNTH_FILES)
+link_design $top
+
+# Constrain by the functional mode
+read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+
+# Build, with stages and hints for the equivalence check
+synthesize -stages $out/stages
+write_hints $out/hints
+write_netlist $out/$top.v
+
+# Report size and timing
+report_cell_usage -flat > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 > $out/timing.rpt
+report_wns > $out/wns.rpt
+report_tns > $out/tns.rpt
+puts "synthesis: done"

@@ -1,0 +1,55 @@
+# Tool commands of the flow
+
+# Versions seen with this flow
+SYNTH_VERSION := gatesyn 0.19.0
+PNR_VERSION := laypnr 0.25.0
+EQUIV_VERSION := eqcheck 0.14.0
+
+# Synthesis
+# The first library sets the units, so the SRAM's view, in ns, comes last.
+SYNTH_LIBRARY_DIR = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBRARIES = $(foreach flavor,LVT RVT,\
+    $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+    $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
+    $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz) \
+    $(SRAM_LIB)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* SDF* DHL* DLL* ICGx*DC*
+SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
+# Synthesis reads the copy of the sources that the Makefile takes, which the equivalence check
+# reads too. The clock mux goes in after synthesis, so gates can be inferred behind it.
+SYNTH_SOURCES = $(SYNTH_DIR)/sources
+SYNTH_FILES = $(filter-out %/cep_clock_mux.v,$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_FILES))) tools/clock_mux_standin.v
+SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=8 \
+    SYNTH_LIBS="$(SYNTH_LIBRARIES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
+    SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+    gatesyn tools/synth.tcl
+SYNTH_SCRIPTS = tools/synth.tcl tools/clock_mux_standin.v
+
+# Place and route
+# Every guess stops a stage, so that a constraint matching nothing is an error. The messages let
+# pass change no result, so they stay out of the stages' hashes:
+# both corners' libraries share one session, where each scene names its own (STA-9719); the fast
+# RVT view adds a non-unate arc to XOR2x2 and XNOR2x2 that the slow view lacks, and its unate arcs
+# stand (STA-1122); a mode's constraints are checked alike at both corners, so its first scene may
+# stand for it (STA-1556); the kit's LEF has no antenna rules, so the antenna check finds nothing
+# (ANT-9700); no metal fill is drawn, so no step holds the M5 and Pad density rules, which sign-off's
+# DRC judges (DRT-9890).
+PNR_COMMAND = STAGE_HOOK=tools/stage_checks.tcl laypnr --no-guess -exit
+PNR_ALLOW = --allow STA-9719 --allow STA-1122 --allow STA-1556 --allow ANT-9700 --allow DRT-9890
+PNR_RUN = $(subst --no-guess,--no-guess $(PNR_ALLOW),$(PNR_COMMAND))
+
+# Reports on a saved stage, which judge nothing
+PNR_REPORT = laypnr -exit
+
+# Equivalence of the placed netlist with the RTL
+# Layout repair may take SLVT cells, so their view joins the synthesis libraries.
+EQUIV_LIBRARIES = $(SYNTH_LIBRARIES) $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz,\
+    $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_$(subst %,SLVT_SS_nldm,$(group)))
+EQUIV_RUN = bash tools/equiv.sh
+EQUIV_SCRIPTS = tools/equiv.sh
+
+# Four-state run of the RTL after reset
+FOUR_STATE_RUN = FOUR_STATE_DIR=$(BUILD)/four_state PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
