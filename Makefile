@@ -1,0 +1,152 @@
+# Build of cep_top
+
+TOP := cep_top
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+LOG := $(BUILD)/logs
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+SRAM_LIB := $(BUILD)/fakeram_256x64.lib
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py files)
+DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc)
+
+include tools/tools.mk
+
+.PHONY: all synth place route final image clock-report equiv check-floorplan early bumps ci ci-bench ci-flow four-state clean-flow FORCE
+all: final image
+
+# Rewrite a hash file only when the content of its input files or its command changes
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@(sha256sum $(1); echo '$(2)' | sha256sum) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $(notdir $@) changed"; fi
+endef
+
+# SRAM view with the specified access energy
+$(BUILD)/sram.hash: FORCE
+	$(call hash_inputs,flow/sram_liberty.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib)
+$(SRAM_LIB): $(BUILD)/sram.hash
+	$(PYTHON) flow/sram_liberty.py $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $@
+
+# Synthesis
+$(BUILD)/synth.hash: $(BUILD)/sram.hash FORCE
+	$(call hash_inputs,$(DESIGN_FILES) $(wildcard $(addsuffix /*.vh,$(DESIGN_INCLUDES))) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(BUILD)/sram.hash,$(SYNTH_RUN))
+$(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.hash | $(SRAM_LIB)
+	@mkdir -p $(LOG)
+	rm -rf $(SYNTH_DIR)/sources
+	mkdir -p $(SYNTH_DIR)/sources
+	cp --parents $(DESIGN_FILES) $(wildcard $(addsuffix /*.vh,$(DESIGN_INCLUDES))) $(SYNTH_DIR)/sources
+	$(SYNTH_RUN) > $(LOG)/synth.log 2>&1 || (tail -20 $(LOG)/synth.log; exit 1)
+	@grep "FLOW-040\|SEQ-011" $(LOG)/synth.log || true
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Layout stages, each from the database of the one before
+STAGES := 1_1_floorplan 1_2_macros 1_3_pins 1_4_taps 1_5_power_grid 1_6_scan_swap \
+    2_1_place_global 2_2_scan_stitch 2_3_resize 3_1_clock_tree 3_2_repair_timing 4_1_route_global 4_2_route_detailed \
+    5_1_fill 5_2_final
+STAGE_SCRIPT_1_1_floorplan := flow/floorplan.tcl
+STAGE_SCRIPT_1_2_macros := flow/macros.tcl
+STAGE_SCRIPT_1_3_pins := flow/pins.tcl
+STAGE_SCRIPT_1_4_taps := flow/taps.tcl
+STAGE_SCRIPT_1_5_power_grid := flow/power_grid.tcl
+STAGE_SCRIPT_1_6_scan_swap := flow/scan_swap.tcl
+STAGE_SCRIPT_2_1_place_global := flow/place_global.tcl
+STAGE_SCRIPT_2_2_scan_stitch := flow/scan_stitch.tcl
+STAGE_SCRIPT_2_3_resize := flow/resize.tcl
+STAGE_SCRIPT_3_1_clock_tree := flow/clock_tree.tcl
+STAGE_SCRIPT_3_2_repair_timing := flow/repair_timing.tcl
+STAGE_SCRIPT_4_1_route_global := flow/route_global.tcl
+STAGE_SCRIPT_4_2_route_detailed := flow/route_detailed.tcl
+STAGE_SCRIPT_5_1_fill := flow/fill.tcl
+STAGE_SCRIPT_5_2_final := flow/final.tcl
+STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+# Give each stage its hash and its database
+define stage_rules
+$(BUILD)/$(1).hash: $(2) FORCE
+	$$(call hash_inputs,$$(STAGE_SCRIPT_$(1)) $$(STAGE_COMMON) $(2),$$(PNR_COMMAND))
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(3)
+	@mkdir -p $(LOG)
+	@echo "stage: $(1)"
+	STAGE_INPUT=$(3) STAGE_OUTPUT=$(BUILD)/$(1) SRAM_LIB=$(SRAM_LIB) \
+	    $$(PNR_RUN) $$(STAGE_SCRIPT_$(1)) > $(LOG)/$(1).log 2>&1 || (tail -30 $(LOG)/$(1).log; exit 1)
+	@test -f $$@
+endef
+$(eval $(call stage_rules,1_1_floorplan,$(BUILD)/synth.hash,$(SYNTH_DIR)/$(TOP).v))
+$(foreach index,$(wordlist 2,$(words $(STAGES)),$(shell seq 1 $(words $(STAGES)))),\
+    $(eval $(call stage_rules,$(word $(index),$(STAGES)),$(BUILD)/$(word $(shell expr $(index) - 1),$(STAGES)).hash,$(BUILD)/$(word $(shell expr $(index) - 1),$(STAGES)).odb)))
+
+place: $(BUILD)/2_2_scan_stitch.odb
+route: $(BUILD)/4_2_route_detailed.odb
+final: $(BUILD)/$(TOP).gds
+
+# GDS merged from the routed DEF
+$(BUILD)/gds.hash: $(BUILD)/5_2_final.hash FORCE
+	$(call hash_inputs,flow/merge_gds.py $(BUILD)/5_2_final.hash)
+$(BUILD)/$(TOP).gds: $(BUILD)/gds.hash | $(BUILD)/5_2_final.odb
+	$(KLAYOUT_PYTHON) flow/merge_gds.py $(BUILD)/5_2_final.def $@ > $(LOG)/gds.log 2>&1 || (tail -20 $(LOG)/gds.log; exit 1)
+
+# Pictures of the placed and the routed layout
+image: $(BUILD)/placed.png $(BUILD)/routed.png
+$(BUILD)/placed.png: $(BUILD)/2_2_scan_stitch.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/2_2_scan_stitch.def LAYOUT_IMAGE=$@ \
+	    openroad -exit -no_init flow/layout_image.tcl > $(LOG)/placed_image.log 2>&1
+$(BUILD)/routed.png: $(BUILD)/5_2_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/5_2_final.def LAYOUT_IMAGE=$@ \
+	    openroad -exit -no_init flow/layout_image.tcl > $(LOG)/routed_image.log 2>&1
+
+# Clock skew and insertion delay of the tree, placed and routed
+clock-report: $(BUILD)/3_2_repair_timing.odb $(BUILD)/5_2_final.odb
+	for stage in 3_2_repair_timing 5_2_final; do \
+	    STAGE_INPUT=$(BUILD)/$$stage.odb STAGE_OUTPUT=$(BUILD)/$$stage SRAM_LIB=$(SRAM_LIB) \
+	        $(PNR_REPORT) scripts/clock_report.tcl > $(LOG)/$$stage.clock.log 2>&1 || exit 1; \
+	    cat $(BUILD)/$$stage.clock.rpt; \
+	done
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+# The reference is read from the copy of the sources that synthesis took.
+equiv: $(BUILD)/2_2_scan_stitch.odb
+	EQUIV_TOP=$(TOP) EQUIV_DIR=$(BUILD)/equiv EQUIV_NETLIST=$(BUILD)/2_2_scan_stitch.v \
+	    EQUIV_SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_HINTS=$(SYNTH_DIR)/hints \
+	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
+	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
+
+# Floorplan and scan targets of the placed layout
+check-floorplan: $(BUILD)/2_2_scan_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/2_2_scan_stitch.def --settings flow/settings.tcl \
+	    --start $(BUILD)/1_1_floorplan.def --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Constraints and taps of the placed layout
+early: $(BUILD)/2_2_scan_stitch.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/2_2_scan_stitch.def --out $(BUILD)/signoff-early
+
+# Bump feed points for sign-off
+bumps: $(BUILD)/1_5_power_grid.odb
+	cp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
+
+# Flow checks for continuous integration
+ci: ci-bench ci-flow
+
+# Bench, mutants and coverage of the sign-off command on the sources
+ci-bench:
+	python3 tests/cases/generate.py --check
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+
+# Four-state run after reset
+four-state:
+	$(FOUR_STATE_RUN)
+ci-flow: place check-floorplan equiv early
+	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
+
+include scripts/checks.mk

@@ -1,0 +1,117 @@
+# Power grid of cep_top
+
+source flow/load.tcl
+
+# Join supply pins
+add_global_connection -net $supply_power -pin_pattern {^VDD$} -power
+add_global_connection -net $supply_ground -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power $supply_power -ground $supply_ground
+
+# Core grid from the rails up to the bump layer
+define_pdn_grid -name core_grid -pins {M9}
+add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
+foreach layer {M5 M6 M7 M8 M9} {
+    lassign [set strap_[string tolower $layer]] width pitch offset
+    add_pdn_stripe -grid core_grid -layer $layer -width $width -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+# Space the M6 to M7 and M8 to M9 cuts wider than the default arrays, which break the via spacing rules.
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core_grid -layers {M7 M8}
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# Bank grid of M5 straps over the M4 supply pins
+lassign $bank_strap_m5 width pitch offset
+define_pdn_grid -name bank_grid -macro -cells $sram_master -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+add_pdn_stripe -grid bank_grid -layer M5 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid bank_grid -layers {M4 M5}
+add_pdn_connect -grid bank_grid -layers {M5 M6}
+
+pdngen
+
+# Check that every supply pin reaches its net
+set open_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "power grid: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            incr open_pins
+        }
+    }
+}
+if {$open_pins} {
+    error "power grid: $open_pins supply pins unconnected"
+}
+foreach net_name [list $supply_power $supply_ground] {
+    check_power_grid -net $net_name -floorplanning
+}
+
+# Place the bumps
+# Each rail has a bump every 50 um both ways, and the ground bumps sit half a pitch off the power
+# bumps in both directions. The pattern is centred on the die. The feed points are where the rail's
+# M9 straps cross each bump's footprint.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set die_width [expr {double([$die dx]) / $units}]
+set die_height [expr {double([$die dy]) / $units}]
+set half_bump [expr {$bump_size / 2}]
+set columns [expr {int(floor(($die_width - $bump_size - $bump_pitch / 2) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $bump_size - $bump_pitch / 2) / $bump_pitch)) + 1}]
+set first_x [expr {($die_width - ($columns - 0.5) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 0.5) * $bump_pitch) / 2}]
+set sources {}
+foreach net_name [list $supply_power $supply_ground] shift {0.0 0.5} {
+    set start_x [expr {$first_x + $shift * $bump_pitch}]
+    set start_y [expr {$first_y + $shift * $bump_pitch}]
+    set net [[ord::get_db_block] findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [list [expr {double([$box xMin] + [$box xMax]) / 2 / $units}] \
+                    [expr {double([$box yMin]) / $units}] [expr {double([$box yMax]) / $units}]]
+            }
+        }
+    }
+    set points {}
+    set bumps 0
+    for {set column 0} {$column < $columns} {incr column} {
+        set bump_x [expr {$start_x + $column * $bump_pitch}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set bump_y [expr {$start_y + $row * $bump_pitch}]
+            set found 0
+            foreach strap $straps {
+                lassign $strap strap_x strap_low strap_high
+                if {abs($strap_x - $bump_x) > $half_bump} {
+                    continue
+                }
+                foreach offset [list [expr {-$half_bump / 2}] 0 [expr {$half_bump / 2}]] {
+                    set point_y [expr {$bump_y + $offset}]
+                    if {$point_y >= $strap_low && $point_y <= $strap_high} {
+                        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                        incr found
+                    }
+                }
+            }
+            if {!$found} {
+                error [format "power grid: no %s strap under the bump at %.3f %.3f" $net_name $bump_x $bump_y]
+            }
+            incr bumps
+        }
+    }
+    puts [format "power grid: %d %s bumps from %.3f %.3f, %d feed points" $bumps $net_name $start_x $start_y [llength $points]]
+    lappend sources "$net_name = \[\n    [join $points ",\n    "],\n\]"
+}
+
+# Write the feed points for sign-off
+set handle [open $stage_output.bumps.toml w]
+puts $handle "# Generated by flow/power_grid.tcl; make bumps copies it from the layout build"
+puts $handle "\[power.sources\]"
+puts $handle [join $sources "\n"]
+close $handle
+
+source flow/save.tcl

@@ -1,0 +1,90 @@
+# Layout settings of cep_top
+
+# Design
+set design_top cep_top
+set supply_power VDD
+set supply_ground VSS
+set thread_count 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L R SL}
+set sram_master fakeram_256x64
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+
+# Corners
+set corner_names {slow fast}
+set corner_files {SS FF}
+set mode_names {func shift}
+
+# Cells kept out of every step
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DHL* DLL* ICGx*DC*}
+# Setup repair alone may use SLVT, on late paths, to keep its share low.
+set sparing_cells {*_ASAP7_75t_SL}
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 1.4
+set core_margin 2.16
+set bank_channel 20.0
+set bank_gap 1.92
+set bank_halo 1.08
+set track_grid 0.432
+
+# Pins
+set north_pin_layers {M5 M7}
+set north_pin_pitch 0.55
+set west_pin_layers {M4 M6}
+set west_pin_pitch 0.5
+set pin_corner_gap 3.0
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 5.4 0.30}
+set strap_m6 {0.288 5.4 0.513}
+set strap_m7 {0.544 10.8 2.0}
+set strap_m8 {1.6 10.0 1.0}
+set strap_m9 {1.6 10.0 1.0}
+set bank_strap_m5 {0.12 1.92 0.48}
+set bump_pitch 50.0
+set bump_size 16.0
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set layer_rc_m8 0.0084
+set layer_rc_m9 0.0089
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Test logic
+set clock_select_cell AO22x2_ASAP7_75t_L
+set clock_select_inverter INVx2_ASAP7_75t_L
+
+# Placement
+set place_density 0.62
+set root_gate_patterns {*.u_root_gate.* u_cfg_clock_gate.*}
+set root_offset 6.0
+set scan_chain_count 8
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+
+# Repair
+set hold_margin 10
+set setup_margin 0
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set route_adjustment 0.25
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

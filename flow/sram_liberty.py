@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""SRAM Liberty with the specified access energy"""
+
+import argparse
+import re
+import sys
+
+PERIOD_NS = 0.943
+ACCESS_MW = 2.0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    args = parser.parse_args()
+
+    with open(args.source) as handle:
+        text = handle.read()
+
+    # Energy per access, split over the two clock edges
+    energy_pj = ACCESS_MW * PERIOD_NS
+    edge_pj = energy_pj / 2
+    print(f"sram liberty: {energy_pj:.4f} pJ an access, {edge_pj:.4f} pJ an edge")
+
+    # Put the whole access on the clock pin, whose gate opens only on an access
+    clock_start = text.index("pin(clk)")
+    clock_end = text.index("bus(rd_out)")
+    clock_text = text[clock_start:clock_end]
+    clock_text, count = re.subn(r'values \("[0-9.]+, [0-9.]+"\)', f'values ("{edge_pj:.4f}, {edge_pj:.4f}")', clock_text)
+    if count != 2:
+        sys.exit(f"sram liberty: expected 2 clock energy tables, found {count}")
+    text = text[:clock_start] + clock_text + text[clock_end:]
+
+    # Clear the signal pins' energy and the leakage, so the access energy stands alone
+    text, count = re.subn(r'values \("0\.013, 0\.013"\)', 'values ("0.0, 0.0")', text)
+    if count == 0:
+        sys.exit("sram liberty: no signal pin energy found")
+    text, leak_count = re.subn(r"(?m)^(\s*)cell_leakage_power : [0-9.]+;", r"\1cell_leakage_power : 0.0;", text)
+    if leak_count != 1:
+        sys.exit(f"sram liberty: expected 1 leakage figure, found {leak_count}")
+
+    with open(args.target, "w") as handle:
+        handle.write(text)
+    print(f"sram liberty: {count} signal tables cleared, written to {args.target}")
+
+
+if __name__ == "__main__":
+    main()
