@@ -1,0 +1,83 @@
+# Netlist checks of cep_top
+
+include tools/checks.mk
+
+.PHONY: checks check-bist check-scan check-power check-enables check-shares
+
+CHECK_DIR := build/checks
+CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
+
+# Layout under check, given without suffix; the routed one by default
+CHECK_LAYOUT ?= $(BUILD)/5_2_final
+CHECK_OUT = $(CHECK_DIR)/$(notdir $(CHECK_LAYOUT))
+
+# Cell models from the slow-corner Liberty of every flavor
+CHECK_CELL_LIBRARIES = $(foreach flavor,LVT RVT SLVT,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz)
+$(CHECK_CELLS): scripts/cell_models.py
+	@mkdir -p $(dir $@)
+	$(call CHECK_CELL_MODELS,$(CHECK_CELL_LIBRARIES),$(CHECK_DIR)/cells/logic_models.v) > $(CHECK_DIR)/cells/models.log 2>&1 \
+	    || (cat $(CHECK_DIR)/cells/models.log; exit 1)
+	$(PYTHON) scripts/cell_models.py --models $(CHECK_DIR)/cells/logic_models.v --out $@ $(CHECK_CELL_LIBRARIES)
+
+# Bench runs on the netlist and the RTL
+CHECK_BENCH = tb/fakeram_256x64_model.v tb/cep_tb.sv tb/cep_activity_tb.sv
+CHECK_NETLIST_SOURCES = -DNETLIST $(CHECK_CELLS) $(CHECK_LAYOUT).v $(CHECK_BENCH)
+CHECK_RTL_SOURCES = $(addprefix -I,$(DESIGN_INCLUDES)) $(CHECK_CELLS) $(DESIGN_FILES) $(CHECK_BENCH)
+CHECK_NETLIST_RUN = $(call CHECK_SIM_ZERO,cep_activity_tb,$(CHECK_NETLIST_SOURCES))
+CHECK_RTL_RUN = $(call CHECK_SIM,cep_activity_tb,$(CHECK_RTL_SOURCES))
+CHECK_VERILATOR_BENCH = $(CHECK_OUT)/verilator/cep_activity_tb
+
+# Build the netlist bench in the sign-off's simulator, which takes about ten minutes
+$(CHECK_VERILATOR_BENCH): $(CHECK_CELLS) $(CHECK_LAYOUT).v $(CHECK_BENCH)
+	@mkdir -p $(CHECK_OUT)
+	@echo "checks: building the netlist bench of $(CHECK_LAYOUT).v, log $(CHECK_OUT)/verilator.log"
+	$(call CHECK_VERILATE,cep_activity_tb,$(CHECK_OUT)/verilator,$(CHECK_NETLIST_SOURCES)) \
+	    > $(CHECK_OUT)/verilator.log 2>&1 || (tail -20 $(CHECK_OUT)/verilator.log; exit 1)
+
+# March test on the netlist
+check-bist: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS)
+	$(PYTHON) scripts/check_bist.py --netlist $(CHECK_LAYOUT).v --out $(CHECK_OUT)/bist \
+	    --runner "verilator=$(CHECK_VERILATOR_BENCH)" --runner "simulator=$(CHECK_NETLIST_RUN)"
+
+# Bank enables of the netlist against the RTL, and their rates at full load
+check-enables: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS)
+	$(PYTHON) scripts/check_enables.py --netlist $(CHECK_LAYOUT).v --out $(CHECK_OUT)/enables \
+	    --rtl "rtl=$(CHECK_RTL_RUN)" \
+	    --runner "verilator=$(CHECK_VERILATOR_BENCH)" --runner "simulator=$(CHECK_NETLIST_RUN)"
+
+# Standard-cell power of the full, partial and idle runs at the slow corner
+# The ratios are the specification's targets. Parasitics come from the layout when no SPEF is given.
+CHECK_SPEF ?=
+CHECK_ACTIVITY_SCOPE ?= cep_activity_tb.bench.dut
+CHECK_IDLE_MAX_PCT := 15
+CHECK_PARTIAL_MAX_PCT := 40
+check-power: $(CHECK_CELLS)
+	$(PYTHON) scripts/check_power.py --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/power \
+	    --runner "simulator=$(CHECK_NETLIST_RUN)" --activity '$(CHECK_SIM_ACTIVITY)' \
+	    --activity-scope $(CHECK_ACTIVITY_SCOPE) --layout-run "$(CHECK_LAYOUT_RUN)" \
+	    --sram-lib $(SRAM_LIB) --spef "$(CHECK_SPEF)" \
+	    --idle-max-pct $(CHECK_IDLE_MAX_PCT) --partial-max-pct $(CHECK_PARTIAL_MAX_PCT)
+
+# Shift through every chain
+check-scan: $(CHECK_CELLS)
+	$(PYTHON) scripts/check_scan.py --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/scan \
+	    --layout-run "$(CHECK_LAYOUT_RUN)" \
+	    --runner "simulator=$(call CHECK_SIM,cep_scan_tb,$(CHECK_CELLS) tb/fakeram_256x64_model.v $(CHECK_LAYOUT).v tb/cep_scan_tb.sv)"
+
+# Clock-gated flops and SLVT share against the specification's targets, and utilization
+CHECK_GATED_MIN_PCT := 90
+CHECK_SLVT_MAX_PCT := 28
+check-shares:
+	@test -f $(CHECK_LAYOUT).odb || (echo "shares: FAIL, $(CHECK_LAYOUT).odb is missing"; exit 1)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_GATED_MIN_PCT=$(CHECK_GATED_MIN_PCT) CHECK_SLVT_MAX_PCT=$(CHECK_SLVT_MAX_PCT) \
+	    $(CHECK_LAYOUT_RUN) scripts/netlist_shares.tcl
+
+# Every netlist check; make -k runs each to its end
+checks: check-shares check-scan check-power check-enables check-bist
+# Run them one at a time, since each takes four threads
+.NOTPARALLEL: checks

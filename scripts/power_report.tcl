@@ -1,0 +1,76 @@
+# Standard-cell power of the bench's runs
+
+source flow/settings.tcl
+set_thread_count 4
+set layout $::env(CHECK_LAYOUT)
+set report_file $::env(CHECK_POWER_REPORT)
+puts "power: reading $layout.odb"
+read_db $layout.odb
+
+# Read the slow corner, with the run-time SRAM view that carries the specified access energy
+set library_dir $platform_dir/lib/NLDM
+foreach flavor $vt_flavors {
+    foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
+        read_liberty $library_dir/asap7sc7p5t_[string map [list % ${flavor}VT_SS_nldm] $group]
+    }
+}
+read_liberty $::env(CHECK_SRAM_LIB)
+read_sdc constraints/${design_top}_func.sdc
+
+# Take parasitics from a given SPEF, else extract the routed wires, else estimate from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed
+    }
+}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "SPEF $::env(CHECK_SPEF)"
+} elseif {$routed} {
+    # Write and read back the extraction, since some sessions time only what read_spef brings
+    define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef_file [file rootname $report_file].spef
+    write_spef $spef_file
+    read_spef $spef_file
+    set parasitics "extracted from $routed routed nets into $spef_file"
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, no routed nets"
+}
+puts "power: parasitics $parasitics"
+report_parasitic_annotation
+
+# Report each run's activity
+# design_power gives internal, switching, leakage and total for the groups total, sequential,
+# combinational, clock, macro and pad, so standard cells are the total less macros and pads.
+set handle [open $report_file w]
+puts $handle "run\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tmacro_mw\tannotated_pct"
+foreach {run activity} $::env(CHECK_ACTIVITY) {
+    puts "power: reading the activity of $run"
+    read_saif -scope $::env(CHECK_ACTIVITY_SCOPE) $activity
+    sta::with_output_to_variable text { report_activity_annotation }
+    if {![regexp {saif\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> unannotated]} {
+        puts "power: FAIL, the activity annotation of $run cannot be read"
+        exit 1
+    }
+    set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+    set power [sta::design_power [sta::cmd_scene]]
+    set cells {}
+    foreach index {0 1 2 3} {
+        set total [lindex $power $index]
+        set macro [lindex $power [expr {16 + $index}]]
+        set pad [lindex $power [expr {20 + $index}]]
+        lappend cells [expr {1000.0 * ($total - $macro - $pad)}]
+    }
+    set macro_mw [expr {1000.0 * [lindex $power 19]}]
+    puts $handle [join [concat $run [lmap value $cells {format %.4f $value}] [format %.4f $macro_mw] [format %.1f $annotated_pct]] "\t"]
+    puts [format "power: %s standard cells %.3f mW, macros %.3f mW, %.1f%% of pins annotated" \
+        $run [lindex $cells 3] $macro_mw $annotated_pct]
+    report_power -digits 4
+    report_power -highest_power_instances 20
+}
+close $handle
+puts "power: written to $report_file"
