@@ -23,7 +23,7 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
      - With an occupancy enable at 0 from a random start, egress's ``tvalid`` flop never sees its synchronous reset and a spurious match leaves. A configuration reset with the bus idle keeps the old pattern.
      - serious
      - Each domain's registered reset is ORed into every root and leaf enable, resets last at least four core cycles, and the bucket clear sequence always runs.
-     - Gate-level runs from random starts, the four-state simulation after reset, bench runs ``core_reset`` and ``cfg_reset``
+     - Gate-level runs from random starts, the four-state simulation after reset, bench runs ``core_reset`` and ``config_reset``
    * - R3
      - A ``cfg_phase`` that marks the cycle ending on a 530 MHz edge puts ``cfg_clk`` one core cycle late, leaving 15 ps for every AXI4-Lite path, which neither timing nor a zero-delay simulation shows.
      - serious
@@ -38,7 +38,7 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
      - Results depend on timing that an untimed model can't see, through the tick, through a window raised while entries wait, and through purge.
      - serious
      - The tick is defined exactly, the model takes each event's idle gap, locked registers refuse writes unless matching is disabled and the engine empty, enabling clears the bucket state, and the overwrite counter is checked within bounds.
-     - Bench runs ``late_tick``, ``config_access``
+     - Bench runs ``late_tick``, ``registers``, ``backpressure``
    * - R6
      - BIST started with items in flight takes the banks from them, so a probe reads march data or a good bank fails.
      - serious
@@ -88,7 +88,7 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
      - A configuration reset alone returns the pattern registers to their defaults under items in flight, so a waiting partial match either leaves as a false match or a finished match is lost, whatever the default length.
      - serious
      - A configuration reset also discards every item and group held in ingress, the queues and the nodes, while a match beat already offered stays until it is accepted.
-     - Bench run ``cfg_reset``
+     - Bench run ``config_reset``
    * - S5
      - CRC-32 is linear, so its seed XORs one constant into every hash. Which keys share a bucket or a tag, and therefore every match and counter, is the same for every seed, and the seed gives no protection against keys chosen to collide.
      - minor

@@ -178,7 +178,14 @@ Floorplan
 ---------
 
 The core is a rectangle of about 1.4:1 with its long edge north, at 53% starting utilization of cells and macros.
-Its exact outline follows the first synthesis and is fixed at RTL freeze.
+Its outline follows the synthesis at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that paces the purge scanner.
+At that point synthesis gives 50,971 cells with ``EMIT_DEPTH`` at 8, and 53% starting utilization gives a core of 212.544 x 151.740 um (32,251 um2) inside a die of 216.864 x 156.060 um (33,844 um2).
+From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 .. list-table:: Planned sizes
    :header-rows: 1
@@ -190,14 +197,14 @@ Its exact outline follows the first synthesis and is fixed at RTL freeze.
      - 12 x 16.72 x 42.0 um
      - 8,427 um2
    * - Standard-cell area
-     - First synthesis
-     - about 9,300 um2
+     - Synthesis at RTL freeze, 50,971 cells
+     - 8,465 um2
    * - Core area
      - (macros + cells) / 0.53
-     - about 33,500 um2
+     - 32,251 um2
    * - Core outline
      - 1.4:1
-     - about 215 x 155 um
+     - 212.544 x 151.740 um
    * - North pin pitch
      - 388 pins over about 213 um
      - 0.55 um
@@ -205,8 +212,8 @@ Its exact outline follows the first synthesis and is fixed at RTL freeze.
      - two columns of 16.72 um and a 20 um channel, two banks high
      - about 53.4 x 84 um
    * - Scan chain length
-     - flops / 8
-     - about 1,750
+     - 15,179 flops / 8
+     - 1,897 or 1,898
 
 The banks sit in three groups of four along the south edge, flush with the core edge: node 1 south-east, node 2 in the middle and node 3 south-west, so the data flows west from the input pins to the output pins.
 A group is two columns of two banks.

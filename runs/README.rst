@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something.
+Timing is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% OCV, the SRAM's 10% derate and 28 ps of setup uncertainty, and hold is the worst of the slow and fast corners.
+The flow's own figures come from its stage reports, and the sign-off figures from ``report.json`` of the named run.
+A record beside this table gives the cause and the fix for each run that changed the design or the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - r01
+     - e4751e6
+     - synthesis, EMIT_DEPTH 8
+     - -3 (estimate)
+     -
+     -
+     -
+     -
+     - 8,436
+     - 50,564
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - 3671539
+     - final GDS
+     - +32.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,503
+     - 62,822
+     - ``r02_first_layout.rst``
+   * - r03
+     - 3671539
+     - whole sign-off of r02
+     - +32.6 (flow)
+     - 0
+     - +7.4 (flow)
+     -
+     - 0
+     - 10,503
+     - 62,822
+     - ``r03_first_signoff.rst``
+   * - r04
+     - 04da5f2
+     - final GDS, power check
+     - +32.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 10,647
+     - 64,331
+     - ``r04_power_fix.rst``
