@@ -22,15 +22,16 @@ def split_runner(text):
     return name, shlex.split(command)
 
 
-def run(command, log_path, timeout, label):
-    """Run one simulation into its log and return its exit status and output."""
+def run(command, log_path, timeout, label, environment=None):
+    """Run one simulation or layout session into its log and return its exit status and output."""
     print(f"{label}: running, log {log_path}", flush=True)
     start = time.monotonic()
     with open(log_path, "w") as log:
         log.write("# " + " ".join(shlex.quote(word) for word in command) + "\n")
         log.flush()
         try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+            status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
         except OSError as error:

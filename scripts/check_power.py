@@ -5,7 +5,6 @@ import argparse
 import csv
 import os
 import shlex
-import subprocess
 import sys
 
 import bench_sim
@@ -74,16 +73,11 @@ environment = dict(os.environ, CHECK_LAYOUT=arguments.layout, CHECK_POWER_REPORT
                    CHECK_ACTIVITY_SCOPE=arguments.activity_scope.replace(".", "/"))
 log_path = os.path.join(arguments.out, "power_report.log")
 print(f"power: reporting on {arguments.layout}.odb, log {log_path}", flush=True)
-with open(log_path, "w") as log:
-    try:
-        status = subprocess.run(shlex.split(arguments.layout_run) + ["scripts/power_report.tcl"], env=environment,
-                                stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
-    except subprocess.TimeoutExpired:
-        status = "time-out"
-with open(log_path) as log:
-    for line in log:
-        if line.startswith("power:"):
-            print(line.rstrip())
+status, text = bench_sim.run(shlex.split(arguments.layout_run) + ["scripts/power_report.tcl"], log_path,
+                             arguments.timeout, "power report", environment)
+for line in text.splitlines():
+    if line.startswith("power:"):
+        print(line)
 if status != 0 or not os.path.exists(report):
     print(f"power: FAIL, the power report ended with status {status}")
     sys.exit(1)

@@ -6,7 +6,6 @@ import csv
 import os
 import re
 import shlex
-import subprocess
 import sys
 
 import bench_sim
@@ -30,17 +29,12 @@ if not arguments.chains:
         os.remove(chains)
     log_path = os.path.join(arguments.out, "chains.log")
     print(f"scan: tracing the chains of {arguments.layout}.odb, log {log_path}", flush=True)
-    with open(log_path, "w") as log:
-        environment = dict(os.environ, CHECK_LAYOUT=arguments.layout, CHECK_CHAINS=chains)
-        try:
-            status = subprocess.run(shlex.split(arguments.layout_run) + ["scripts/scan_chains.tcl"], env=environment,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
-        except subprocess.TimeoutExpired:
-            status = "time-out"
-    with open(log_path) as log:
-        for line in log:
-            if line.startswith("scan chains:"):
-                print(line.rstrip())
+    environment = dict(os.environ, CHECK_LAYOUT=arguments.layout, CHECK_CHAINS=chains)
+    status, text = bench_sim.run(shlex.split(arguments.layout_run) + ["scripts/scan_chains.tcl"], log_path,
+                                 arguments.timeout, "scan chains", environment)
+    for line in text.splitlines():
+        if line.startswith("scan chains:"):
+            print(line)
     if status != 0 or not os.path.exists(chains):
         print(f"scan: FAIL, the chains of {arguments.layout} cannot be traced (status {status})")
         sys.exit(1)
