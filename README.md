@@ -29,7 +29,7 @@ Run records are in `runs/`.
 | Event-to-match latency | at most 10 cycles | 9 | bench, 04da5f2 |
 | SRAM enable check | no enable without an access | clean, traces equal to the RTL's | r02 on 3671539, own script |
 | March BIST on the final netlist | passes | PASS | r02 on 3671539, own script |
-| Scan shift through eight chains | passes | PASS, 1,894 or 1,895 flops a chain | r02 on 3671539, own script |
+| Scan shift through eight chains | passes | PASS, 1,897 or 1,898 flops a chain | r04 on 04da5f2, own script |
 
 ## What is closed and what is open
 
@@ -43,7 +43,7 @@ Open, listed in `signoff/pending`:
 - `electrical:port_buffers`: 49 inputs meet logic with no buffer.
 - `record`: no whole run with `--record` yet.
 
-Not yet run on the r04 layout: a whole sign-off run, the BIST, scan and enable checks on its netlist, and the `[[allow]]` entry for the ignored address and strobe inputs.
+Not yet run on the r04 layout: a whole sign-off run, the BIST and enable checks on its netlist, and the `[[allow]]` entry for the ignored address and strobe inputs.
 The new clock gates of r04 are not yet placed near the clock root.
 The hand-off views beyond the GDS and the netlist (LEF abstract, Liberty model, SPEF and SDC targets in the Makefile), the IR maps and the integration notes are not written yet.
 
