@@ -16,7 +16,7 @@ DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc)
 
 include tools/tools.mk
 
-.PHONY: all synth place route final image clock-report equiv check-floorplan early bumps ci ci-bench ci-flow four-state clean-flow FORCE
+.PHONY: all synth place route final image clock-report equiv check-floorplan early bumps ci ci-bench ci-flow four-state signoff clean-flow FORCE
 all: final image
 
 # Rewrite a hash file only when the content of its input files or its command changes
@@ -143,6 +143,30 @@ four-state:
 	$(FOUR_STATE_RUN)
 ci-flow: place check-floorplan equiv early
 	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
+
+# Whole sign-off from the sources: the layout to GDS, the sign-off command and the own checks
+# Each part runs to its end, so that the summary lists every miss; make signoff SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := four-state clock-report check-shares check-scan check-power check-enables check-bist
+signoff: final image
+	@mkdir -p build/signoff
+	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
+	@echo "signoff: whole run, log build/signoff/$(TOP).log"
+	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff/$(TOP).log 2>&1; \
+	    echo "sign-off command: exit $$?, $$(tail -1 build/signoff/$(TOP).log)" >> $(SIGNOFF_SUMMARY)
+	@for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: make $$check, log build/signoff/$$check.log"; \
+	    if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	        echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
+	    else \
+	        echo "$$check: FAIL, see build/signoff/$$check.log" >> $(SIGNOFF_SUMMARY); \
+	    fi; \
+	done
+	@cat $(SIGNOFF_SUMMARY)
+	@grep -q "SIGNOFF PASS" $(SIGNOFF_SUMMARY) && ! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -6,6 +6,17 @@ set stage_input $::env(STAGE_INPUT)
 set stage_output $::env(STAGE_OUTPUT)
 puts "stage: $stage_input -> $stage_output"
 
+# Load one corner alone where a view asks for it
+# With both corners in one session, a timing view of the fast corner gets the slow clock-to-output.
+if {[info exists ::env(STAGE_CORNER)]} {
+    set index [lsearch -exact $view_corner_names $::env(STAGE_CORNER)]
+    if {$index < 0} {
+        error "load: no corner $::env(STAGE_CORNER) among $view_corner_names"
+    }
+    set corner_names [lindex $view_corner_names $index]
+    set corner_files [lindex $view_corner_files $index]
+}
+
 # Read the kit's views
 read_lef $tech_lef
 foreach flavor $vt_flavors {
@@ -59,6 +70,15 @@ set_layer_rc -layer M9 -resistance $layer_rc_m9
 
 # Bar SLVT but from setup repair
 set_dont_use [concat $dont_use_cells $sparing_cells]
+
+# Repair setup with SLVT allowed
+# Lifting the bar on SLVT lifts it on the SLVT masters of the barred list too, so that list is barred again.
+proc repair_setup {} {
+    unset_dont_use $::sparing_cells
+    set_dont_use $::dont_use_cells
+    repair_timing -setup -setup_margin $::setup_margin
+    set_dont_use $::sparing_cells
+}
 
 # Stop at an unconstrained endpoint, a missing delay or an unclocked register in any mode
 proc check_constraints {} {

@@ -7,9 +7,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners in both modes
-unset_dont_use $sparing_cells
-repair_timing -setup -setup_margin $setup_margin
-set_dont_use $sparing_cells
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize

@@ -1,6 +1,30 @@
 # Resize and legalize cep_top
 
 source flow/load.tcl
+
+# Buffer the inputs
+# Each input but the clocks gets one buffer at its pin, so that no logic gate takes the
+# outside wire; the constant test controls too, which buffer_ports would leave out.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_property $port name]
+    set term [$block findBTerm $name]
+    set net [$term getNet]
+    if {$name in $clock_ports || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($units)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($units)}]
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    lappend port_buffers $buffer
+}
+set_dont_touch $port_buffers
+puts "resize: [llength $port_buffers] input buffers"
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
@@ -18,9 +42,7 @@ foreach mode $mode_names value {0 1} {
 set_mode [lindex $mode_names 0]
 
 # Repair setup before the tree
-unset_dont_use $sparing_cells
-repair_timing -setup -setup_margin $setup_margin
-set_dont_use $sparing_cells
+repair_setup
 
 # Legalize
 detailed_placement

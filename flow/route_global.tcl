@@ -11,9 +11,7 @@ global_route -congestion_report_file $stage_output.congestion.rpt -verbose
 # Repair timing on the routes and route what changed
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_dont_use $sparing_cells
-repair_timing -setup -setup_margin $setup_margin
-set_dont_use $sparing_cells
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

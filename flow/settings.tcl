@@ -18,6 +18,9 @@ set row_height 0.270
 # Corners
 set corner_names {slow fast}
 set corner_files {SS FF}
+# Hand-off views take the typical corner too, one corner a session.
+set view_corner_names {slow typical fast}
+set view_corner_files {SS TT FF}
 set mode_names {func shift}
 
 # Cells kept out of every step
@@ -66,7 +69,7 @@ set clock_select_inverter INVx2_ASAP7_75t_L
 
 # Placement
 set place_density 0.62
-set root_gate_patterns {*.u_root_gate.* u_cfg_clock_gate.*}
+set root_gate_patterns {*.u_root_gate.* *.u_queue_gate.* *.u_state_gate.* u_ingress.u_time_gate.* u_cfg_clock_gate.*}
 set root_offset 6.0
 set scan_chain_count 8
 
@@ -75,9 +78,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 
+# Port buffers
+# Every input but the two clocks meets one buffer at its pin.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_ports {clk test_clk}
+
 # Repair
-set hold_margin 10
-set setup_margin 0
+set hold_margin 20
+set setup_margin 15
 set hold_buffer BUFx2_ASAP7_75t_L
 
 # Routing
