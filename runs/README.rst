@@ -64,3 +64,47 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,647
      - 64,331
      - ``r04_power_fix.rst``
+   * - r05
+     - 04da5f2
+     - final GDS, port buffers
+     - +90.6
+     - 0
+     - +8.4
+     - 0
+     - 3
+     - 10,653
+     - 64,223
+     - ``r05_port_buffers.rst``
+   * - r06
+     - 04da5f2
+     - final GDS, barred list kept
+     - +5.0
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 10,741
+     - 64,617
+     - ``r05_port_buffers.rst``
+   * - r07
+     - 04da5f2
+     - final GDS, repair margins
+     - +35.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 11,024
+     - 68,266
+     - ``r05_port_buffers.rst``
+   * - r08
+     - 04da5f2
+     - whole sign-off of r07, SIGNOFF PASS
+     - +43.2 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 10,888 (sign-off)
+     - 68,266
+     - ``r08_signoff_pass.rst``

@@ -7,9 +7,9 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 64,000 cel
 
 ![Routed layout of cep_top](doc/images/cep_top_routed.png)
 
-**Status: not signed off.**
-The last whole sign-off run (r03) ended in SIGNOFF FAIL with 26 checks passed and three failed, and it was made on the layout before the power fix of r04.
-No whole run has been made on the current RTL.
+**Status: signed off.**
+The whole sign-off run r08 (`make signoff` at commit 6434d05, RTL of commit 04da5f2, on the r07 layout) ended in SIGNOFF PASS with 28 checks passed and six not applicable, and every own check passed.
+Its figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -18,34 +18,33 @@ Run records are in `runs/`.
 
 | Target | Limit | Result | Run, RTL commit |
 |---|---|---|---|
-| Setup, both modes, every corner | slack >= 0 | +45.9 ps (sign-off); +32.3 ps (flow report) | r03 on 3671539; r04 on 04da5f2 |
-| Hold, both modes, SS and FF | slack >= 0 | +1.4 ps (sign-off); +9.9 ps (flow report) | r03 on 3671539; r04 on 04da5f2 |
-| Idle standard-cell power | at most 15% of full load | 10.7% (1.56 of 14.58 mW) | r04 on 04da5f2, own script |
-| Partial-load standard-cell power | at most 40% of full load | 34.1% (4.97 of 14.58 mW) | r04 on 04da5f2, own script |
-| Flops behind clock gates | at least 90% | 99.6% | r04 on 04da5f2, own script |
-| SLVT share of cells | at most 28% | 6.8% | r04 on 04da5f2, own script |
-| Static IR drop at full-load power | at most 2.4% per rail | 0.90% (estimate, SRAM energy from the specification) | r03 on 3671539 |
-| Sustained rate | at most 2.0 cycles per event | 2.0 | bench, 04da5f2 |
-| Event-to-match latency | at most 10 cycles | 9 | bench, 04da5f2 |
-| SRAM enable check | no enable without an access | clean, traces equal to the RTL's | r02 on 3671539, own script |
-| March BIST on the final netlist | passes | PASS | r02 on 3671539, own script |
-| Scan shift through eight chains | passes | PASS, 1,897 or 1,898 flops a chain | r04 on 04da5f2, own script |
+| Setup, both modes, every corner | slack >= 0 | +43.2 ps | r08 |
+| Hold, both modes, every corner | slack >= 0 | +9.2 ps | r08 |
+| Idle standard-cell power | at most 15% of full load | 10.9% (1.61 of 14.78 mW) | r08, own script |
+| Partial-load standard-cell power | at most 40% of full load | 34.3% (5.07 of 14.78 mW) | r08, own script |
+| Flops behind clock gates | at least 90% | 99.6% | r08, own script |
+| SLVT share of cells | at most 28% | 3.2% | r08, own script |
+| Static IR drop at full-load power | at most 2.4% per rail | VDD 0.74%, VSS 0.73% (estimate, SRAM energy from the specification) | r08 |
+| Sustained rate | at most 2.0 cycles per event | 2.0 | r08 bench |
+| Event-to-match latency | at most 10 cycles | 9 | r08 bench |
+| SRAM enable check | no enable without an access | clean, traces equal to the RTL's | r08, own script |
+| March BIST on the final netlist | passes | PASS | r08, own script |
+| Scan shift through eight chains | passes | PASS, 1,897 or 1,898 flops a chain | r08, own script |
+| Four-state run after reset | no unknown control output | PASS | r08, own script |
+
+Total power at the slow corner in the full-load run is 24.03 mW with the SRAMs (r08).
+The clock tree of `clk` has a mean insertion delay of 350.8 ps at the slow corner with a spread of 38.1 ps at the flops (r08, `make clock-report`).
 
 ## What is closed and what is open
 
 The RTL is frozen at commit 04da5f2, with a die of 216.864 x 156.060 um (33,844 um2) and a core of 212.544 x 151.740 um at 53% starting utilization.
+The layout of r07 has 68,266 cells without fill at 60.3% utilization, with no overflow and no router violation.
+`signoff/pending` is empty.
 
+Still open:
 
-Closed on the current RTL: the bench (twelve runs), mutants (26 of 30 and 15 of 20), coverage, the four-state run after reset, the power ratios, gated-flop and SLVT shares, and a routed layout with no overflow and no router violation.
-
-Open, listed in `signoff/pending`:
-
-- `electrical:port_buffers`: 49 inputs meet logic with no buffer.
-- `record`: no whole run with `--record` yet.
-
-Not yet run on the r04 layout: a whole sign-off run, the BIST and enable checks on its netlist, and the `[[allow]]` entry for the ignored address and strobe inputs.
-The new clock gates of r04 are not yet placed near the clock root.
-The hand-off views beyond the GDS and the netlist (LEF abstract, Liberty model, SPEF and SDC targets in the Makefile), the IR maps and the integration notes are not written yet.
+- Nine mutants survive (26 of 30 and 15 of 20 caught, above the bars), and the testbench has not yet got better tests for them. They are listed in `runs/r08_signoff_pass.rst`.
+- The hand-off views beyond the GDS and the netlist (LEF abstract, Liberty model per corner, SPEF and SDC targets in the Makefile), the own IR maps of both rails, the pin-order table and the integration notes are not committed yet.
 
 ## Using the repository
 
@@ -59,6 +58,7 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks, 
 | `make clock-report` | Skew and insertion delay of each clock |
 | `make checks` | Own checks on the routed netlist: BIST, scan, enables, power, shares |
 | `make four-state` | Four-state run after reset |
+| `make signoff` | Whole sign-off and every own check, with a summary in `build/signoff/summary.txt` |
 | `make equiv`, `early`, `check-floorplan` | The CI checks of the placed layout |
 
 `make all` rebuilds every result from the committed files.
