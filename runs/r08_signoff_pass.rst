@@ -41,4 +41,4 @@ The own checks that the target runs after the command all passed on the same lay
 Clock insertion delay on the routed layout at the slow corner is 350.8 ps on average at the flops of ``clk``, with a spread of 38.1 ps, and 358.6 ps at the SRAMs.
 At the fast corner the mean is 208.0 ps with a spread of 20.1 ps.
 
-Nine mutants still survive, the same as before this run, and the testbench has not yet been extended for them: 20, 24, 27 and 28 of the whole draw and 90, 96, 97, 102 and 106 of the control draw (see `mutants/mutants.csv` of the run).
+Nine mutants still survive, the same as before this run, and the testbench has not yet been extended for them: 20, 24, 27 and 28 of the whole draw and 90, 96, 97, 102 and 106 of the control draw (see ``mutants/mutants.csv`` of the run).
