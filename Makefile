@@ -16,7 +16,7 @@ DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc)
 
 include tools/tools.mk
 
-.PHONY: all synth place route final image clock-report equiv check-floorplan early bumps ci ci-bench ci-flow four-state signoff clean-flow FORCE
+.PHONY: all synth place route final image clock-report equiv check-floorplan early bumps ci ci-bench ci-flow four-state signoff clean-flow views ir-maps FORCE
 all: final image
 
 # Rewrite a hash file only when the content of its input files or its command changes
@@ -174,3 +174,4 @@ clean-flow:
 FORCE:
 
 include scripts/checks.mk
+include flow/views.mk

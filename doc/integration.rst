@@ -1,0 +1,425 @@
+Danang-CEP integration notes
+============================
+
+These notes tell you how to place ``cep_top`` in a chip and how to read its views.
+The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
+Every figure below comes from the r07 layout, the one that the whole sign-off run r08 passed.
+
+Views
+-----
+
+``make views`` writes the views of the routed layout into ``build/flow/views/``, and ``make ir-maps`` writes the IR drop of both rails into ``build/flow/views/ir/``.
+Each timing model comes from a router session that loads its corner alone, and each target stops when a session ends with an error or a file is missing or empty.
+To write the views of another layout, give ``VIEW_LAYOUT`` its database path without suffix, ``VIEW_SRAM_LIB`` the SRAM view that it was made with, ``VIEW_DIR`` the folder to write and ``VIEW_NAME`` the name that the IR maps carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Size on r07
+   * - ``cep_top.gds``
+     - Layout with the kit's cells merged in, the flow's own GDS
+     - 92.0 MB
+   * - ``cep_top.lef``
+     - Abstract with 519 pins and a blockage over the whole die on M1 to M9
+     - 91 kB
+   * - ``cep_top_slow.lib``
+     - Timing model at SS, 0.63 V, 100 C
+     - 1.38 MB
+   * - ``cep_top_typical.lib``
+     - Timing model at TT, 0.70 V, 25 C
+     - 1.39 MB
+   * - ``cep_top_fast.lib``
+     - Timing model at FF, 0.77 V, 0 C
+     - 1.37 MB
+   * - ``cep_top.v``
+     - Routed netlist without taps, fillers and decaps
+     - 8.4 MB
+   * - ``cep_top.pg.v``
+     - Routed netlist of every cell, with supply pins, for LVS and power-aware simulation
+     - 16.0 MB
+   * - ``cep_top.spef``
+     - Extracted parasitics of every routed net, with couplings
+     - 80.2 MB
+   * - ``cep_top.func.sdc``, ``cep_top.shift.sdc``
+     - Constraints of the two modes as read on the layout
+     - 236 kB each
+   * - ``cep_top_pins.csv``
+     - Pin order, a copy of which stands in ``doc/cep_top_pins.csv``
+     - 26 kB
+   * - ``ir/cep_top.ir.tsv``
+     - Worst and mean drop of each rail, with the power that made it
+     - 195 bytes
+   * - ``ir/cep_top.VDD.voltage.csv``, ``ir/cep_top.VSS.voltage.csv``
+     - Voltage at the supply pin of every instance
+     - 7.5 MB each
+   * - ``ir/ir_VDD.png``, ``ir/ir_VSS.png``
+     - Maps of the drop, copies of which stand in ``doc/images``
+     - 38 kB each
+
+The timing models describe mode ``func``.
+The SDC files were written by the router after it read the committed constraints on the layout.
+The committed files measure the port budgets from the clock tree's mean arrival, and the written ones name the register that stands for that arrival in each ``set_input_delay`` and ``set_output_delay`` (``-reference_pin``), so you can read them without the script that the committed files source.
+The netlist copies and the SPEF name the layout's own instances, and the SPEF holds the one model of the kit's extraction rules, which serves every corner.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Period
+     - Mode
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 943 ps
+     - func
+     - Core clock through the clock mux
+   * - ``clk``
+     - ``cfg_clk``
+     - 1886 ps
+     - func
+     - Made inside from edges 1, 2 and 5 of ``clk`` by the configuration clock gate, enabled by the registered ``cfg_phase``
+   * - ``test_clk``
+     - ``test_clk``
+     - 10 ns
+     - shift
+     - Scan shift clock, selected at the clock root while ``test_mode`` is 1
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
+Inside the block, ``clk`` reaches the flops 350.8 ps after the pin on average at the slow corner, with a spread of 38.1 ps, and the SRAMs 358.6 ps after it.
+At the fast corner the mean is 208.0 ps with a spread of 20.1 ps.
+The timing models carry the same tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 283 to 341 ps at the slow corner and 172 to 201 ps at the fast one for a sharp edge at the pin.
+
+Both resets are synchronous and active low, and each is registered at its pin.
+``rst_n`` acts on ``clk`` and must last at least four core cycles.
+``s_axil_aresetn`` acts on ``cfg_clk``, shares the AXI4-Lite budget and must last at least two configuration cycles.
+Drive ``cfg_phase`` high in each core cycle that begins on a rising edge of your 530 MHz configuration clock, as the Danang-CEP interface states under Configuration clock.
+
+Port budgets
+------------
+
+The constraints give each port the following time outside the block in mode ``func``.
+Each delay counts from the mean arrival of its clock at the block's registers, so the outside time begins where the inside tree ends.
+Outputs see a load of 10 fF and inputs a ``BUFx2_ASAP7_75t_L`` driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Outside, late (ps)
+     - Outside, early (ps)
+   * - ``s_axis_evt_tdata``, ``s_axis_evt_tvalid``
+     - in
+     - ``clk``
+     - 380
+     - 0
+   * - ``s_axis_evt_tready``
+     - out
+     - ``clk``
+     - 380
+     - 0
+   * - ``m_axis_match_tdata``, ``m_axis_match_tvalid``
+     - out
+     - ``clk``
+     - 420
+     - 0
+   * - ``m_axis_match_tready``
+     - in
+     - ``clk``
+     - 420
+     - 0
+   * - ``s_axil_*`` inputs, ``s_axil_aresetn`` included
+     - in
+     - ``cfg_clk``
+     - 900
+     - 0
+   * - ``s_axil_*`` outputs
+     - out
+     - ``cfg_clk``
+     - 900
+     - 0
+   * - ``rst_n``, ``cfg_phase``
+     - in
+     - ``clk``
+     - 300
+     - 0
+   * - ``scan_in``
+     - in
+     - ``clk``
+     - 470
+     - 0
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 470
+     - 0
+
+In mode ``shift`` every port has 2 ns outside on ``test_clk``, late, and 0 early.
+
+The layout meets these budgets with room to spare.
+The next table gives what the timing models allow, timed with the block's uncertainty and 5% derates, with no driver at the inputs and 10 fF at the outputs.
+Times count from the rising edge of ``clk`` at the block's pin.
+An input may change from the earliest time on and must be stable by the latest time for the next edge, and an output changes between its two times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input, latest at SS (ps)
+     - Input, earliest at FF (ps)
+     - Output, latest at SS (ps)
+     - Output, earliest at FF (ps)
+   * - ``s_axis_evt_tdata``, ``s_axis_evt_tvalid``
+     - 878.3
+     - 157.0
+     -
+     -
+   * - ``m_axis_match_tready``
+     - 893.3
+     - 156.6
+     -
+     -
+   * - ``rst_n``, ``cfg_phase``
+     - 837.1
+     - 155.1
+     -
+     -
+   * - ``s_axil_*`` inputs
+     - 788.5 within one core cycle
+     - 160.4
+     -
+     -
+   * - ``scan_in``
+     - 1023.0
+     - 162.9
+     -
+     -
+   * - ``s_axis_evt_tready``
+     -
+     -
+     - 558.3
+     - 261.5
+   * - ``m_axis_match_tdata``, ``m_axis_match_tvalid``
+     -
+     -
+     - 619.6
+     - 238.9
+   * - ``s_axil_*`` outputs
+     -
+     -
+     - 562.1
+     - 233.7
+   * - ``scan_out``
+     -
+     -
+     - 571.7
+     - 247.9
+
+Using the timing models
+-----------------------
+
+Read the model of each corner in its own scene, with the block's clock uncertainty and the 5% early and late derates of the project's constraints set at your level.
+The model holds no uncertainty, and its output arcs hold no derate, while its setup and hold checks already hold the block's derates and the SRAM's wider one.
+Read so, the models give the block's own timing with its corner loaded alone.
+On the r07 layout, eight inputs and three outputs read within 0.7 ps of the router's timing of the whole netlist at the slow and the fast corner.
+
+Give the block's inputs your own drivers, since the models were written without the constraints' driving cells.
+With a ``BUFx2_ASAP7_75t_L`` on every input, the flow's timing report reads the setup slack of ``scan_in[7]`` 5.3 ps lower than the model does, and the hold slack of the AXI4-Lite inputs about 5 ps higher.
+
+A Liberty cell can't hold a clock that is made inside it, so the models relate the AXI4-Lite ports to ``clk``.
+Their hold checks are right, but their setup checks allow one core cycle where the block's registers take two.
+Time these ports at your level against your 530 MHz clock, or give their setup checks against ``clk`` a multiplier of two.
+
+Pin order
+---------
+
+``doc/cep_top_pins.csv`` lists the 517 signal pins with their name, direction, side, layer and the centre of the pin shape in um.
+It was generated from the routed DEF by ``python3 scripts/pin_order.py --def build/flow/5_2_final.def --out doc/cep_top_pins.csv``, and CSV has no comment line to say so in the file.
+The rows run clockwise round the die, west to east along the north edge and south to north along the west edge, and the east and south edges hold no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Pitch
+     - Span
+   * - North
+     - 388, ``m_axis_match_*`` then ``s_axis_evt_*``, west to east
+     - M5 and M7, alternating
+     - about 0.55 um
+     - x from 2.988 to 213.840 um
+   * - West
+     - 129, scan, test, clock, reset and AXI4-Lite pins
+     - M4 and M6, alternating
+     - about 0.5 um
+     - y from 92.172 to 153.084 um
+
+The die is 216.864 x 156.060 um with its origin at the lower left corner.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps described below, and the CSV leaves them out.
+
+Power grid and bumps
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - Rails along the cell rows
+     - 0.018
+     - 0.270
+     -
+   * - M5
+     - Vertical straps
+     - 0.12
+     - 5.4
+     - 0.30
+   * - M6
+     - Horizontal straps
+     - 0.288
+     - 5.4
+     - 0.513
+   * - M7
+     - Vertical straps
+     - 0.544
+     - 10.8
+     - 2.0
+   * - M8
+     - Horizontal straps
+     - 1.6
+     - 10.0
+     - 1.0
+   * - M9
+     - Vertical straps, the block's supply pins
+     - 1.6
+     - 10.0
+     - 1.0
+   * - M5 over the SRAMs
+     - Straps joining the SRAMs' M4 supply pins
+     - 0.12
+     - 1.92
+     - 0.48
+
+Each net has one M9 strap every 10 um from y = 2.151 to about 153.9 um. The 21 ``VDD`` straps are centred at x = 8.16 + 10 k um for k from 0 to 20, and the 22 ``VSS`` straps at x = 3.16 + 10 k um for k from 0 to 21.
+The grid is fed from bumps of 16 um on M9, 50 um apart for each rail, with the ``VSS`` bumps offset by half a pitch in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+   * - ``VDD``
+     - 12
+     - 20.932, 70.932, 120.932, 170.932
+     - 15.530, 65.530, 115.530
+   * - ``VSS``
+     - 12
+     - 45.932, 95.932, 145.932, 195.932
+     - 40.530, 90.530, 140.530
+
+The IR analysis feeds each rail at three points along each of its M9 straps under a bump, 72 points a rail, which the sign-off configuration lists as the power sources.
+Place your bumps or your own straps over these footprints, or repeat the analysis with your feed points.
+
+IR drop
+-------
+
+``make ir-maps`` solves the static drop of each rail at the slow corner, with the 0.63 V supply of the corner's Liberty, the M8 and M9 resistances that the flow gives those layers, and the extracted parasitics.
+The activity is that of the bench's full-load run over its power window, simulated on the routed netlist, and the SRAMs draw the specification's access energy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.63 V
+     - Mean drop
+     - Sign-off run r08
+   * - ``VDD``
+     - 5.33 mV
+     - 0.85%
+     - 1.46 mV
+     - 4.63 mV, 0.735%
+   * - ``VSS``
+     - 5.42 mV
+     - 0.86%
+     - 1.49 mV
+     - 4.57 mV, 0.725%
+
+The specification's limit is 2.4% at the full-load workload.
+The block draws 29.51 mW over the power window, 14.81 mW of it in the SRAMs, while the sign-off run averages the whole full-load test at 24.03 mW.
+Scaled to that power the drops would be 0.69% and 0.70%, close to the sign-off figures.
+The worst points sit at clock buffers beside the SRAM columns, where the rows are short.
+
+.. image:: images/ir_VDD.png
+   :alt: Static drop on VDD of the r07 layout
+
+.. image:: images/ir_VSS.png
+   :alt: Static drop on VSS of the r07 layout
+
+The grey boxes are the SRAMs and the white squares the feed points.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - Mode func
+     - Mode shift
+   * - ``test_mode``
+     - Selects ``test_clk`` at the clock root
+     - 0
+     - 1
+   * - ``scan_en``
+     - Shift enable, opens every clock gate
+     - 0
+     - 1
+   * - ``test_clk``
+     - Shift clock, 100 MHz
+     - 0
+     - running
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Eight chains
+     - Timed on ``clk``
+     - Timed on ``test_clk``
+
+The kit's scan flop has only an inverted output, so a chain inverts its data when it holds an odd number of flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Data at ``scan_out``
+   * - 0, 1, 3, 4, 6
+     - 1,897
+     - Inverted
+   * - 2, 5, 7
+     - 1,898
+     - As shifted in
+
+What the views leave out
+------------------------
+
+* The timing models cover mode ``func`` alone. ``test_mode``, ``scan_en`` and ``test_clk`` are held there and have no arcs, and neither have the ignored inputs ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wstrb``.
+* The SRAM has only a typical timing view, so every path through it takes a 10% derate at every corner, and its power rests on the specification's access energy. The power and IR figures are therefore estimates.
+* The models hold no noise, crosstalk or power data, and no view carries electromigration limits, since the kit's LEF has none. The IR figures are static, with no decap or package model.
+* The abstract blocks every layer from M1 to M9 over the whole die, so you can route nothing over the block. The kit has no antenna rules, and the abstract carries no antenna data.
+* The SDC files and the netlists name this layout's instances and reference registers, so they change with every layout.

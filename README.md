@@ -24,7 +24,7 @@ Run records are in `runs/`.
 | Partial-load standard-cell power | at most 40% of full load | 34.3% (5.07 of 14.78 mW) | r08, own script |
 | Flops behind clock gates | at least 90% | 99.6% | r08, own script |
 | SLVT share of cells | at most 28% | 3.2% | r08, own script |
-| Static IR drop at full-load power | at most 2.4% per rail | VDD 0.74%, VSS 0.73% (estimate, SRAM energy from the specification) | r08 |
+| Static IR drop at full-load power | at most 2.4% per rail | VDD 0.74%, VSS 0.73% (estimate, SRAM energy from the specification); own maps at the full-load window's 29.5 mW: 0.85% and 0.86% | r08; `make ir-maps` on r07 |
 | Sustained rate | at most 2.0 cycles per event | 2.0 | r08 bench |
 | Event-to-match latency | at most 10 cycles | 9 | r08 bench |
 | SRAM enable check | no enable without an access | clean, traces equal to the RTL's | r08, own script |
@@ -44,8 +44,6 @@ The layout of r07 has 68,266 cells without fill at 60.3% utilization, with no ov
 Still open:
 
 - Nine mutants survive (26 of 30 and 15 of 20 caught, above the bars), and the testbench has not yet got better tests for them. They are listed in `runs/r08_signoff_pass.rst`.
-- The hand-off views beyond the GDS and the netlist (LEF abstract, Liberty model per corner, SPEF and SDC targets in the Makefile), the own IR maps of both rails, the pin-order table and the integration notes are not committed yet.
-
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
@@ -58,6 +56,7 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks, 
 | `make clock-report` | Skew and insertion delay of each clock |
 | `make checks` | Own checks on the routed netlist: BIST, scan, enables, power, shares |
 | `make four-state` | Four-state run after reset |
+| `make views`, `make ir-maps` | Hand-off views (LEF abstract, Liberty model of each corner, netlists, SPEF, SDC, pin order) and IR maps of both rails, under `build/flow/views/` |
 | `make signoff` | Whole sign-off and every own check, with a summary in `build/signoff/summary.txt` |
 | `make equiv`, `early`, `check-floorplan` | The CI checks of the placed layout |
 
@@ -72,4 +71,5 @@ Everything that names those four tools stands in `tools/`.
 - `doc/plan.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports and registers, and the outcome wherever requests meet
 - `doc/design_review.rst`: the review table
+- `doc/integration.rst`: integration notes, views and pin order (`doc/cep_top_pins.csv`, written by `scripts/pin_order.py`)
 - `runs/README.rst`: the run table and its records
