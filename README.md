@@ -44,6 +44,9 @@ The layout of r07 has 68,266 cells without fill at 60.3% utilization, with no ov
 Still open:
 
 - Nine mutants survive (26 of 30 and 15 of 20 caught, above the bars), and the testbench has not yet got better tests for them. They are listed in `runs/r08_signoff_pass.rst`.
+- The Liberty models time the AXI4-Lite ports against `clk` within one core cycle, since a model can't hold the internal `cfg_clk`, so they show a setup miss that the block does not have. `doc/integration.rst` says how to time those ports.
+- The Liberty models cover mode `func` only and carry no noise, power or electromigration data, and the SPEF holds one extraction model for every corner.
+
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
