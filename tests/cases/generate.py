@@ -53,6 +53,9 @@ TYPE_C = 0xC7
 TYPE_D = 0xD9
 TYPE_NONE = 0x17
 
+# Items that the three node queues hold, EMIT_DEPTH entries each
+QUEUE_ENTRIES = 3 * 8
+
 
 def filter_value(value, mask=0xF0, enable=1):
     return (enable << 16) | (mask << 8) | value
@@ -586,8 +589,39 @@ def backpressure():
     case.sync()
     case.drain()
     case.check_counters()
+
+    case.note("Fill every queue, stalled")
+    fill_queues(case, ts)
     case.end()
     return case
+
+
+def fill_queues(case, ts):
+    """Stall the output with both egress slots taken, and count the events that the queues then hold.
+
+    Probes of node 3 that find nothing pass every node and stop in node 3's queue. They come four
+    cycles apart, so that each node finds its downstream queue with one free slot and its compare
+    stage empty, and must still issue into that slot.
+    """
+    case.configure(length=4, window=1000, fields=(3, 0, 5, 12))
+    case.ready(0x0000)
+    keys = keys_by_bucket(case.rng, 0xFFFFFFFF, 4, 1)
+    for key in (keys[0][0], keys[1][0], keys[2][0]):
+        for type_ in (TYPE_A, TYPE_B, TYPE_C, TYPE_D):
+            ts = next_time(case.rng, ts)
+            case.event(key, ts, 9, type_, interval=2)
+    case.sync()
+    case.wait(40)
+    held = case.model.counters.event + QUEUE_ENTRIES
+    for _ in range(QUEUE_ENTRIES + 4):
+        ts = next_time(case.rng, ts)
+        case.event(keys[3][0], ts, 9, TYPE_D, interval=4)
+    case.wait(4 * QUEUE_ENTRIES + 200)
+    case.read(m.EVENT_COUNT, low=held, high=held)
+    case.ready(0xFFFF)
+    case.sync()
+    case.drain()
+    case.check_counters()
 
 
 def late_tick():
@@ -777,7 +811,9 @@ def time_wrap():
 
     case.note("Keep entries at the window edge")
     edge_keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 8, 1)]
-    for window in (0x7FFFF, 0x2AAAAAAA):
+    # A window of 2^30 or more makes the pass of an idle node urgent, so that it visits every row
+    # within the wait, and a node that purged by too short a window loses the entries at its edge.
+    for window in (0x7FFFF, 0x2AAAAAAA, 0x4AAAAAAA):
         window_edge(case, edge_keys, window)
 
     case.note("Age an entry by a full turn")
@@ -800,8 +836,74 @@ def time_wrap():
     case.sync()
     case.drain()
     case.check_counters()
+
+    case.note("Purge every row after reset")
+    case.core_reset()
+    stale_rows(case)
+
+    case.note("Purge from row 0")
+    purge_order(case)
     case.end()
     return case
+
+
+def stale_rows(case):
+    """Leave a partial match in every row of node 2, move time on in three steps, and time a match.
+
+    All entries start at one time, so that no purge pass begins before the first step. Its pass is
+    the first since reset and finds every entry expired. A row that it skipped keeps the table of
+    node 2 from being empty, and the match, whose events make the third step, then waits for a
+    forced pass.
+    """
+    assert case.model.length == 3 and case.model.window < 0x100
+    keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, m.ROWS, 1)]
+    stepper, key = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)]
+    ts = 0x40000000
+    for each in keys:
+        case.event(each, ts, 1, TYPE_A, interval=1)
+        case.event(each, ts, 1, TYPE_B, interval=1)
+
+    # Keep the second step below 2^30, so that a node with entries starts a paced pass, not an urgent one
+    for step, interval in ((0x7FFFFFF0, 2), (0x20000000, 700)):
+        ts = (ts + step) & m.MASK32
+        case.event(stepper, ts, 2, TYPE_NONE, interval=interval)
+    ts = (ts + 0x60000000) & m.MASK32
+    case.event(key, ts, 1, TYPE_A, interval=100)
+    case.event(key, ts, 1, TYPE_B, interval=2)
+    assert len(case.event(key, ts, 1, TYPE_C, interval=2, latency=True)) == 1
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+
+def purge_order(case):
+    """Leave one expired entry in row 0 of node 2, let a paced pass begin, and time a match after it.
+
+    The enable empties every table first. The match's events lie 2^31 beyond the last complete
+    pass, and a pass visits row 0 first, so it has emptied the table of node 2 before they arrive.
+    They then pass without waiting for a forced pass.
+    """
+    case.configure(length=3, window=100, fields=(1, 0, 12, 6))
+    by_bucket = {}
+    while 0 not in by_bucket:
+        key = case.rng.getrandbits(64)
+        by_bucket.setdefault(m.bucket_and_tag(key, 0xFFFFFFFF)[0], key)
+    stepper, key = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)]
+    late = case.model.counters.late
+    ts = 0x10000000
+    case.event(by_bucket[0], ts, 1, TYPE_A, interval=2)
+    case.event(by_bucket[0], ts, 1, TYPE_B, interval=2)
+
+    # A step below 2^30 starts a paced pass, which visits one row every 32 cycles
+    case.event(stepper, (ts + 0x20000000) & m.MASK32, 2, TYPE_NONE, interval=300)
+    ts = (ts + 0x90000000) & m.MASK32
+    case.event(key, ts, 1, TYPE_A, interval=100)
+    case.event(key, ts, 1, TYPE_B, interval=2)
+    assert len(case.event(key, ts, 1, TYPE_C, interval=2, latency=True)) == 1
+    assert case.model.counters.late == late
+    case.sync()
+    case.drain()
+    case.check_counters()
 
 
 def row_sweep(case, keys, counts, ts):
