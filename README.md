@@ -43,7 +43,13 @@ The layout of r07 has 68,266 cells without fill at 60.3% utilization, with no ov
 
 Still open:
 
-- Nine mutants survive (26 of 30 and 15 of 20 caught, above the bars), and the testbench has not yet got better tests for them. They are listed in `runs/r08_signoff_pass.rst`.
+- Six mutants survive a run of the bench, mutant and coverage checks after the last bench change (29 of 30 and 15 of 20 caught; r08 read 26 of 30 on the bench before it). Each was tried with stimuli aimed at it, and none shows at the ports within the interface's rules:
+  24 (node 1 `write_phase` keeps a one-cycle reset term, but the first reset edge has already cleared the head, and a core reset lasts at least four cycles);
+  90 and 102 (BIST start de-duplication, since a start request lasts two core cycles and both feed the same OR terms, and a write holds the port for three configuration cycles);
+  96 and 106 (one row's clear compare, since every row is cleared in the other 255 cycles of the sequence and nothing writes a row while it runs);
+  97 (node 3's partial mask, which is forced to 0 at LENGTH 4, the only length at which node 3 probes).
+- A node can stall for ever when it holds entries, its time has not moved since its last purge pass began, and the event at its head lies 2^31 or more past that pass: the forced pass starts only when the node's time moves, and the stalled head keeps it from taking `now`. A legal stream shows it (an event that reaches no node moves `now` by 2^30, and the next, one or two cycles later, lies 2^31 + 10 past the entries); gaps of four cycles or more pass. It needs an RTL fix, which has not been made, and the bench has no run for it, since every run must pass on the frozen RTL.
+- The new bench parts assume EMIT_DEPTH 8, passes that start at row 0 and step a row every 32 cycles, and passes that become urgent at 2^30.
 - The Liberty models time the AXI4-Lite ports against `clk` within one core cycle, since a model can't hold the internal `cfg_clk`, so they show a setup miss that the block does not have. `doc/integration.rst` says how to time those ports.
 - The Liberty models cover mode `func` only and carry no noise, power or electromigration data, and the SPEF holds one extraction model for every corner.
 
