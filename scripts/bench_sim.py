@@ -1,9 +1,11 @@
 # Bench runs for the netlist checks
 
 import json
+import os
 import re
 import shlex
 import subprocess
+import sys
 import time
 
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)\s*$", re.M)
@@ -62,3 +64,29 @@ def figures(text):
         except ValueError:
             pass
     return values
+
+
+def window_activity(command, test, period, activity_format, scope, activity, folder, timeout, prefix):
+    """Find a run's power window, then write its activity over the window alone.
+
+    Returns the window's start and end in ns; prints a failure with the prefix and exits on any miss.
+    """
+    status, text = run(command + [f"+test={test}", f"+period_ns={period}"],
+                       os.path.join(folder, f"{test}_window.log"), timeout, f"{prefix}: {test} window")
+    passed, reason = bench_verdict(status, text)
+    values = figures(text)
+    if not passed or "window_start_ns" not in values or "window_end_ns" not in values:
+        print(f"{prefix}: FAIL, the {test} run gives no power window ({reason})")
+        sys.exit(1)
+    start, end = values["window_start_ns"], values["window_end_ns"]
+    print(f"{prefix}: {test} window {start:.3f} to {end:.3f} ns", flush=True)
+
+    if os.path.exists(activity):
+        os.remove(activity)
+    options = shlex.split(activity_format.format(file=activity, from_ps=round(start * 1000), scope=scope))
+    status, text = run(command + options + [f"+test={test}", f"+period_ns={period}", f"+stop_ns={end:.3f}"],
+                       os.path.join(folder, f"{test}_activity.log"), timeout, f"{prefix}: {test} activity")
+    if status != 0 or "Power window closed" not in text or not os.path.exists(activity) or not os.path.getsize(activity):
+        print(f"{prefix}: FAIL, no activity written for {test} (status {status})")
+        sys.exit(1)
+    return start, end

@@ -38,29 +38,9 @@ for required in (arguments.layout + ".odb", arguments.sram_lib):
 activities = []
 windows = {}
 for test in (arguments.full, arguments.partial, arguments.idle):
-    label = f"power: {test} window"
-    status, text = bench_sim.run(command + [f"+test={test}", f"+period_ns={period}"],
-                                 os.path.join(arguments.out, f"{test}_window.log"), arguments.timeout, label)
-    passed, reason = bench_sim.bench_verdict(status, text)
-    values = bench_sim.figures(text)
-    if not passed or "window_start_ns" not in values or "window_end_ns" not in values:
-        print(f"power: FAIL, the {test} run gives no power window ({reason})")
-        sys.exit(1)
-    start, end = values["window_start_ns"], values["window_end_ns"]
-    windows[test] = (start, end)
-    print(f"power: {test} window {start:.3f} to {end:.3f} ns", flush=True)
-
     activity = os.path.abspath(os.path.join(arguments.out, f"{test}.saif"))
-    if os.path.exists(activity):
-        os.remove(activity)
-    options = shlex.split(arguments.activity.format(file=activity, from_ps=round(start * 1000),
-                                                    scope=arguments.activity_scope))
-    label = f"power: {test} activity"
-    status, text = bench_sim.run(command + options + [f"+test={test}", f"+period_ns={period}", f"+stop_ns={end:.3f}"],
-                                 os.path.join(arguments.out, f"{test}_activity.log"), arguments.timeout, label)
-    if status != 0 or "Power window closed" not in text or not os.path.exists(activity):
-        print(f"power: FAIL, no activity written for {test} (status {status})")
-        sys.exit(1)
+    windows[test] = bench_sim.window_activity(command, test, period, arguments.activity, arguments.activity_scope,
+                                              activity, arguments.out, arguments.timeout, "power")
     activities += [test, activity]
 
 # Report power on the layout

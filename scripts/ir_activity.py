@@ -3,8 +3,6 @@
 
 import argparse
 import os
-import shlex
-import sys
 
 import bench_sim
 
@@ -21,28 +19,8 @@ os.makedirs(folder, exist_ok=True)
 period = bench_sim.core_period_ns()
 name, command = bench_sim.split_runner(arguments.runner)
 
-# Find the run's power window
-status, text = bench_sim.run(command + [f"+test={arguments.test}", f"+period_ns={period}"],
-                             os.path.join(folder, f"{arguments.test}_window.log"), arguments.timeout,
-                             f"activity: {arguments.test} window")
-passed, reason = bench_sim.bench_verdict(status, text)
-values = bench_sim.figures(text)
-if not passed or "window_start_ns" not in values or "window_end_ns" not in values:
-    print(f"activity: FAIL, the {arguments.test} run gives no power window ({reason})")
-    sys.exit(1)
-start, end = values["window_start_ns"], values["window_end_ns"]
-print(f"activity: {arguments.test} window {start:.3f} to {end:.3f} ns", flush=True)
-
-# Write the activity over the window alone
+# Find the run's power window, then write its activity over the window alone
 activity = os.path.abspath(arguments.out)
-if os.path.exists(activity):
-    os.remove(activity)
-options = shlex.split(arguments.activity.format(file=activity, from_ps=round(start * 1000),
-                                                scope=arguments.activity_scope))
-status, text = bench_sim.run(command + options + [f"+test={arguments.test}", f"+period_ns={period}", f"+stop_ns={end:.3f}"],
-                             os.path.join(folder, f"{arguments.test}_activity.log"), arguments.timeout,
-                             f"activity: {arguments.test} activity")
-if status != 0 or "Power window closed" not in text or not os.path.exists(activity) or not os.path.getsize(activity):
-    print(f"activity: FAIL, no activity written for {arguments.test} (status {status})")
-    sys.exit(1)
+bench_sim.window_activity(command, arguments.test, period, arguments.activity, arguments.activity_scope,
+                          activity, folder, arguments.timeout, "activity")
 print(f"activity: wrote {activity}, {os.path.getsize(activity)} bytes")
