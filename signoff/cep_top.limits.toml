@@ -13,9 +13,12 @@ ir_drop_pct = 2.4
 [routing]
 top_layer = "M7"
 
+# Full load is the sustained window of the full-load run, which the run marks with two figures
 [power]
 corner = "SS"
 workload = "test=full_load"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[timing.clock]]
 name = "clk"
@@ -69,3 +72,8 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Die outline at RTL freeze: 216.864 x 156.060 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33844
