@@ -165,8 +165,20 @@ Every other event sets ``now`` to its timestamp.
 With TICK not zero and TIME_VALID set, ``now`` also advances by one every TICK cycles while the engine is empty.
 The first step comes TICK cycles after the first cycle in which the engine is empty, and the count restarts whenever the engine becomes busy.
 The engine is empty when no event or match is held in ingress, the queues, the nodes, egress or the output register.
-It becomes empty at most 12 cycles after the last event is accepted, if the output is not stalled.
+It becomes empty at most 12 cycles after the last event is accepted, if the output is not stalled and no event is held for a purge pass (see below).
 A testbench that depends on the tick should leave gaps that keep every decision at least two ticks from its boundary.
+
+Purge holds
+~~~~~~~~~~~
+
+Each node clears expired entries in passes over its 256 rows, and every accepted event that is not late passes through every node that holds entries, so that each node keeps up with the stream's time.
+A node holds an event for one or more passes when the event lies 2^30 or more past the start of the node's last complete pass.
+Such a pass steps one row each cycle, and an event is held at most 1,100 cycles at each node, 3,300 cycles in all.
+A hold never changes a match or a counter, but it delays the engine's empty state and with it the tick, and the input can stall meanwhile.
+
+A hold can only come for an event whose time lies 2^30 or more past a settled time.
+The nodes settle at the first event accepted after a reset, an enable or a BIST run, and at the latest accepted event whenever the engine then stays empty for 18,000 cycles or more.
+Up to 32 events can be in flight behind the last accepted one, so after such an event the engine becomes empty at most 12 + 32 x 3,300 cycles after the last acceptance.
 
 Unwrapped time
 ~~~~~~~~~~~~~~
@@ -254,6 +266,7 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Without contention, the first match of an event is offered (``m_axis_match_tvalid`` high) 9 cycles after the cycle in which the event was accepted, and at most 10.
+A purge hold of the event, or of one ahead of it, adds its length to this.
 The other matches of the same event follow in the next cycles.
 The block sustains one event every two cycles at full load, whatever the depth of its queues.
 

@@ -58,6 +58,16 @@ NODES = 3
 EMPTY_MIN = 0
 EMPTY_MAX = 20
 
+# Purge holds: an event 2^30 or more past the time at which the nodes last settled may be held
+# for up to HOLD_MAX cycles at its three nodes, and up to HOLD_EVENTS events can be in flight behind
+# the last acceptance.
+# The nodes settle at the first event after their rows are cleared and in every idle gap of
+# SETTLE_CYCLES or more.
+HOLD_SPAN = 1 << 30
+HOLD_MAX = 3300
+HOLD_EVENTS = 32
+SETTLE_CYCLES = 18000
+
 
 class AmbiguousTime(Exception):
     """An outcome that depends on where the tick falls inside its tolerance."""
@@ -170,10 +180,12 @@ class Engine:
         self.tick_high = 0
         self.ticked = False
         self.unwrapped_now = 0
+        self.may_hold = False
         self.bist_done = False
         self.clear_rows()
 
     def clear_rows(self):
+        self.settled_time = None
         self.rows = [[[None] * SLOTS for _ in range(ROWS)] for _ in range(NODES + 1)]
         self.pointers = [[0] * ROWS for _ in range(NODES + 1)]
 
@@ -289,7 +301,8 @@ class Engine:
             cycles_high = cycles_low
         if not (self.time_valid and self.tick):
             return 0, 0
-        return (max(0, (cycles_low - EMPTY_MAX - 1) // self.tick),
+        empty_max = EMPTY_MAX + (HOLD_MAX * HOLD_EVENTS if self.may_hold else 0)
+        return (max(0, (cycles_low - empty_max - 1) // self.tick),
                 max(0, (cycles_high - EMPTY_MIN) // self.tick))
 
     def idle(self, cycles_low, cycles_high=None):
@@ -298,6 +311,9 @@ class Engine:
         self.tick_low += low
         self.tick_high += high
         self.ticked = self.ticked or bool(self.tick and self.time_valid)
+        if cycles_low >= SETTLE_CYCLES + EMPTY_MAX + (HOLD_MAX * HOLD_EVENTS if self.may_hold else 0):
+            self.settled_time = self.unwrapped_now
+            self.may_hold = False
 
     def now_after(self, cycles_low, cycles_high):
         """Return the range of NOW read this many cycles after the last acceptance, without changing state."""
@@ -357,6 +373,9 @@ class Engine:
         self.now = ts
         self.tick_low = self.tick_high = 0
         self.ticked = False
+        if self.settled_time is None:
+            self.settled_time = self.unwrapped_now
+        self.may_hold = self.may_hold or self.unwrapped_now - self.settled_time >= HOLD_SPAN
 
     def process(self, event):
         time = self.unwrapped_now

@@ -141,6 +141,26 @@ class TimeTest(unittest.TestCase):
         with self.assertRaises(m.AmbiguousTime):
             send(model, TYPE_B, 1004, gap=64 * 3 + 32)
 
+    def test_hold_widens_empty_time(self):
+        # A jump of 2^30 past the settled time may hold the event, so the first tick may come later
+        model = engine(tick=64)
+        send(model, TYPE_A, 1000)
+        self.assertFalse(model.may_hold)
+        self.assertEqual(model.tick_steps(64 * 10), (9, 10))
+        send(model, TYPE_A, 1000 + (1 << 30))
+        self.assertTrue(model.may_hold)
+        self.assertEqual(model.tick_steps(64 * 10), (0, 10))
+
+    def test_hold_ends_after_settling(self):
+        # A long idle gap settles the nodes at the latest event, and the next jump counts from there
+        model = engine()
+        send(model, TYPE_A, 1000 + (1 << 29))
+        send(model, TYPE_A, 1000 + (1 << 30), gap=m.SETTLE_CYCLES + m.EMPTY_MAX)
+        send(model, TYPE_A, 1000 + (1 << 30) + (1 << 29) - 1, gap=10)
+        self.assertFalse(model.may_hold)
+        send(model, TYPE_A, 1000 + (1 << 30) + (1 << 29), gap=10)
+        self.assertTrue(model.may_hold)
+
 
 class NodeTest(unittest.TestCase):
     def test_row_keeps_last_four(self):

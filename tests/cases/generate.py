@@ -56,6 +56,9 @@ TYPE_NONE = 0x17
 # Items that the three node queues hold, EMIT_DEPTH entries each
 QUEUE_ENTRIES = 3 * 8
 
+QUARTER = 1 << 30
+HALF = 1 << 31
+
 
 def filter_value(value, mask=0xF0, enable=1):
     return (enable << 16) | (mask << 8) | value
@@ -85,6 +88,7 @@ class Case:
         self.cycles = 400
         self.busy = False
         self.event_slack = 0
+        self.longest_interval = 0
 
     # Plain commands
 
@@ -103,6 +107,8 @@ class Case:
         self.command(OP_WAIT, count=cycles, comment="wait %d" % cycles, cycles=cycles)
 
     def sync(self, timeout=20000):
+        timeout = max(timeout, self.longest_interval + 2000)
+        self.longest_interval = 0
         self.command(OP_SYNC, count=timeout, comment="wait for acceptance", cycles=50)
 
     def drain(self, timeout=20000):
@@ -231,6 +237,7 @@ class Case:
         if beat is None:
             beat = self.beat(key, ts, attr, type_)
         index = self.command(OP_EVENT, count=interval, argument=flags, data=beat, cycles=max(interval, 3))
+        self.longest_interval = max(self.longest_interval, interval)
         matches = self.model.event(beat, gap)
         for number, match in enumerate(matches):
             entry_flags = (GROUP_FIRST if number == 0 else 0) | (LATENCY if latency else 0)
@@ -295,6 +302,46 @@ def colliding_keys(rng, seed):
 
 def next_time(rng, ts, low=1, high=3):
     return (ts + rng.randint(low, high)) & m.MASK32
+
+
+def settle_gap(case):
+    """Return an idle gap after which the nodes have settled at the latest event, with some margin."""
+    hold = m.HOLD_MAX * m.HOLD_EVENTS if case.model.may_hold else 0
+    return m.SETTLE_CYCLES + m.EMPTY_MAX + hold + 100
+
+
+# Forced purge passes
+
+def force_pass(case, old, near, ts, optional=False):
+    """Leave an entry of one key, write one of another 2^30 later, and probe the second 2^31 + 10 past the first.
+
+    The probe comes six cycles after the write, so a node must hold it while a pass over the 256
+    rows runs. It matches the second entry when WINDOW is 2^30 + 10 or more. Returns the probe's
+    matches and time.
+    """
+    case.event(old, ts, 1, TYPE_A, interval=2, gap=2)
+    case.event(near, (ts + QUARTER) & m.MASK32, 1, TYPE_A, interval=40, gap=40)
+    far = (ts + HALF + 10) & m.MASK32
+    matches = case.event(near, far, 1, TYPE_B, interval=6, gap=6, optional=optional)
+    case.cycles += 2 * m.HOLD_MAX
+    return matches, far
+
+
+def far_start(case, old, near, first):
+    """Start time far from the last value of now, and force a pass one cycle later.
+
+    WINDOW must be 2^30 + 16, so that the first entry still matches 2^30 + 8 later and no more 2^30 + 17 later.
+    """
+    assert case.model.window == QUARTER + 16 and not case.model.time_valid
+    case.event(old, first, 1, TYPE_A)
+    case.event(near, (first + QUARTER + 4) & m.MASK32, 1, TYPE_A, interval=1)
+    assert len(case.event(near, (first + QUARTER + 6) & m.MASK32, 1, TYPE_B, interval=1)) == 1
+    assert len(case.event(old, (first + QUARTER + 8) & m.MASK32, 1, TYPE_B, interval=1)) == 1
+    assert not case.event(old, (first + QUARTER + 17) & m.MASK32, 1, TYPE_B, interval=1)
+    case.cycles += 2 * m.HOLD_MAX
+    case.sync()
+    case.drain()
+    case.check_counters()
 
 
 # Runs
@@ -469,6 +516,20 @@ def core_reset():
     case.sync()
     case.drain()
     case.check_counters()
+
+    # The reset may drop the probe's match, so it is optional
+    case.note("Reset the core in a forced pass")
+    case.configure(length=2, window=QUARTER + 16, fields=(3, 5, 1, 0))
+    old, near = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)]
+    matches, far = force_pass(case, old, near, 0x30000000, optional=True)
+    assert len(matches) == 1
+    case.sync()
+    case.wait(20)
+    case.core_reset()
+
+    # A first event that would be late against the old now
+    case.note("Start far after the reset")
+    far_start(case, old, near, (far + 0x90000000) & m.MASK32)
     case.end()
     return case
 
@@ -542,6 +603,23 @@ def config_reset():
     case.sync()
     case.drain()
     case.check_counters()
+
+    # The held probe finds nothing, so its loss changes no counter
+    case.note("Reset configuration in a pass")
+    case.configure(length=2, window=100, fields=(1, 0, 8, 20))
+    old, near = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)]
+    matches, far = force_pass(case, old, near, 0x50000000)
+    assert not matches
+    case.sync()
+    case.wait(20)
+    case.config_reset()
+    case.check_counters()
+
+    case.note("Start far after enabling")
+    case.configure(length=2, window=QUARTER + 16, fields=(1, 0, 8, 20))
+    case.read(m.STATUS)
+    case.read(m.NOW)
+    far_start(case, old, near, (far - 0x70000000) & m.MASK32)
     case.end()
     return case
 
@@ -592,8 +670,43 @@ def backpressure():
 
     case.note("Fill every queue, stalled")
     fill_queues(case, ts)
+
+    case.note("Force a pass, stalled")
+    stalled_pass(case, 0x20000000)
     case.end()
     return case
+
+
+def stalled_pass(case, ts):
+    """Force a purge pass with the output stalled, first with one beat waiting, then with the queues backed up."""
+    case.configure(length=2, window=0x50000000, fields=(3, 0, 5, 12))
+    old, near, other = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 3, 1)]
+    case.ready(0x0000)
+    case.event(other, ts, 1, TYPE_A, interval=2)
+    case.event(other, ts, 1, TYPE_B, interval=2)
+    matches, far = force_pass(case, old, near, ts)
+    assert len(matches) == 1
+    assert not case.event(old, far + 1, 1, TYPE_B, interval=2)
+    case.sync()
+    case.wait(1500)
+    case.ready(0xFFFF)
+    case.drain()
+    case.check_counters()
+
+    # One beat in 16 cycles leaves the queues full while the pass runs
+    case.ready(0x0001)
+    ts = (far + 100) & m.MASK32
+    for _ in range(4):
+        case.event(other, ts, 1, TYPE_A, interval=1)
+    for _ in range(8):
+        case.event(other, ts + 1, 1, TYPE_B, interval=1)
+    matches, far = force_pass(case, old, near, ts + 2)
+    assert len(matches) == 1 and len(case.expected) > 30
+    assert not case.event(old, far + 1, 1, TYPE_B, interval=2)
+    case.sync()
+    case.drain()
+    case.ready(0xFFFF)
+    case.check_counters()
 
 
 def fill_queues(case, ts):
@@ -694,6 +807,23 @@ def late_tick():
     case.sync()
     case.drain()
     case.check_counters(now=case.model.now_after(0, 900))
+
+    # The engine stays busy while a node holds the probe, so the tick may start a hold later
+    case.note("Tick after a held probe")
+    case.configure(length=2, window=0x50000000, fields=(2, 7, 0, 12), tick=1)
+    old, near = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)]
+    matches, far = force_pass(case, old, near, 0x70000000)
+    assert len(matches) == 1
+    gap = 120000
+    low, high = case.model.tick_steps(gap)
+    assert 1000 < low < high
+    late = case.model.counters.late
+    case.event(near, (far + low - 20) & m.MASK32, 1, TYPE_B, interval=gap, flags=STRICT, gap=gap)
+    assert case.model.counters.late == late + 1
+    assert len(case.event(near, (far + high + 20) & m.MASK32, 1, TYPE_B, interval=2, flags=STRICT, gap=2)) == 1
+    case.sync()
+    case.drain()
+    case.check_counters(now=case.model.now_after(0, 900))
     case.end()
     return case
 
@@ -724,18 +854,20 @@ def full_turn(case, key, stepper, stepper_type):
 
 
 def half_turn(case, key, other):
-    """Move time on by just under 2^31 with an entry left, idle, and time a match after it.
+    """Move time on by just under 2^31 with an entry left, let the nodes settle, and time a match after it.
 
     Only a node that followed time while idle has a complete purge pass at the new time, and
-    so issues the next event without first stalling for a pass.
+    so issues the next event without first holding it for a pass.
     """
     case.configure(length=2, window=100, fields=(1, 0, 12, 6))
     ts = 0x30000000
     case.event(key, ts, 1, TYPE_A, interval=2)
     ts = (ts + (1 << 31) - 1) & m.MASK32
-    case.event(other, ts, 1, TYPE_NONE, interval=2)
-    case.event(other, ts + 1, 1, TYPE_A, interval=700)
+    case.event(other, ts, 1, TYPE_NONE, interval=2, gap=2)
+    gap = settle_gap(case)
+    case.event(other, ts + 1, 1, TYPE_A, interval=gap, gap=gap)
     assert len(case.event(other, ts + 2, 1, TYPE_B, interval=2, latency=True)) == 1
+    assert not case.model.may_hold
     case.sync()
     case.drain()
     case.check_counters()
@@ -811,7 +943,7 @@ def time_wrap():
 
     case.note("Keep entries at the window edge")
     edge_keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 8, 1)]
-    # A window of 2^30 or more makes the pass of an idle node urgent, so that it visits every row
+    # A window of 2^28 or more makes the pass of an idle node urgent, so that it visits every row
     # within the wait, and a node that purged by too short a window loses the entries at its edge.
     for window in (0x7FFFF, 0x2AAAAAAA, 0x4AAAAAAA):
         window_edge(case, edge_keys, window)
@@ -841,19 +973,108 @@ def time_wrap():
     case.core_reset()
     stale_rows(case)
 
-    case.note("Purge from row 0")
+    case.note("Settle past an entry in row 0")
     purge_order(case)
+
+    case.note("Settle in an idle gap")
+    settle_keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 3, 1)]
+    settle_paced(case, settle_keys)
+
+    case.note("Follow a jump of now at once")
+    jump_keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)]
+    for length in (2, 4):
+        for interval in (1, 2):
+            jump_stall(case, jump_keys[0], jump_keys[1], length, interval)
+
+    case.note("Turn time past a busy node")
+    for window in (0, HALF - 1):
+        for length in (2, 4):
+            for distance in sorted({window, HALF, HALF + window, 2 * HALF, 2 * HALF + window}):
+                busy_turn(case, jump_keys[0], jump_keys[1], length, window, distance)
     case.end()
     return case
+
+
+def settle_paced(case, keys):
+    """Leave entries in every node, step time by less than 2^28, let the nodes settle, and time a match.
+
+    The step is too short for an urgent pass, so only a paced pass settles the nodes in the gap.
+    The match lies just under 2^30 past the step, and 2^30 past the entries, so it must pass
+    without a hold.
+    """
+    case.configure(length=4, window=100, fields=(1, 0, 12, 6))
+    ts = 0x21000000
+    for type_ in (TYPE_A, TYPE_B, TYPE_C):
+        case.event(keys[0], ts, 1, type_, interval=2)
+    ts += 0x0F000000
+    case.event(keys[1], ts, 2, TYPE_NONE, interval=40)
+    gap = settle_gap(case)
+    ts += QUARTER - 0x100
+    for type_ in (TYPE_A, TYPE_B, TYPE_C, TYPE_D):
+        matches = case.event(keys[2], ts, 1, type_, interval=gap if type_ == TYPE_A else 24, latency=True,
+                             gap=gap if type_ == TYPE_A else 24)
+    assert len(matches) == 1 and not case.model.may_hold
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+
+def jump_stall(case, key, stepper, length, interval):
+    """Leave entries in every node of the pattern, jump now by 2^30, and follow at once 2^31 + 10 past them.
+
+    The jump comes from an event at no position, and the next event one or two cycles later, so a
+    node that takes time only from the events that reach it, or from an empty engine, sees none
+    between the entries and the probe. The node must purge before it probes the row.
+    """
+    case.configure(length=length, window=100, fields=(1, 0, 12, 6))
+    types = (TYPE_A, TYPE_B, TYPE_C, TYPE_D)[:length]
+    ts = 0x18000000
+    for type_ in types[:-1]:
+        case.event(key, ts, 1, type_, interval=2)
+    case.event(stepper, ts + QUARTER, 2, TYPE_NONE, interval=40, flags=STRICT)
+    far = ts + HALF + 10
+    assert not case.event(key, far, 1, types[-1], interval=interval, flags=STRICT)
+    case.cycles += m.HOLD_MAX
+
+    # Match near the new time, with the old entries still in the rows
+    for offset, type_ in enumerate(types):
+        matches = case.event(key, far + 5 + offset, 1, type_, interval=2)
+    assert len(matches) == 1
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+
+def busy_turn(case, key, stepper, length, window, distance):
+    """Leave entries in every node of the pattern, move now on by a distance, and probe them.
+
+    Events back to back at no position, or at position 0 of another bucket, make the steps,
+    each below 2^31, so the engine stays busy and the last node sees no event until the probe.
+    A compare taken modulo 2^32 would find a hit for a distance of 2^32 up to 2^32 + WINDOW.
+    """
+    case.configure(length=length, window=window, fields=(1, 0, 12, 6))
+    types = (TYPE_A, TYPE_B, TYPE_C, TYPE_D)[:length]
+    ts = 0x0C000000
+    for type_ in types[:-1]:
+        case.event(key, ts, 1, type_, interval=1)
+    steps = max(2, -(-distance // (HALF - 1)))
+    for number in range(1, steps):
+        stepper_type = TYPE_A if length > 2 and number % 2 else TYPE_NONE
+        case.event(stepper, (ts + distance * number // steps) & m.MASK32, 2, stepper_type, interval=1)
+    matches = case.event(key, (ts + distance) & m.MASK32, 1, types[-1], interval=1)
+    assert case.model.counters.late == 0 and len(matches) == int(distance <= window)
+    case.cycles += steps * m.HOLD_MAX
+    case.sync()
+    case.drain()
+    case.check_counters()
 
 
 def stale_rows(case):
     """Leave a partial match in every row of node 2, move time on in three steps, and time a match.
 
     All entries start at one time, so that no purge pass begins before the first step. Its pass is
-    the first since reset and finds every entry expired. A row that it skipped keeps the table of
-    node 2 from being empty, and the match, whose events make the third step, then waits for a
-    forced pass.
+    the first since reset and finds every entry expired. The nodes then settle in an idle gap, and
+    the match, whose events make the third step of just under 2^30, must pass without a hold.
     """
     assert case.model.length == 3 and case.model.window < 0x100
     keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, m.ROWS, 1)]
@@ -863,25 +1084,25 @@ def stale_rows(case):
         case.event(each, ts, 1, TYPE_A, interval=1)
         case.event(each, ts, 1, TYPE_B, interval=1)
 
-    # Keep the second step below 2^30, so that a node with entries starts a paced pass, not an urgent one
     for step, interval in ((0x7FFFFFF0, 2), (0x20000000, 700)):
         ts = (ts + step) & m.MASK32
-        case.event(stepper, ts, 2, TYPE_NONE, interval=interval)
-    ts = (ts + 0x60000000) & m.MASK32
-    case.event(key, ts, 1, TYPE_A, interval=100)
+        case.event(stepper, ts, 2, TYPE_NONE, interval=interval, gap=interval)
+    ts = (ts + QUARTER - 0x10) & m.MASK32
+    gap = settle_gap(case)
+    case.event(key, ts, 1, TYPE_A, interval=gap, gap=gap)
     case.event(key, ts, 1, TYPE_B, interval=2)
     assert len(case.event(key, ts, 1, TYPE_C, interval=2, latency=True)) == 1
+    assert not case.model.may_hold
     case.sync()
     case.drain()
     case.check_counters()
 
 
 def purge_order(case):
-    """Leave one expired entry in row 0 of node 2, let a paced pass begin, and time a match after it.
+    """Leave one expired entry in row 0 of node 2, let the nodes settle, and time a match after it.
 
-    The enable empties every table first. The match's events lie 2^31 beyond the last complete
-    pass, and a pass visits row 0 first, so it has emptied the table of node 2 before they arrive.
-    They then pass without waiting for a forced pass.
+    The enable empties every table first. The match's events lie 2^31 beyond the first entry and
+    just under 2^30 beyond the settled time, so they must pass without a hold.
     """
     case.configure(length=3, window=100, fields=(1, 0, 12, 6))
     by_bucket = {}
@@ -894,13 +1115,13 @@ def purge_order(case):
     case.event(by_bucket[0], ts, 1, TYPE_A, interval=2)
     case.event(by_bucket[0], ts, 1, TYPE_B, interval=2)
 
-    # A step below 2^30 starts a paced pass, which visits one row every 32 cycles
-    case.event(stepper, (ts + 0x20000000) & m.MASK32, 2, TYPE_NONE, interval=300)
-    ts = (ts + 0x90000000) & m.MASK32
-    case.event(key, ts, 1, TYPE_A, interval=100)
+    case.event(stepper, (ts + 0x40000010) & m.MASK32, 2, TYPE_NONE, interval=300)
+    ts = (ts + 0x80000000) & m.MASK32
+    gap = settle_gap(case)
+    case.event(key, ts, 1, TYPE_A, interval=gap, gap=gap)
     case.event(key, ts, 1, TYPE_B, interval=2)
     assert len(case.event(key, ts, 1, TYPE_C, interval=2, latency=True)) == 1
-    assert case.model.counters.late == late
+    assert case.model.counters.late == late and not case.model.may_hold
     case.sync()
     case.drain()
     case.check_counters()
@@ -1026,6 +1247,26 @@ def bist():
     case.stall_from()
     case.poll(m.STATUS, m.BIST_DONE, m.BIST_DONE, timeout_reads=1500, stall_mask=m.BIST_RUN, cycles=4000)
     row_sweep(case, sweep_keys, [4 - count % 4 for count in ones], ts)
+
+    # The probe's match leaves before the march, and the march clears the old entries
+    case.note("Start BIST in a forced pass")
+    case.configure(length=2, window=0x50000000, fields=(0, 4, 5, 12))
+    old, near = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 2, 1)]
+    matches, far = force_pass(case, old, near, 0x60000000)
+    assert len(matches) == 1
+    case.sync()
+    case.write(m.CTRL, m.ENABLE | m.BIST_START)
+    case.wait(4)
+    case.stall_from()
+    assert not case.event(near, far + 1, 1, TYPE_B)
+    case.poll(m.STATUS, m.BIST_DONE, m.BIST_DONE, timeout_reads=1500, stall_mask=m.BIST_RUN, cycles=4000)
+    case.read(m.STATUS, mask=~m.BUSY & m.MASK32)
+    case.read(m.BIST_FAIL)
+    case.event(near, far + 2, 1, TYPE_A, interval=2)
+    assert len(case.event(near, far + 3, 1, TYPE_B, interval=2)) == 1
+    case.sync()
+    case.drain()
+    case.check_counters()
     case.end()
     return case
 
