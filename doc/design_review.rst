@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone.
 Each row gives a failing case that they showed, its severity, the fix that the plan now carries, and the test or run that covers it.
-Rows S1 to S5 come from a second reading of the plan, made after the RTL was started.
+Rows S1 to S5 come from a second reading of the plan, made after the RTL was started, and row F1 from a probe of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
    * - S3
      - An expired entry that purge has not reached hits again once the timestamps have advanced by about 2^32, and the outcome depends on purge timing. At full load the banks are never idle, so no scan runs.
      - serious
-     - Each node records when the scanner last began a full pass, and before issuing an event 2^31 or more beyond that time it stalls and completes a pass.
+     - Each node records when the scanner last began a full pass, and before issuing an event 2^31 or more beyond that time it stalls and completes a pass. Row F1 replaces this with holds from 2^30.
      - Bench run ``time_wrap``
    * - S4
      - A configuration reset alone returns the pattern registers to their defaults under items in flight, so a waiting partial match either leaves as a false match or a finished match is lost, whatever the default length.
@@ -94,3 +94,8 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
      - minor
      - None in this engine. The plan's hash is kept, and the interface document states that the seed only relabels buckets. A keyed hash that is not linear would be needed for that protection.
      - Bench run ``patterns`` (two seeds give the same beats)
+   * - F1
+     - A node holds entries, its time has not moved since its last purge pass began, and the event at its head lies 2^31 past that pass. The forced pass waits for node time to move, and the held head keeps it still, so the node stalls for ever: an event at no position moves ``now`` by 2^30 and the next, one cycle later, lies 2^31 + 10 past the entries. Events that reach no node can also move time 2^32 past a busy node's entries, and an expired entry then hits.
+     - serious
+     - Every event passes through every node of the pattern, so node time follows the stream. An event 2^30 or more past the pass time is held while forced passes run, each 2^30 past the last pass time with node time moved up to it. An idle node follows ``now`` in steps of at most 2^28, and a pass is urgent from 2^28. The bounds are worked through in the plan's Time compare section.
+     - Bench run ``time_wrap`` (parts "Follow a jump of now at once" and "Turn time past a busy node", which fail on commit 04da5f2), and forced passes in ``backpressure``, ``core_reset``, ``config_reset``, ``bist`` and ``late_tick``

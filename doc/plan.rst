@@ -49,7 +49,8 @@ Ingress, the three node queues and egress pass one item format, 304 bits wide.
      - 1
      - The group is a set of matches
 
-An item with no probe left and no group is dropped by the node that empties it, so later nodes see only the events that concern them.
+An item with no probe left and no group goes on only while the next node holds entries for the pattern, so every such node sees every event and its time follows the stream.
+Such an item neither reads nor writes a bank, and it takes one issue cycle.
 
 Time compare
 ~~~~~~~~~~~~
@@ -61,10 +62,37 @@ The purge unit clears an entry when ``(start - bound_node)`` has bit 31 set, whe
 Such an entry can never hit a later event, because timestamps that are not late never decrease.
 
 Modular compares alias once an entry is 2^32 time units old.
-Each node therefore records the time at which the purge scanner last began a complete pass over its 256 rows.
-Before the node issues an event whose timestamp is 2^31 or more beyond that time, it stalls and completes a pass at its own time.
-After such a pass no entry is older than WINDOW plus 2^31, so no entry can alias into the window.
-The stall takes about 256 cycles, and it comes at most once in 2^31 time units.
+Each node therefore records the pass time, the node time at which the purge scanner last began a pass over its 256 rows that it completed, and keeps three bounds.
+
+* Every entry starts at most WINDOW before the pass time, because the pass clears older entries and every later entry starts within WINDOW of a later event.
+* Node time lies less than 2^31 past the pass time. An event issues only when it lies less than 2^30 past it, an idle node takes ``now`` in steps of at most WINDOW or 2^28, whichever is smaller, and a pass becomes urgent, one row a cycle, once node time is 2^28 past the pass time.
+* The head lies less than 2^32 past the pass time, since every event reaches every node that holds entries. The head is less than 2^31 past ``now`` at its acceptance, ``now`` is at most 2^28 past node time, and node time is at most about 2^30 + 2^28 past the pass time.
+
+A scan at node time and a probe at the head therefore see every entry less than 2^32 old, and the compares are exact.
+Before the node issues an event that lies 2^30 or more past the pass time, it holds the event and forces passes that step a row every cycle.
+Each forced pass runs at 2^30 past the previous pass time, and node time moves up with it.
+That time never passes the waiting head, so the pass clears only entries that no later event can hit.
+At most three forced passes follow a pass that is already running, so a hold lasts at most about 1,050 cycles.
+The bounds at the edges, with the head at most 2^30 - 1 past the pass time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry age at the head
+     - WINDOW
+     - Outcome
+   * - 2^31
+     - 2^31 - 1
+     - ``(start - bound)`` is 2^32 - 1, above WINDOW, so no hit and the probe clears it
+   * - 2^31 + WINDOW
+     - any
+     - Cannot occur, since the entry would start more than WINDOW before the pass time
+   * - 0
+     - 0
+     - Hit, since equal times are allowed
+   * - 2^30 + 2^31 - 2, the oldest possible
+     - 2^31 - 1
+     - No hit, the difference stays below 2^32
 
 Pipeline
 --------

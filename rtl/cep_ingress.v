@@ -183,7 +183,6 @@ wire event_taken = event_valid & ~late;
 
 // Form the item
 wire [31:0] bound = timestamp - {1'b0, window};
-wire makes_item = at_position[0] | at_position[1] | at_position[2] | at_position[3];
 
 assign out_item[ITEM_KEY +: 64] = key;
 assign out_item[ITEM_TAG +: 16] = hash[23:8];
@@ -195,7 +194,8 @@ assign out_item[ITEM_PROBE +: 3] = at_position[3:1];
 assign out_item[ITEM_GVALID +: 4] = {3'b000, at_position[0]};
 assign out_item[ITEM_GSTART +: 128] = {96'd0, timestamp};
 assign out_item[ITEM_FINAL] = 1'b0;
-assign out_push = event_taken & makes_item;
+// Every event goes into node 1, at a pattern position or not, so that each node's time follows the stream.
+assign out_push = event_taken;
 assign out_coming = beat_load;
 
 // Drive the ready register

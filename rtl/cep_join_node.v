@@ -207,12 +207,12 @@ wire head_writes = (head_group_valid != 4'd0) & ~head_item[ITEM_FINAL];
 
 // Node time, the last event issued, or now while the engine is empty
 // While idle the node wakes for now only when the table holds entries and now
-// leads by more than the window. A node time that lags only delays purge.
+// leads by more than the window, or by 2^28 for a wider window, so that its
+// time stays within reach of the next event. A node time that lags only delays purge.
 reg [31:0] node_time;
-reg [31:0] node_bound;
-wire [31:0] now_bound = now - {1'b0, window_q};
 wire [31:0] now_lead = now - node_time;
-wire [31:0] lead_limit = {1'b0, window_q};
+wire wide_window = window_q[30:28] != 3'd0;
+wire [31:0] lead_limit = wide_window ? 32'h1000_0000 : {1'b0, window_q};
 wire take_now = engine_empty & time_valid;
 wire time_behind = take_now & (now_lead < 32'h8000_0000) & (now_lead > lead_limit);
 
@@ -235,6 +235,8 @@ reg head_near;
 wire any_valid;
 wire [7:0] scan_row;
 wire scan_step;
+wire forced_start;
+wire [31:0] forced_time;
 wire purge_wake;
 wire room = (out_free > 4'd1) | ((out_free == 4'd1) & ~stage_valid);
 wire wrap_stall = any_valid & ~head_near;
@@ -273,6 +275,8 @@ cep_purge u_purge (
     .head_loading(head_loading),
     .scan_row(scan_row),
     .scan_step(scan_step),
+    .forced_start(forced_start),
+    .forced_time(forced_time),
     .head_near_next(head_near_next),
     .wake(purge_wake)
 );
@@ -509,7 +513,9 @@ assign out_item[ITEM_PROBE +: 3] = stage_item[ITEM_PROBE +: 3];
 assign out_item[ITEM_GVALID +: 4] = out_group_valid;
 assign out_item[ITEM_GSTART +: 128] = out_group_start;
 assign out_item[ITEM_FINAL] = out_final;
-assign out_push = stage_valid & (later_probes | (out_group_valid != 4'd0));
+// Pass every item on while the next node holds entries, so that its time follows the stream
+wire next_holds = length_q > LAST_LENGTH[2:0];
+assign out_push = stage_valid & (later_probes | next_holds | (out_group_valid != 4'd0));
 assign out_coming = stage_load;
 
 // Purge the lanes that the compare stage found expired
@@ -539,12 +545,17 @@ cep_bucket_state u_state (
 );
 
 // Update node time
-wire time_enable = issue | take_now;
+wire time_enable = issue | take_now | forced_start;
 
 always @(posedge clk) begin
     if (time_enable) begin
-        node_time <= issue ? head_timestamp : now;
-        node_bound <= issue ? head_bound : now_bound;
+        if (issue) begin
+            node_time <= head_timestamp;
+        end else if (forced_start) begin
+            node_time <= forced_time;
+        end else begin
+            node_time <= now;
+        end
     end
 end
 
@@ -590,6 +601,7 @@ end
 
 // Load read details
 // The window of a probe ends at the event, that of a scan at node time.
+wire [31:0] node_bound = node_time - {1'b0, window_q};
 wire [31:0] read_bound = do_probe ? head_bound : node_bound;
 wire [31:0] read_limit = do_probe ? head_timestamp : node_time;
 
