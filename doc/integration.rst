@@ -48,6 +48,12 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
    * - ``cep_top_pins.csv``
      - Pin order, a copy of which stands in ``doc/cep_top_pins.csv``
      - 26 kB
+   * - ``cep_top.chip.sdc``
+     - Constraints of the block's ports at a chip top
+     - 5 kB
+   * - ``ports/ports.tsv``
+     - Setup slack at SS and hold slack at FF of every port bit under those constraints
+     - 25 kB
    * - ``ir/cep_top.ir.tsv``
      - Worst and mean drop of each rail, with the power that made it
      - 195 bytes
@@ -235,7 +241,124 @@ With a ``BUFx2_ASAP7_75t_L`` on every input, the flow's timing report reads the 
 
 A Liberty cell can't hold a clock that is made inside it, so the models relate the AXI4-Lite ports to ``clk``.
 Their hold checks are right, but their setup checks allow one core cycle where the block's registers take two.
-Time these ports at your level against your 530 MHz clock, or give their setup checks against ``clk`` a multiplier of two.
+The next section gives the constraints that restore the second cycle.
+
+Port timing at the chip top
+---------------------------
+
+``make views`` also writes ``cep_top.chip.sdc``, the constraints of the block's ports for a top that reads the timing models.
+``flow/view_chip.tcl`` fills the template ``constraints/cep_top_chip.sdc.in`` with the mean arrival of ``clk`` and ``cfg_clk`` at the block's registers, measured on the layout at the slow and the fast corner after a sharp edge at the ``clk`` pin.
+The port check then reads the slow and the fast model into a top that holds the block alone, with its ports brought out, applies these constraints and reports every port.
+``make views`` stops when a port misses, and ``make check-ports`` repeats the check on the views as they stand.
+
+The constraints define ``clk`` at 943 ps and propagate it, because the models add their clock tree arcs only to a propagated clock.
+Without that, the r07 models leave the block's insertion delay out, so the inputs read about 280 ps too little setup slack at SS, and the outputs about 340 ps too much setup slack at SS and 170 ps too little hold slack at FF.
+Your 530 MHz clock appears as the virtual clock ``cfg_clk`` of 1886 ps, whose rising edges fall on every second rising edge of ``clk``.
+Uncertainty, loads, drivers and derates are those of the project's constraints, with no driver on the clock port.
+
+Each budget counts from the mean arrival of its clock at the block's registers, as in the block's own constraints.
+An input's delay at the pin is therefore its budget plus that arrival, and an output's is its budget less the arrival.
+The late delays take the slow corner's arrival and the early delays the fast corner's, so the constraints serve setup at the slow corner and hold at the fast one.
+
+.. list-table:: Mean clock arrival at the registers on the r07 layout
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - 310.0
+     - 186.1
+   * - ``cfg_clk``
+     - 308.2
+     - 182.5
+
+Configuration port relation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's AXI4-Lite registers run on ``cfg_clk``, which the registered ``cfg_phase`` opens only for the core edges on which your 530 MHz clock rises.
+A path from your 530 MHz registers to an AXI4-Lite input therefore has two core cycles for setup, and so has a path from an AXI4-Lite output back to them.
+Hold stays at the launching edge in both directions.
+The constraints state this relation with four exceptions on the pins of the instance that ``::cep_instance`` names (``u_cep`` unless you set it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Paths
+     - Reason
+   * - ``set_multicycle_path -setup -end 2``
+     - From ``cfg_clk`` through the AXI4-Lite input pins
+     - The input registers capture on every second edge of ``clk``
+   * - ``set_multicycle_path -hold -end 1``
+     - The same
+     - Hold is checked at the edge that launches the data
+   * - ``set_multicycle_path -setup -start 2``
+     - Through the AXI4-Lite output pins to ``cfg_clk``
+     - The outputs change only on the edges on which the 530 MHz clock rises
+   * - ``set_multicycle_path -hold -start 1``
+     - The same
+     - Hold is checked at the edge that launches the data
+
+The relation holds only while ``cfg_phase`` is in phase with your 530 MHz clock.
+The block's testbench checks it from the outside.
+In every core cycle that begins between two rising edges of its 530 MHz reference, no AXI4-Lite handshake output, ``bresp``, ``rdata`` or ``rresp`` may change ("AXI4-Lite handshake outputs changed after a core edge without a reference edge").
+A testbench that drives ``cfg_phase`` a core cycle off its reference fails there, which the release fault ``bench_phase_off`` shows.
+The block's testbench drives ``cfg_phase`` itself, so your chip's testbench must assert the phase at the block's instance.
+At every rising edge of ``clk``, ``cfg_phase`` must be 1 exactly when the core cycle that ends there began on a rising edge of your 530 MHz clock.
+
+To use the constraints at a chip, read the models as described above, set ``::cep_instance`` to your instance of the block before you read the file, and take its clock, uncertainty and exception parts into your own constraints with ``cfg_clk`` renamed to your 530 MHz clock.
+The budget part describes a top whose ports are the block's own, like the check's, so at a chip your own paths take its place.
+
+Port check results
+~~~~~~~~~~~~~~~~~~
+
+``make views`` on the r07 layout gave the following worst slack for each interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``s_axis_evt_tdata``, ``s_axis_evt_tvalid``
+     - 165.8
+     - 35.7
+   * - ``s_axis_evt_tready``
+     - 286.7
+     - 67.4
+   * - ``m_axis_match_tdata``, ``m_axis_match_tvalid``
+     - 185.4
+     - 44.8
+   * - ``m_axis_match_tready``
+     - 157.1
+     - 31.8
+   * - ``s_axil_*`` inputs, ``s_axil_aresetn`` included
+     - 517.3
+     - 25.8
+   * - ``s_axil_*`` outputs
+     - 704.1
+     - 43.2
+   * - ``rst_n``, ``cfg_phase``
+     - 216.3
+     - 35.1
+   * - ``scan_in``
+     - 234.7
+     - 26.7
+   * - ``scan_out``
+     - 183.3
+     - 53.8
+
+The check ends in ``ports: PASS, 27 ports meet their budgets at the slow corner for setup and the fast one for hold``, and OpenSTA gives the same figures as the router.
+``clk``, ``test_clk``, ``test_mode``, ``scan_en``, ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wstrb`` have no arcs and are listed as held.
+Every other port bit must have a timed path at both corners, and the constraints must read without a warning, or the check fails.
+
+Without the four exceptions, every timed AXI4-Lite port loses exactly one core cycle and misses, down to -425.7 ps at ``s_axil_wvalid`` and -238.9 ps at ``s_axil_awready``, and the check ends in ``ports: FAIL, 17 of 27 ports miss their budget``.
+The release fault ``ports_no_relation`` repeats that run.
+
+The block's own constraints count an input's late delay from the late arrival of a reference register, which holds the 5% derate, where these count from the mean.
+On the same layout the router therefore reads 15 to 30 ps less setup slack on the inputs than the check does, such as +698.8 ps against +730.8 ps at ``s_axil_wdata[5]``.
+The check covers setup at SS and hold at FF alone, and the typical model is not read.
 
 Pin order
 ---------

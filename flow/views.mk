@@ -72,7 +72,30 @@ $(VIEW_GDS): flow/merge_gds.py $(VIEW_LAYOUT).def
 	$(call view_outputs,$@)
 endif
 
-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_NETLIST) $(VIEW_PINS)
+# Constraints of the block's ports at a chip top, filled in with the layout's clock arrivals
+VIEW_CHIP_SDC = $(VIEW_DIR)/$(TOP).chip.sdc
+$(VIEW_CHIP_SDC): flow/view_chip.tcl constraints/$(TOP)_chip.sdc.in $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_LOG)
+	@echo "views: flow/view_chip.tcl on $(VIEW_LAYOUT).odb at the slow and the fast corner, log $(VIEW_LOG)/chip.log"
+	STAGE_INPUT=$(VIEW_LAYOUT).odb STAGE_OUTPUT=$(VIEW_DIR)/$(TOP) SRAM_LIB=$(VIEW_SRAM_LIB) \
+	    $(PNR_REPORT) flow/view_chip.tcl > $(VIEW_LOG)/chip.log 2>&1 \
+	    || (tail -30 $(VIEW_LOG)/chip.log; echo "views: FAIL, flow/view_chip.tcl ended with an error"; exit 1)
+	@grep "^chip constraints:" $(VIEW_LOG)/chip.log
+	$(call view_outputs,$@)
+
+# Port timing of the slow and fast models under those constraints, in a top that holds the block alone
+# check-ports judges the views as they stand and never starts a layout session.
+VIEW_PORTS = $(VIEW_DIR)/ports/ports.tsv
+VIEW_PORT_CHECK = CHECK_PORTS_SLOW=$(VIEW_DIR)/$(TOP)_slow.lib CHECK_PORTS_FAST=$(VIEW_DIR)/$(TOP)_fast.lib \
+    CHECK_PORTS_SDC=$(VIEW_CHIP_SDC) CHECK_PORTS_OUT=$(VIEW_DIR)/ports $(PNR_REPORT) scripts/check_ports.tcl
+$(VIEW_PORTS): scripts/check_ports.tcl $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_CHIP_SDC)
+	$(VIEW_PORT_CHECK) || (rm -f $@; exit 1)
+
+.PHONY: check-ports
+check-ports:
+	$(VIEW_PORT_CHECK)
+
+views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_NETLIST) $(VIEW_PINS) $(VIEW_CHIP_SDC) $(VIEW_PORTS)
 	$(call view_outputs,$^)
 	@echo "views: $(VIEW_NAME) from $(VIEW_LAYOUT), in $(VIEW_DIR)"
 	@ls -l $^

@@ -81,3 +81,14 @@ check-shares:
 checks: check-shares check-scan check-power check-enables check-bist
 # Run them one at a time, since each takes four threads
 .NOTPARALLEL: checks
+
+# Damaged layout for a release fault, in a copy of the project
+# make fault-layout FAULT_SCRIPT=tests/faults/NAME.tcl FAULT_LAYOUT=build/flow/5_2_final writes over that layout,
+# so FAULT_LAYOUT has no default.
+FAULT_SCRIPT ?=
+FAULT_LAYOUT ?=
+.PHONY: fault-layout
+fault-layout:
+	@test -f "$(FAULT_SCRIPT)" || (echo "fault layout: FAIL, no script '$(FAULT_SCRIPT)'"; exit 1)
+	@test -f "$(FAULT_LAYOUT).odb" || (echo "fault layout: FAIL, no layout '$(FAULT_LAYOUT).odb'"; exit 1)
+	FAULT_LAYOUT=$(FAULT_LAYOUT) $(CHECK_LAYOUT_RUN) $(FAULT_SCRIPT)

@@ -82,3 +82,83 @@ reason = "the scan flops and chains are put in after synthesis, and the RTL ties
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb"]
 reason = "the interface document ignores address bits 1 and 0 and WSTRB, since every register is one full word"
+
+# Release faults of the own checks, each planted in a copy of the project and its build
+
+# Chip-level constraints without the configuration port's multicycle relation
+[[fault]]
+name = "ports_no_relation"
+patch = "tests/faults/ports_no_relation.patch"
+command = "make -o build/flow/5_2_final.odb -o build/flow/fakeram_256x64.lib build/flow/views/ports/ports.tsv"
+says = "ports: FAIL"
+needs = ["build/flow/5_2_final.odb", "build/flow/fakeram_256x64.lib"]
+release = true
+
+# Testbench cfg_phase a core cycle off the 530 MHz reference, which the multicycle relation rests on
+[[fault]]
+name = "bench_phase_off"
+patch = "tests/faults/bench_phase_off.patch"
+fails = "bench"
+release = true
+
+# Configuration write response without reset
+[[fault]]
+name = "four_state_bvalid"
+patch = "tests/faults/four_state_bvalid.patch"
+command = "make four-state"
+says = "four-state: FAIL"
+release = true
+
+# Scan flop cut off from its chain in the routed netlist
+[[fault]]
+name = "scan_cut"
+build = "python3 tests/faults/scan_cut.py"
+command = "make check-scan"
+says = "scan: FAIL"
+needs = ["build/flow/5_2_final.odb", "build/flow/5_2_final.v"]
+release = true
+
+# A third of the cells in SLVT
+[[fault]]
+name = "shares_slvt"
+build = "make fault-layout FAULT_SCRIPT=tests/faults/slvt_cells.tcl FAULT_LAYOUT=build/flow/5_2_final"
+command = "make check-shares"
+says = "target at most 28%, FAIL"
+needs = ["build/flow/5_2_final.odb"]
+release = true
+
+# A fifth of the flops clocked ahead of every clock gate
+[[fault]]
+name = "shares_ungated"
+build = "make fault-layout FAULT_SCRIPT=tests/faults/ungated_flops.tcl FAULT_LAYOUT=build/flow/5_2_final"
+command = "make check-shares"
+says = "target at least 90%, FAIL"
+needs = ["build/flow/5_2_final.odb"]
+release = true
+
+# Bank turned round in the placed layout
+[[fault]]
+name = "floorplan_bank"
+build = "python3 tests/faults/floorplan_flip_bank.py"
+command = "make -o build/flow/2_2_scan_stitch.odb check-floorplan"
+says = "u_node1.u_bank0.u_ram is R180"
+needs = ["build/flow/2_2_scan_stitch.odb", "build/flow/2_2_scan_stitch.def", "build/flow/1_1_floorplan.def"]
+release = true
+
+# Four banks more in the floorplan's netlist
+[[fault]]
+name = "floorplan_utilization"
+build = "python3 tests/faults/floorplan_extra_banks.py"
+command = "make -o build/flow/2_2_scan_stitch.odb check-floorplan"
+says = "FAIL starting utilization"
+needs = ["build/flow/2_2_scan_stitch.odb", "build/flow/2_2_scan_stitch.def", "build/flow/1_1_floorplan.def"]
+release = true
+
+# Idle run under full load
+[[fault]]
+name = "power_busy_idle"
+build = "python3 tests/faults/power_busy_idle.py"
+command = "make check-power"
+says = "target at most 15%, FAIL"
+needs = ["build/flow/5_2_final.odb", "build/flow/5_2_final.v"]
+release = true
