@@ -17,6 +17,7 @@ set stage_checks {
     repair_timing {placement power_grid clocked timed}
     route_global {placement power_grid clocked timed}
     route_detailed {placement power_grid clocked timed routed antennas}
+    eco {placement power_grid clocked timed routed antennas}
     fill {placement power_grid routed antennas}
     final {placement power_grid clocked timed routed antennas}
 }
