@@ -47,7 +47,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # Layout stages, each from the database of the one before
 STAGES := 1_1_floorplan 1_2_macros 1_3_pins 1_4_taps 1_5_power_grid 1_6_scan_swap \
     2_1_place_global 2_2_scan_stitch 2_3_resize 3_1_clock_tree 3_2_repair_timing 4_1_route_global 4_2_route_detailed \
-    5_1_fill 5_2_final
+    4_3_eco 5_1_fill 5_2_final
 STAGE_SCRIPT_1_1_floorplan := flow/floorplan.tcl
 STAGE_SCRIPT_1_2_macros := flow/macros.tcl
 STAGE_SCRIPT_1_3_pins := flow/pins.tcl
@@ -61,6 +61,7 @@ STAGE_SCRIPT_3_1_clock_tree := flow/clock_tree.tcl
 STAGE_SCRIPT_3_2_repair_timing := flow/repair_timing.tcl
 STAGE_SCRIPT_4_1_route_global := flow/route_global.tcl
 STAGE_SCRIPT_4_2_route_detailed := flow/route_detailed.tcl
+STAGE_SCRIPT_4_3_eco := flow/eco.tcl
 STAGE_SCRIPT_5_1_fill := flow/fill.tcl
 STAGE_SCRIPT_5_2_final := flow/final.tcl
 STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)

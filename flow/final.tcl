@@ -3,14 +3,14 @@
 set clock_tree_built 1
 source flow/load.tcl
 
-# Stop where an input other than a clock meets logic with no buffer at its pin
+# Stop where an input other than a clock meets logic with no buffer or delay cell at its pin
 set unbuffered {}
 foreach term [[ord::get_db_block] getBTerms] {
     set loads [[$term getNet] getITerms]
     if {[$term getIoType] ne "INPUT" || [$term getName] in $clock_ports || [llength $loads] == 0} {
         continue
     }
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         lappend unbuffered [$term getName]
     }
 }

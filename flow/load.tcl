@@ -73,11 +73,28 @@ set_dont_use [concat $dont_use_cells $sparing_cells]
 
 # Repair setup with SLVT allowed
 # Lifting the bar on SLVT lifts it on the SLVT masters of the barred list too, so that list is barred again.
-proc repair_setup {} {
+proc repair_setup {{margin ""} args} {
+    if {$margin eq ""} {
+        set margin $::setup_margin
+    }
     unset_dont_use $::sparing_cells
     set_dont_use $::dont_use_cells
-    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -setup -setup_margin $margin {*}$args
     set_dont_use $::sparing_cells
+}
+
+# Repair hold with the delay cells allowed
+proc repair_hold {{margin ""} args} {
+    if {$margin eq ""} {
+        set margin $::hold_margin
+    }
+    if {[llength $::delay_cells]} {
+        unset_dont_use $::delay_cells
+    }
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {[llength $::delay_cells]} {
+        set_dont_use $::delay_cells
+    }
 }
 
 # Stop at an unconstrained endpoint, a missing delay or an unclocked register in any mode

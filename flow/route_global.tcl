@@ -12,7 +12,7 @@ global_route -congestion_report_file $stage_output.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental

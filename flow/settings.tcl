@@ -29,9 +29,17 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DHL* DLL* ICGx*
 set sparing_cells {*_ASAP7_75t_SL}
 
 # Floorplan
-set core_utilization 0.53
-set core_aspect 1.4
+# The outline is frozen at the RTL freeze, so that pins, bumps, banks and the grid stay where they
+# are whatever the netlist. The core holds 562 rows of 3,936 sites, a whole number of 0.432 um steps.
+set die_width 216.864
+set die_height 156.060
+set core_width 212.544
+set core_height 151.740
 set core_margin 2.16
+# Cells and banks of the synthesis netlist fill 53% of the core at the start. A netlist that moves
+# this by more than 1.5 points, about 6% of the cell area, is planned again.
+set start_utilization 0.53
+set start_utilization_tolerance 0.015
 set bank_channel 20.0
 set bank_gap 1.92
 set bank_halo 1.08
@@ -79,14 +87,34 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 
 # Port buffers
-# Every input but the two clocks meets one buffer at its pin.
+# Every input but the two clocks meets one buffer at its pin. The input budgets count from another
+# register's mean clock arrival, so the hold check of a register at the pins sets its own late arrival
+# against that register's early one, 30 to 50 ps apart with the derates. An input that only feeds
+# flops therefore takes a delay cell as its buffer.
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_delay_cell HB4xp67_ASAP7_75t_R
 set clock_ports {clk test_clk}
 
+# Scan order behind the tree
+# The next flop of a chain is taken from the next 64 in location order, and each picosecond of hold
+# skew over 5 ps weighs as much as a micron of wire.
+set scan_order_window 64
+set scan_order_skew 5.0
+
 # Repair
-set hold_margin 20
+# A hold margin just under 0 stops repair from padding ends that meet hold before routing, and the
+# post-route ECO mends what routing takes from them.
+set hold_margin -1
 set setup_margin 15
-set hold_buffer BUFx2_ASAP7_75t_L
+# Hold repair alone may use the delay cells, which the barred list holds.
+set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# Post-route ECO
+# Setup under 40 ps on the extracted wires is repaired, which holds the routed slack at what earlier
+# layouts reached whatever the placement's draw. Hold keeps 5 ps, since sign-off has read hold up to
+# 6 ps below the flow's final report.
+set eco_setup_margin 40
+set eco_hold_margin 5
 
 # Routing
 set signal_layers M2-M7

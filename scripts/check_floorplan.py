@@ -111,13 +111,22 @@ class Check:
 
 
 def check_start(check, start, settings, sizes):
-    print("check: utilization and outline at the start")
+    print("check: outline and utilization at the start")
     die_x0, die_y0, die_x1, die_y1 = start["die"]
     rows = start["rows"]
     core_x0 = min(x for x, y, width in rows)
     core_y0 = min(y for x, y, width in rows)
     core_x1 = max(x + width for x, y, width in rows)
     core_y1 = max(y for x, y, width in rows) + float(settings["row_height"])
+    print(f"  die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um")
+    margin = float(settings["core_margin"])
+    frozen = {
+        "die": (0.0, 0.0, float(settings["die_width"]), float(settings["die_height"])),
+        "core": (margin, margin, margin + float(settings["core_width"]), margin + float(settings["core_height"])),
+    }
+    for name, found in (("die", (die_x0, die_y0, die_x1, die_y1)), ("core", (core_x0, core_y0, core_x1, core_y1))):
+        check.expect(all(abs(a - b) < 1e-3 for a, b in zip(found, frozen[name])),
+                     f"{name} {found} is not the frozen {frozen[name]}")
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     area = 0.0
     for name, (master, location) in start["components"].items():
@@ -127,11 +136,12 @@ def check_start(check, start, settings, sizes):
             width, height = sizes[master]
             area += width * height
     utilization = area / core_area
-    aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
-    print(f"  core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um, utilization {100 * utilization:.1f}%, aspect {aspect:.3f}")
-    target = float(settings["core_utilization"])
-    check.expect(abs(utilization - target) <= 0.015, f"utilization {100 * utilization:.1f}% is not near {100 * target:.0f}%")
-    check.expect(abs(aspect - float(settings["core_aspect"])) <= 0.1, f"aspect {aspect:.3f} is not within 0.1 of {settings['core_aspect']}")
+    target = float(settings["start_utilization"])
+    tolerance = float(settings["start_utilization_tolerance"])
+    print(f"  cells and banks {area:.1f} um2, starting utilization {100 * utilization:.1f}%, "
+          f"planned {100 * target:.0f}% within {100 * tolerance:.1f} points")
+    check.expect(abs(utilization - target) <= tolerance,
+                 f"starting utilization {100 * utilization:.1f}% is not within {100 * tolerance:.1f} points of {100 * target:.0f}%")
     return core_x0, core_y0, core_x1, core_y1
 
 

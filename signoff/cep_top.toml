@@ -4,10 +4,14 @@ design = "design.json"
 # The flat run holds about 60,000 cells with scan, so every tool gets three times its time.
 patience = 3
 
+# Layout build under check; signoff run ... -D build=build/NAME checks another one
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/cep_top.v"
-def = "build/flow/5_2_final.def"
-gds = "build/flow/cep_top.gds"
+synth = "$build/synth/cep_top.v"
+def = "$build/5_2_final.def"
+gds = "$build/cep_top.gds"
 
 [[mode]]
 name = "func"
