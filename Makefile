@@ -151,7 +151,7 @@ ci-flow: place check-floorplan equiv early
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := four-state clock-report check-shares check-scan check-power check-enables check-bist
+SIGNOFF_CHECKS := four-state clock-report check-shares check-scan check-power check-enables check-bist views ir-maps
 signoff: final image
 	@mkdir -p build/signoff
 	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)

@@ -206,7 +206,7 @@ Floorplan
 ---------
 
 The core is a rectangle of about 1.4:1 with its long edge north, at 53% starting utilization of cells and macros.
-Its outline follows the synthesis at RTL freeze.
+Its outline was derived from the synthesis at RTL freeze and is fixed in the floorplan settings since, so that pins, bumps, banks and the power grid stay where they are.
 
 RTL freeze
 ~~~~~~~~~~
@@ -214,6 +214,7 @@ RTL freeze
 The RTL is frozen at the commit that paces the purge scanner.
 At that point synthesis gives 50,971 cells with ``EMIT_DEPTH`` at 8, and 53% starting utilization gives a core of 212.544 x 151.740 um (32,251 um2) inside a die of 216.864 x 156.060 um (33,844 um2).
 From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The fix of design review row F1 (commit c1a2382) gives 51,148 cells and 52.9% starting utilization in the same core, which the floorplan check holds within 1.5 points of 53%.
 
 .. list-table:: Planned sizes
    :header-rows: 1
