@@ -16,7 +16,7 @@ DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc)
 
 include tools/tools.mk
 
-.PHONY: all synth place route final image clock-report equiv check-floorplan early bumps ci ci-bench ci-flow four-state signoff clean-flow views ir-maps FORCE
+.PHONY: all synth place route final image clock-report eco-corners equiv check-floorplan early bumps ci ci-bench ci-flow four-state signoff clean-flow views ir-maps FORCE
 all: final image
 
 # Rewrite a hash file only when the content of its input files or its command changes
@@ -108,6 +108,15 @@ clock-report: $(BUILD)/3_2_repair_timing.odb $(BUILD)/5_2_final.odb
 	    cat $(BUILD)/$$stage.clock.rpt; \
 	done
 
+# Slack of the ECO's layout at each corner alone
+ECO_CORNERS := slow fast
+eco-corners: $(BUILD)/4_3_eco.odb
+	for corner in $(ECO_CORNERS); do \
+	    STAGE_CORNER=$$corner STAGE_INPUT=$(BUILD)/4_3_eco.odb STAGE_OUTPUT=$(BUILD)/4_3_eco.$$corner SRAM_LIB=$(SRAM_LIB) \
+	        $(PNR_REPORT) flow/eco_corners.tcl > $(LOG)/4_3_eco.$$corner.log 2>&1 || { tail -5 $(LOG)/4_3_eco.$$corner.log; exit 1; }; \
+	    cat $(BUILD)/4_3_eco.$$corner.rpt; \
+	done
+
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # The reference is read from the copy of the sources that synthesis took.
 equiv: $(BUILD)/2_2_scan_stitch.odb
@@ -151,7 +160,7 @@ ci-flow: place check-floorplan equiv early
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := four-state clock-report check-shares check-scan check-power check-enables check-bist views ir-maps
+SIGNOFF_CHECKS := four-state clock-report eco-corners check-shares check-scan check-power check-enables check-bist views ir-maps
 signoff: final image
 	@mkdir -p build/signoff
 	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
