@@ -108,3 +108,36 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,888 (sign-off)
      - 68,266
      - ``r08_signoff_pass.rst``
+   * - r09
+     - c1a2382
+     - bench on RTL 04da5f2 (fails) and c1a2382 (passes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 51,148 (synthesis)
+     - ``r09_purge_stall.rst``
+   * - r10
+     - 04da5f2
+     - final GDS, hold by cause and ECO stage (F9)
+     - +41.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 10,410
+     - 61,127
+     - ``r10_hold_by_cause.rst``
+   * - r11
+     - c1a2382
+     - whole sign-off of the fixed RTL's layout, SIGNOFF PASS
+     - +74.4 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 10,272 (sign-off)
+     - 61,154
+     - ``r11_closure.rst``
