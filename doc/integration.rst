@@ -3,7 +3,7 @@ Danang-CEP integration notes
 
 These notes tell you how to place ``cep_top`` in a chip and how to read its views.
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
-Every figure below comes from the r07 layout, the one that the whole sign-off run r08 passed.
+Every figure below comes from run r11, the layout of the fixed RTL (commit c1a2382) that passed the whole sign-off, and from the views and IR maps that ``make signoff`` wrote for it.
 
 Views
 -----
@@ -17,10 +17,10 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
 
    * - File
      - Content
-     - Size on r07
+     - Size on r11
    * - ``cep_top.gds``
      - Layout with the kit's cells merged in, the flow's own GDS
-     - 92.0 MB
+     - 89.6 MB
    * - ``cep_top.lef``
      - Abstract with 519 pins and a blockage over the whole die on M1 to M9
      - 91 kB
@@ -33,18 +33,21 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
    * - ``cep_top_fast.lib``
      - Timing model at FF, 0.77 V, 0 C
      - 1.37 MB
+   * - ``cep_top_slow_func.sdc``, ``cep_top_typical_func.sdc``, ``cep_top_fast_func.sdc``
+     - The functional constraints without the input drivers, as each timing model was written from them
+     - 3 kB each
    * - ``cep_top.v``
      - Routed netlist without taps, fillers and decaps
-     - 8.4 MB
+     - 7.9 MB
    * - ``cep_top.pg.v``
      - Routed netlist of every cell, with supply pins, for LVS and power-aware simulation
-     - 16.0 MB
+     - 15.2 MB
    * - ``cep_top.spef``
      - Extracted parasitics of every routed net, with couplings
-     - 80.2 MB
+     - 78.9 MB
    * - ``cep_top.func.sdc``, ``cep_top.shift.sdc``
      - Constraints of the two modes as read on the layout
-     - 236 kB each
+     - 240 kB and 246 kB
    * - ``cep_top_pins.csv``
      - Pin order, a copy of which stands in ``doc/cep_top_pins.csv``
      - 26 kB
@@ -59,10 +62,10 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
      - 195 bytes
    * - ``ir/cep_top.VDD.voltage.csv``, ``ir/cep_top.VSS.voltage.csv``
      - Voltage at the supply pin of every instance
-     - 7.5 MB each
+     - 7.1 MB each
    * - ``ir/ir_VDD.png``, ``ir/ir_VSS.png``
      - Maps of the drop, copies of which stand in ``doc/images``
-     - 38 kB each
+     - 37 kB and 36 kB
 
 The timing models describe mode ``func``.
 The SDC files were written by the router after it read the committed constraints on the layout.
@@ -97,9 +100,28 @@ Clocks and resets
      - Scan shift clock, selected at the clock root while ``test_mode`` is 1
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
-Inside the block, ``clk`` reaches the flops 350.8 ps after the pin on average at the slow corner, with a spread of 38.1 ps, and the SRAMs 358.6 ps after it.
-At the fast corner the mean is 208.0 ps with a spread of 20.1 ps.
-The timing models carry the same tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 283 to 341 ps at the slow corner and 172 to 201 ps at the fast one for a sharp edge at the pin.
+The next table gives the arrival of ``clk`` inside the block on r11.
+The arrivals at the flops and SRAMs come from ``make clock-report``, which times the tree with the constraints' ``BUFx2_ASAP7_75t_L`` driver at the ``clk`` pin and the 5% late derate.
+The timing models carry the tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, given here for a sharp edge at the pin.
+
+.. list-table:: Arrival of ``clk`` after the pin on r11
+   :header-rows: 1
+
+   * - Corner
+     - Mean at the flops (ps)
+     - Spread at the flops (ps)
+     - Mean at the SRAMs (ps)
+     - Clock tree arcs of the model (ps)
+   * - SS
+     - 351.7
+     - 39.4
+     - 358.0
+     - 284.2 to 343.6
+   * - FF
+     - 209.2
+     - 18.6
+     - 209.1
+     - 173.0 to 201.9
 
 Both resets are synchronous and active low, and each is registered at its pin.
 ``rst_n`` acts on ``clk`` and must last at least four core cycles.
@@ -169,64 +191,10 @@ Outputs see a load of 10 fF and inputs a ``BUFx2_ASAP7_75t_L`` driver.
 
 In mode ``shift`` every port has 2 ns outside on ``test_clk``, late, and 0 early.
 
-The layout meets these budgets with room to spare.
-The next table gives what the timing models allow, timed with the block's uncertainty and 5% derates, with no driver at the inputs and 10 fF at the outputs.
-Times count from the rising edge of ``clk`` at the block's pin.
-An input may change from the earliest time on and must be stable by the latest time for the next edge, and an output changes between its two times.
+On r11 the layout meets these budgets with at least 117.6 ps of setup slack at SS and 23.8 ps of hold slack at FF, as the port check below shows for each interface.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Input, latest at SS (ps)
-     - Input, earliest at FF (ps)
-     - Output, latest at SS (ps)
-     - Output, earliest at FF (ps)
-   * - ``s_axis_evt_tdata``, ``s_axis_evt_tvalid``
-     - 878.3
-     - 157.0
-     -
-     -
-   * - ``m_axis_match_tready``
-     - 893.3
-     - 156.6
-     -
-     -
-   * - ``rst_n``, ``cfg_phase``
-     - 837.1
-     - 155.1
-     -
-     -
-   * - ``s_axil_*`` inputs
-     - 788.5 within one core cycle
-     - 160.4
-     -
-     -
-   * - ``scan_in``
-     - 1023.0
-     - 162.9
-     -
-     -
-   * - ``s_axis_evt_tready``
-     -
-     -
-     - 558.3
-     - 261.5
-   * - ``m_axis_match_tdata``, ``m_axis_match_tvalid``
-     -
-     -
-     - 619.6
-     - 238.9
-   * - ``s_axil_*`` outputs
-     -
-     -
-     - 562.1
-     - 233.7
-   * - ``scan_out``
-     -
-     -
-     - 571.7
-     - 247.9
+r11's outputs hold no table of the times at the pins that the timing models allow (the latest and earliest time at which each input may change, and the times between which each output changes), so these notes give none for r11.
+You can read those times from the models' setup, hold and clock-to-output arcs, or work from the port check's slacks.
 
 Using the timing models
 -----------------------
@@ -234,10 +202,10 @@ Using the timing models
 Read the model of each corner in its own scene, with the block's clock uncertainty and the 5% early and late derates of the project's constraints set at your level.
 The model holds no uncertainty, and its output arcs hold no derate, while its setup and hold checks already hold the block's derates and the SRAM's wider one.
 Read so, the models give the block's own timing with its corner loaded alone.
-On the r07 layout, eight inputs and three outputs read within 0.7 ps of the router's timing of the whole netlist at the slow and the fast corner.
+r11's outputs hold no comparison of the models with the router's timing of the whole netlist, so how closely the r11 models follow it is unchecked.
 
 Give the block's inputs your own drivers, since the models were written without the constraints' driving cells.
-With a ``BUFx2_ASAP7_75t_L`` on every input, the flow's timing report reads the setup slack of ``scan_in[7]`` 5.3 ps lower than the model does, and the hold slack of the AXI4-Lite inputs about 5 ps higher.
+How far a ``BUFx2_ASAP7_75t_L`` on every input moves the slack from what the bare model gives was not measured on r11.
 
 A Liberty cell can't hold a clock that is made inside it, so the models relate the AXI4-Lite ports to ``clk``.
 Their hold checks are right, but their setup checks allow one core cycle where the block's registers take two.
@@ -252,7 +220,8 @@ The port check then reads the slow and the fast model into a top that holds the 
 ``make views`` stops when a port misses, and ``make check-ports`` repeats the check on the views as they stand.
 
 The constraints define ``clk`` at 943 ps and propagate it, because the models add their clock tree arcs only to a propagated clock.
-Without that, the r07 models leave the block's insertion delay out, so the inputs read about 280 ps too little setup slack at SS, and the outputs about 340 ps too much setup slack at SS and 170 ps too little hold slack at FF.
+Without that, the models leave the block's insertion delay out, so the inputs read too little setup slack and the outputs too much setup slack at SS and too little hold slack at FF, each by about the tree's delay in the models (284.2 to 343.6 ps at SS and 173.0 to 201.9 ps at FF on r11).
+r11's outputs hold no port check with an ideal clock, so these errors were not measured on r11.
 Your 530 MHz clock appears as the virtual clock ``cfg_clk`` of 1886 ps, whose rising edges fall on every second rising edge of ``clk``.
 Uncertainty, loads, drivers and derates are those of the project's constraints, with no driver on the clock port.
 
@@ -260,18 +229,20 @@ Each budget counts from the mean arrival of its clock at the block's registers, 
 An input's delay at the pin is therefore its budget plus that arrival, and an output's is its budget less the arrival.
 The late delays take the slow corner's arrival and the early delays the fast corner's, so the constraints serve setup at the slow corner and hold at the fast one.
 
-.. list-table:: Mean clock arrival at the registers on the r07 layout
+.. list-table:: Mean clock arrival at the registers on r11
    :header-rows: 1
 
    * - Clock
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 310.0
-     - 186.1
+     - 310.7
+     - 187.2
    * - ``cfg_clk``
-     - 308.2
-     - 182.5
+     - 314.5
+     - 186.6
+
+These arrivals count from a sharp edge at the pin, with no input driver, so they differ from the clock report's above.
 
 Configuration port relation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,51 +284,74 @@ The budget part describes a top whose ports are the block's own, like the check'
 Port check results
 ~~~~~~~~~~~~~~~~~~
 
-``make views`` on the r07 layout gave the following worst slack for each interface.
+The port check of r11, run by ``make signoff`` through ``make views``, gave the following worst slack for each interface, with the bit that sets it.
+Every bit's slack is in ``ports/ports.tsv``.
 
-.. list-table::
+.. list-table:: Port check on r11
    :header-rows: 1
 
    * - Ports
      - Setup at SS (ps)
+     - Worst bit, setup
      - Hold at FF (ps)
+     - Worst bit, hold
    * - ``s_axis_evt_tdata``, ``s_axis_evt_tvalid``
-     - 165.8
-     - 35.7
+     - 139.7
+     - ``s_axis_evt_tvalid``
+     - 27.9
+     - ``s_axis_evt_tdata[215]``
    * - ``s_axis_evt_tready``
-     - 286.7
-     - 67.4
+     - 304.8
+     - ``s_axis_evt_tready``
+     - 62.4
+     - ``s_axis_evt_tready``
    * - ``m_axis_match_tdata``, ``m_axis_match_tvalid``
-     - 185.4
-     - 44.8
+     - 221.1
+     - ``m_axis_match_tdata[68]``
+     - 37.4
+     - ``m_axis_match_tdata[56]``
    * - ``m_axis_match_tready``
-     - 157.1
-     - 31.8
+     - 117.6
+     - ``m_axis_match_tready``
+     - 25.2
+     - ``m_axis_match_tready``
    * - ``s_axil_*`` inputs, ``s_axil_aresetn`` included
-     - 517.3
-     - 25.8
+     - 534.4
+     - ``s_axil_wvalid``
+     - 26.1
+     - ``s_axil_arvalid``
    * - ``s_axil_*`` outputs
-     - 704.1
-     - 43.2
+     - 684.8
+     - ``s_axil_awready``
+     - 40.2
+     - ``s_axil_bresp[0]``
    * - ``rst_n``, ``cfg_phase``
-     - 216.3
-     - 35.1
+     - 194.8
+     - ``rst_n``
+     - 29.5
+     - ``cfg_phase``
    * - ``scan_in``
-     - 234.7
-     - 26.7
+     - 244.3
+     - ``scan_in[1]``
+     - 23.8
+     - ``scan_in[6]``
    * - ``scan_out``
-     - 183.3
-     - 53.8
+     - 135.4
+     - ``scan_out[0]``
+     - 41.1
+     - ``scan_out[4]``
 
-The check ends in ``ports: PASS, 27 ports meet their budgets at the slow corner for setup and the fast one for hold``, and OpenSTA gives the same figures as the router.
+The check ends in ``ports: PASS, 27 ports meet their budgets at the slow corner for setup and the fast one for hold``, and 505 port bits carry a timed path at both corners.
 ``clk``, ``test_clk``, ``test_mode``, ``scan_en``, ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wstrb`` have no arcs and are listed as held.
 Every other port bit must have a timed path at both corners, and the constraints must read without a warning, or the check fails.
+The figures are the router's, and no second timer was run on the r11 views.
 
-Without the four exceptions, every timed AXI4-Lite port loses exactly one core cycle and misses, down to -425.7 ps at ``s_axil_wvalid`` and -238.9 ps at ``s_axil_awready``, and the check ends in ``ports: FAIL, 17 of 27 ports miss their budget``.
-The release fault ``ports_no_relation`` repeats that run.
+Without the four exceptions, every timed AXI4-Lite port loses one core cycle of setup, and the check must fail.
+The release fault ``ports_no_relation`` makes that run, but sign-off r11 did not run the release faults, so r11's outputs hold no result of it.
+The worst bit of every timed AXI4-Lite port has less than 943 ps of setup slack on r11 (753.1 ps at most, at ``s_axil_awaddr[8]``), so by that reckoning each of the 17 timed AXI4-Lite ports would miss without the exceptions.
 
 The block's own constraints count an input's late delay from the late arrival of a reference register, which holds the 5% derate, where these count from the mean.
-On the same layout the router therefore reads 15 to 30 ps less setup slack on the inputs than the check does, such as +698.8 ps against +730.8 ps at ``s_axil_wdata[5]``.
+The router therefore reads less setup slack on the inputs under the block's own constraints than the check does, and r11's outputs hold no figure for the difference.
 The check covers setup at SS and hold at FF alone, and the typical model is not read.
 
 Pin order
@@ -365,6 +359,7 @@ Pin order
 
 ``doc/cep_top_pins.csv`` lists the 517 signal pins with their name, direction, side, layer and the centre of the pin shape in um.
 It was generated from the routed DEF by ``python3 scripts/pin_order.py --def build/flow/5_2_final.def --out doc/cep_top_pins.csv``, and CSV has no comment line to say so in the file.
+The committed copy is the same, byte for byte, as the one that ``make views`` wrote for r11.
 The rows run clockwise round the die, west to east along the north edge and south to north along the west edge, and the east and south edges hold no pins.
 
 .. list-table::
@@ -462,37 +457,58 @@ IR drop
 -------
 
 ``make ir-maps`` solves the static drop of each rail at the slow corner, with the 0.63 V supply of the corner's Liberty, the M8 and M9 resistances that the flow gives those layers, and the extracted parasitics.
-The activity is that of the bench's full-load run over its power window, simulated on the routed netlist, and the SRAMs draw the specification's access energy.
+The activity is that of the bench's full-load run over its steady window (990.9 to 4006.6 ns), simulated on the routed netlist, and the SRAMs draw the specification's access energy.
+The sign-off command solves the same rails over the same window from its own simulation of the full-load run.
+The next table gives both for r11, each worst point with its instance and the centre of its supply pin.
 
-.. list-table::
+.. list-table:: Static drop at the slow corner on r11
    :header-rows: 1
 
    * - Rail
+     - Analysis
      - Worst drop
      - Share of 0.63 V
      - Mean drop
-     - Sign-off run r08
+     - Worst point, instance at x, y (um)
    * - ``VDD``
-     - 5.33 mV
-     - 0.85%
-     - 1.46 mV
-     - 4.63 mV, 0.735%
+     - ``make ir-maps``
+     - 5.26 mV
+     - 0.835%
+     - 1.42 mV
+     - ``_081768_`` at 179.253, 72.630
+   * - ``VDD``
+     - Sign-off r11
+     - 5.59 mV
+     - 0.887%
+     - not reported
+     - ``_081768_`` at 179.253, 72.63
    * - ``VSS``
-     - 5.42 mV
-     - 0.86%
-     - 1.49 mV
-     - 4.57 mV, 0.725%
+     - ``make ir-maps``
+     - 5.84 mV
+     - 0.927%
+     - 1.48 mV
+     - ``clkbuf_0__015861_`` at 15.120, 101.520
+   * - ``VSS``
+     - Sign-off r11
+     - 5.52 mV
+     - 0.876%
+     - not reported
+     - ``clkbuf_0__015856_`` at 15.066, 101.52
 
-The specification's limit is 2.4% at the full-load workload.
-The block draws 29.51 mW over the power window, 14.81 mW of it in the SRAMs, while the sign-off run averages the whole full-load test at 24.03 mW.
-Scaled to that power the drops would be 0.69% and 0.70%, close to the sign-off figures.
-The worst points sit at clock buffers beside the SRAM columns, where the rows are short.
+The maps' worst points are the lowest ``VDD`` and the highest ``VSS`` voltage in ``ir/cep_top.VDD.voltage.csv`` and ``ir/cep_top.VSS.voltage.csv``.
+The specification's limit is 2.4% at full-load power.
+The maps rest on 28.854 mW, 14.778 mW of it in the SRAMs, and sign-off r11 on 28.64 mW, 14.77 mW of it in the SRAMs, over the same window.
+The SRAM figures rest on the specification's access energy, so they are estimates, and so is every power and IR figure here.
+The two analyses differ by about 0.3 mV on each rail, the maps reading less than sign-off on ``VDD`` and more on ``VSS``, and the cause of that difference has not been traced.
+
+Both analyses put the worst ``VDD`` point at the same cell, an ``AO21x2`` in node 1's channel beside its west bank column.
+The worst ``VSS`` point lies at two neighbouring ``BUFx24`` clock root buffers near the west edge, north of node 3's west bank column, and each analysis names one of them.
 
 .. image:: images/ir_VDD.png
-   :alt: Static drop on VDD of the r07 layout
+   :alt: Static drop on VDD of the r11 layout
 
 .. image:: images/ir_VSS.png
-   :alt: Static drop on VSS of the r07 layout
+   :alt: Static drop on VSS of the r11 layout
 
 The grey boxes are the SRAMs and the white squares the feed points.
 
@@ -525,17 +541,17 @@ Scan and test
 
 The kit's scan flop has only an inverted output, so a chain inverts its data when it holds an odd number of flops.
 
-.. list-table::
+.. list-table:: Scan chains of r11
    :header-rows: 1
 
    * - Chains
      - Flops
      - Data at ``scan_out``
    * - 0, 1, 3, 4, 6
-     - 1,897
+     - 1,885
      - Inverted
    * - 2, 5, 7
-     - 1,898
+     - 1,886
      - As shifted in
 
 What the views leave out

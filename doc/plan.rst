@@ -3,7 +3,7 @@ Danang-CEP specification
 
 Danang-CEP matches SEQUENCE patterns of up to four event types over a stream of 256-bit events.
 It is one engine of a stream-processing offload card, whose ASIC carries eight of them.
-Each engine is one flat block, ``cep_top``, in ASAP7 at 1.06 GHz, with twelve ``fakeram_256x64`` memories and about 50,000 standard cells.
+Each engine is one flat block, ``cep_top``, in ASAP7 at 1.06 GHz, with twelve ``fakeram_256x64`` memories and about 51,000 standard cells from synthesis, which make 61,154 cells without fill in the layout of run r11.
 What you see at the ports and registers is specified in the interface document (Danang-CEP interface), and this document covers how the block is built.
 
 Function
@@ -189,6 +189,8 @@ A synchronous reset acts only on a clocked flop, so each domain's registered res
 Mode ``func`` has ``clk`` and ``cfg_clk`` with ``test_mode`` and ``scan_en`` held at 0.
 Mode ``shift`` has ``test_clk`` with both held at 1, and ``scan_en`` opens every clock gate.
 Full scan uses eight chains, stitched by location after global placement.
+After the clock tree, each chain is ordered again within its own flops, weighing the hold skew between neighbours against wire, because a hop onto a late and unshared branch of the tree misses hold in shift.
+In run r11 this cut the hops with more than 5 ps of skew from 5,874 to 2,270 and the chain wire from 35.3 to 26.2 mm.
 ASAP7's scan flop has only an inverted output, so chains invert.
 
 Clock gating
@@ -214,7 +216,9 @@ RTL freeze
 The RTL is frozen at the commit that paces the purge scanner.
 At that point synthesis gives 50,971 cells with ``EMIT_DEPTH`` at 8, and 53% starting utilization gives a core of 212.544 x 151.740 um (32,251 um2) inside a die of 216.864 x 156.060 um (33,844 um2).
 From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
-The fix of design review row F1 (commit c1a2382) gives 51,148 cells and 52.9% starting utilization in the same core, which the floorplan check holds within 1.5 points of 53%.
+The fix of design review row F1 (commit c1a2382) gives 51,148 cells in the flow's synthesis, in run r09 and again in run r11, and they start at 52.9% of the same core, within the 1.5 points of 53% that the floorplan check allows.
+The sign-off command reports 12 cells fewer (51,136 in r11).
+After placement, timing repair, the clock tree and the post-route ECO, the layout of run r11 holds 61,154 cells without fill, 56,470 of them logic cells, at 58.4% utilization of the core.
 
 .. list-table:: Planned sizes
    :header-rows: 1
@@ -238,18 +242,20 @@ The fix of design review row F1 (commit c1a2382) gives 51,148 cells and 52.9% st
      - 388 pins over about 213 um
      - 0.55 um
    * - Bank group
-     - two columns of 16.72 um and a 20 um channel, two banks high
-     - about 53.4 x 84 um
+     - two columns of 16.72 um and a 20 um channel, two banks of 42.0 um high with 1.92 um between them
+     - 53.4 x 85.9 um
    * - Scan chain length
-     - 15,179 flops / 8
-     - 1,897 or 1,898
+     - 15,083 flops of the fixed RTL (run r11) / 8
+     - 1,885 or 1,886
 
 The banks sit in three groups of four along the south edge, flush with the core edge: node 1 south-east, node 2 in the middle and node 3 south-west, so the data flows west from the input pins to the output pins.
 A group is two columns of two banks.
 The west column is mirrored (MY) so that its pins face east, the east column is unrotated so that its pins face west, and the channel of about 20 um between them holds the comparators, read data capture and write steering.
-Each node's bucket state and queue sit north of its group.
+The placer has no region for any unit, so the units fall where timing and density put them.
+In run r11 node 3's bucket state sits north of its group, and the bucket states of nodes 1 and 2 sit in the 26 um gaps west of their groups, between the bank groups.
+The node queues spread over the upper field north of the groups.
 Ingress sits under the input pins in the north-east and egress under the output pins in the north-west.
-Configuration, BIST and counters sit near the west edge above node 3.
+Configuration, BIST and counters sit in the upper field above node 2, and the configuration registers reach west to the AXI4-Lite pins.
 
 The north edge carries, west to east, ``m_axis_match_tdata[0]`` to ``[127]``, ``m_axis_match_tvalid``, ``m_axis_match_tready``, then ``s_axis_evt_tdata[0]`` to ``[255]``, ``s_axis_evt_tvalid`` and ``s_axis_evt_tready``.
 These 388 pins alternate between M5 and M7.
@@ -282,6 +288,10 @@ The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow c
    * - AXI4-Lite
      - 900 ps outside on the 1886 ps configuration clock
      - 958 ps inside
+
+Hold is repaired before routing with a margin of -1 ps, so that ends which already meet hold take no cells.
+The post-route ECO stage then times the routed layout on its extracted wires at both corners and repairs every end with less than 5 ps of hold slack or 40 ps of setup slack.
+In run r11 the ECO mended one fast-corner hold miss of -1.5 ps with 24 added and 3 resized cells, and sign-off read +74.4 ps of setup at the slow corner and +5.0 ps of hold at the fast one.
 
 Power
 -----

@@ -2,7 +2,7 @@ r11: layout of the fixed RTL and its whole sign-off
 ===================================================
 
 The layout was built from commit 9ffc06a (RTL of commit c1a2382) with ``make final image`` on the frozen outline, and ``make signoff SIGNOFF_FLAGS=--record`` then ran the sign-off command and every own check on it.
-Synthesis gave 51,136 cells, which start at 52.9% of the frozen core.
+Synthesis gave 51,148 cells (the sign-off command counts 51,136), which start at 52.9% of the frozen core.
 The flow took 3 minutes 55 seconds on 8 threads, and the sign-off command about 34 minutes.
 
 .. image:: images/r11_placed.png
