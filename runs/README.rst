@@ -141,3 +141,14 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,272 (sign-off)
      - 61,154
      - ``r11_closure.rst``
+   * - r12
+     - c1a2382
+     - release run 1.0 from a clean clone, SIGNOFF PASS with faults
+     - +74.4 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 10,272 (sign-off)
+     - 61,154
+     - ``r12_release.rst``
