@@ -98,4 +98,4 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
      - A node holds entries, its time has not moved since its last purge pass began, and the event at its head lies 2^31 past that pass. The forced pass waits for node time to move, and the held head keeps it still, so the node stalls for ever: an event at no position moves ``now`` by 2^30 and the next, one cycle later, lies 2^31 + 10 past the entries. Events that reach no node can also move time 2^32 past a busy node's entries, and an expired entry then hits.
      - serious
      - Every event passes through every node of the pattern, so node time follows the stream. An event 2^30 or more past the pass time is held while forced passes run, each 2^30 past the last pass time with node time moved up to it. An idle node follows ``now`` in steps of at most 2^28, and a pass is urgent from 2^28. The bounds are worked through in the plan's Time compare section.
-     - Bench run ``time_wrap`` (parts "Follow a jump of now at once" and "Turn time past a busy node", which fail on commit 04da5f2), and forced passes in ``backpressure``, ``core_reset``, ``config_reset``, ``bist`` and ``late_tick``
+     - Bench run ``time_wrap`` (parts "Follow a jump of now at once" and "Turn time past a busy node", which fail on commit 04da5f2 in run r09), and forced passes in ``backpressure``, ``core_reset``, ``config_reset``, ``bist`` and ``late_tick``; the bench passes on the fixed RTL in runs r11 and r12
