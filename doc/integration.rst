@@ -4,6 +4,7 @@ Danang-CEP integration notes
 These notes tell you how to place ``cep_top`` in a chip and how to read its views.
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
 Every figure below comes from run r11, the layout of the fixed RTL (commit c1a2382) that passed the whole sign-off, and from the views and IR maps that ``make signoff`` wrote for it.
+The release run r12 of Release 1.0 rebuilt that layout from a clean clone byte for byte, and its views, port check and IR maps gave the same figures.
 
 Views
 -----
