@@ -2,26 +2,13 @@
 
 set clock_tree_built 1
 source flow/load.tcl
+source flow/view_sdc.tcl
 set_thread_count 4
 
 # Copy the functional constraints without the port drivers
 # The timing models were written so, and the arrivals must count from a sharp edge at the clk pin as theirs do.
 set arrival_sdc ${stage_output}_chip_func.sdc
-set input [open constraints/${design_top}_func.sdc]
-set output [open $arrival_sdc w]
-set dropped 0
-while {[gets $input line] >= 0} {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-        incr dropped
-        continue
-    }
-    puts $output $line
-}
-close $input
-close $output
-if {!$dropped} {
-    error "chip constraints: no set_driving_cell line in the functional constraints"
-}
+copy_without_drivers $arrival_sdc "chip constraints"
 
 # Time the copy at both corners
 set_mode chip

@@ -5,28 +5,13 @@ if {![info exists ::env(STAGE_CORNER)]} {
     error "timing model: STAGE_CORNER names no corner"
 }
 source flow/load.tcl
+source flow/view_sdc.tcl
 set_thread_count 4
 set corner [lindex $corner_names 0]
 
 # Copy the functional constraints without the port drivers
-# The model would count a driving cell into every arc, the clock port's included, so the views are
-# written from a copy without set_driving_cell, and the parent's own drivers take its place.
 set model_sdc ${stage_output}_func.sdc
-set input [open constraints/${design_top}_func.sdc]
-set output [open $model_sdc w]
-set dropped 0
-while {[gets $input line] >= 0} {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-        incr dropped
-        continue
-    }
-    puts $output $line
-}
-close $input
-close $output
-if {!$dropped} {
-    error "timing model: no set_driving_cell line in the functional constraints"
-}
+set dropped [copy_without_drivers $model_sdc "timing model"]
 puts "timing model: $model_sdc without $dropped set_driving_cell lines"
 
 # Time the copy in a mode of its own

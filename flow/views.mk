@@ -9,7 +9,7 @@ VIEW_LOG = $(VIEW_DIR)/logs
 VIEW_IR = $(VIEW_DIR)/ir
 VIEW_CORNERS := slow typical fast
 VIEW_RAILS := VDD VSS
-VIEW_INPUTS = $(VIEW_LAYOUT).odb $(VIEW_SRAM_LIB) flow/settings.tcl flow/load.tcl $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_INPUTS = $(VIEW_LAYOUT).odb $(VIEW_SRAM_LIB) flow/settings.tcl flow/load.tcl flow/view_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 VIEW_LEF = $(VIEW_DIR)/$(TOP).lef
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)

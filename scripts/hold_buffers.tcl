@@ -1,6 +1,7 @@
 # Hold buffers of cep_top by endpoint class
 
 source flow/settings.tcl
+source scripts/slow_corner.tcl
 set_thread_count 4
 set layout $::env(HOLD_LAYOUT)
 set report_file $::env(HOLD_REPORT)
@@ -128,30 +129,20 @@ if {$measured} {
         puts "hold buffers: FAIL, activity $activity is missing"
         exit 1
     }
-    set library_dir $platform_dir/lib/NLDM
-    foreach flavor $vt_flavors {
-        foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
-            read_liberty $library_dir/asap7sc7p5t_[string map [list % ${flavor}VT_SS_nldm] $group]
-        }
-    }
-    read_liberty $::env(SRAM_LIB)
-    read_sdc constraints/${design_top}_func.sdc
+    read_slow_corner $::env(SRAM_LIB)
     if {$spef ne ""} {
         read_spef $spef
     } else {
-        define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         set spef [file rootname $report_file].spef
-        write_spef $spef
-        read_spef $spef
+        extract_to_spef $spef
     }
     read_saif -scope $activity_scope $activity
-    sta::with_output_to_variable text { report_activity_annotation }
-    if {![regexp {saif\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> unannotated]} {
+    set annotated_pct [annotated_percent]
+    if {$annotated_pct eq ""} {
         puts "hold buffers: FAIL, the annotation of $activity cannot be read"
         exit 1
     }
-    puts [format "hold buffers: %.1f%% of pins annotated from %s" [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}] $activity]
+    puts [format "hold buffers: %.1f%% of pins annotated from %s" $annotated_pct $activity]
     set scene [sta::cmd_scene]
     set design [sta::design_power $scene]
     set cell_power [expr {1000.0 * ([lindex $design 3] - [lindex $design 19] - [lindex $design 23])}]

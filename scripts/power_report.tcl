@@ -1,6 +1,7 @@
 # Standard-cell power of the bench's runs
 
 source flow/settings.tcl
+source scripts/slow_corner.tcl
 set_thread_count 4
 set layout $::env(CHECK_LAYOUT)
 set report_file $::env(CHECK_POWER_REPORT)
@@ -8,14 +9,7 @@ puts "power: reading $layout.odb"
 read_db $layout.odb
 
 # Read the slow corner, with the run-time SRAM view that carries the specified access energy
-set library_dir $platform_dir/lib/NLDM
-foreach flavor $vt_flavors {
-    foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
-        read_liberty $library_dir/asap7sc7p5t_[string map [list % ${flavor}VT_SS_nldm] $group]
-    }
-}
-read_liberty $::env(CHECK_SRAM_LIB)
-read_sdc constraints/${design_top}_func.sdc
+read_slow_corner $::env(CHECK_SRAM_LIB)
 
 # Take parasitics from a given SPEF, else extract the routed wires, else estimate from placement
 set routed 0
@@ -28,12 +22,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "SPEF $::env(CHECK_SPEF)"
 } elseif {$routed} {
-    # Write and read back the extraction, since some sessions time only what read_spef brings
-    define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef_file [file rootname $report_file].spef
-    write_spef $spef_file
-    read_spef $spef_file
+    extract_to_spef $spef_file
     set parasitics "extracted from $routed routed nets into $spef_file"
 } else {
     source $platform_dir/setRC.tcl
@@ -51,12 +41,11 @@ puts $handle "run\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tmacro_mw\tan
 foreach {run activity} $::env(CHECK_ACTIVITY) {
     puts "power: reading the activity of $run"
     read_saif -scope $::env(CHECK_ACTIVITY_SCOPE) $activity
-    sta::with_output_to_variable text { report_activity_annotation }
-    if {![regexp {saif\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> unannotated]} {
+    set annotated_pct [annotated_percent]
+    if {$annotated_pct eq ""} {
         puts "power: FAIL, the activity annotation of $run cannot be read"
         exit 1
     }
-    set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
     set power [sta::design_power [sta::cmd_scene]]
     set cells {}
     foreach index {0 1 2 3} {

@@ -1,0 +1,31 @@
+# Slow-corner power session
+
+# Read every flavor's slow-corner Liberty, the run-time SRAM view and the functional constraints
+proc read_slow_corner {sram_lib} {
+    set library_dir $::platform_dir/lib/NLDM
+    foreach flavor $::vt_flavors {
+        foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
+            read_liberty $library_dir/asap7sc7p5t_[string map [list % ${flavor}VT_SS_nldm] $group]
+        }
+    }
+    read_liberty $sram_lib
+    read_sdc constraints/${::design_top}_func.sdc
+}
+
+# Extract the routed wires into a SPEF and read it back
+# Some sessions time only what read_spef brings.
+proc extract_to_spef {spef_file} {
+    define_process_corner -ext_model_index 0 $::platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    read_spef $spef_file
+}
+
+# Return the share of pins that the activity annotates, in percent, or an empty string if the report can't be read
+proc annotated_percent {} {
+    sta::with_output_to_variable text { report_activity_annotation }
+    if {![regexp {saif\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> unannotated]} {
+        return ""
+    }
+    return [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+}
