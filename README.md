@@ -10,7 +10,7 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 61,000 cel
 **Status: Release 1.0, signed off.**
 The release run r12 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 2169c4b, RTL of commit c1a2382) ended in SIGNOFF PASS with 30 checks passed, the nine release faults caught and nothing open, and every own check passed.
 Its figures equal those of the whole sign-off run r11, which wrote `runs/signoff.csv`.
-Commits after 2169c4b change only documents and run records.
+Commits after 2169c4b change documents and run records, and commit cf284ed lets the view and power scripts share two pieces of code; on the r11 layout it rewrote the timing models, chip-level constraints, port check, power check and hold-buffer report unchanged, but the release run has not been repeated on it.
 
 ## Release 1.0
 
