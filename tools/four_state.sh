@@ -8,12 +8,16 @@ rtl=${FOUR_STATE_RTL:-rtl}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 mkdir -p "$out"
 
-# Take the clock gate from the kit's cell models, renamed to the flavour that the RTL instantiates
+# Take the clock gate from the kit's cell models, renamed to the flavour that the RTL instantiates,
+# and the revision ties as they stand
 cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cells" ]; then
-    echo "four-state: missing cell models $cells"
-    exit 1
-fi
+ties=$platform/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+for file in "$cells" "$ties"; do
+    if [ ! -f "$file" ]; then
+        echo "four-state: missing cell models $file"
+        exit 1
+    fi
+done
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells" > "$out/seq_cells.v"
 
 # List the sources, with the RTL taken from the chosen folder
@@ -26,7 +30,7 @@ echo "four-state: simulating ${#sources[@]} files from $rtl"
 # Run from unknown registers and memories, without timing checks
 status=0
 poppy sim -nospecify --timescale 1ns/1ps +incdir+"$rtl" --top cep_reset_tb \
-    -v "$out/seq_cells.v" tb/fakeram_256x64_model.v "${sources[@]}" tb/cep_reset_tb.sv \
+    -v "$out/seq_cells.v" -v "$ties" tb/fakeram_256x64_model.v "${sources[@]}" tb/cep_reset_tb.sv \
     > "$out/four_state.log" 2>&1 || status=$?
 grep -E "^(Applying|Resets|Event ready|ID reads|Checked|ERROR)" "$out/four_state.log" || true
 

@@ -30,6 +30,15 @@ foreach dir $env(SYNTH_INCLUDES) {
 read_verilog -top $top {*}$include_args {*}$env(SYNTH_FILES)
 link_design $top
 
+# Keep the revision ties and their reads
+# Tie cells count as plain logic, which synthesis may rebuild and fold into the read select, so set_dont_touch holds them for a metal fix.
+set revision_ties [get_cells u_cfg.u_revision*.tie.u_tie]
+puts "synthesis: keeping [llength $revision_ties] revision ties"
+if {[llength $revision_ties] != 8} {
+    error "synthesis: found [llength $revision_ties] revision ties, not 8"
+}
+set_dont_touch $revision_ties
+
 # Constrain by the functional mode
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
