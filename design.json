@@ -3,6 +3,7 @@
   "files": [
     "rtl/cep_clock_gate.v",
     "rtl/cep_clock_mux.v",
+    "rtl/cep_revision_bit.v",
     "rtl/cep_sram_bank.v",
     "rtl/cep_compare_lane.v",
     "rtl/cep_bucket_state.v",

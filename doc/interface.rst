@@ -294,8 +294,8 @@ A write to a read-only register completes with OKAY and changes nothing.
    * - 0x000
      - ID
      - RO
-     - 0x4345_5001
-     - Block identifier
+     - 0x4345_5002
+     - [31:8] block code 0x434550, [7:0] REVISION (0x01 in release 1.0, 0x02 in release 1.1, and a new value after each later metal-only fix)
    * - 0x004
      - CTRL
      - RW
@@ -380,6 +380,9 @@ A write to a read-only register completes with OKAY and changes nothing.
 Bits not listed read as zero and ignore writes.
 Counters are 32 bits and wrap.
 They are cleared by a core reset and by writing COUNTER_CLEAR.
+
+ID.REVISION is held by tie cells, and a metal-only fix changes it by rewiring them.
+Software tells such a fix from the base release of the same layers by these bits.
 
 A locked register can be written only while CTRL.ENABLE is 0, the engine is empty (STATUS.BUSY is 0), no BIST runs and no clear sequence runs.
 A write at any other time completes with SLVERR and changes nothing.

@@ -22,7 +22,10 @@ OVERWRITE_COUNT = 0x08C
 MATCH_COUNT = 0x090
 NOW = 0x094
 
-ID_VALUE = 0x43455001
+# Block code and revision of the ID register
+BLOCK_CODE = 0x434550
+REVISION = 0x02
+ID_VALUE = BLOCK_CODE << 8 | REVISION
 
 # Control and status bits
 ENABLE = 1 << 0

@@ -247,6 +247,10 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(model.read(m.ID)[0], m.ID_VALUE)
         self.assertEqual(model.read(m.NOW)[0], 0)
 
+    def test_id(self):
+        model = m.Engine()
+        self.assertEqual(model.read(m.ID), (0x43455002, 0x43455002, m.OKAY))
+
     def test_unmapped(self):
         model = m.Engine()
         self.assertEqual(model.read(0x028), (0, 0, m.SLVERR))

@@ -71,7 +71,7 @@ module cep_cfg (
     output wire        counter_clear
 );
 
-    localparam [31:0] BLOCK_ID = 32'h4345_5001;
+    localparam [23:0] BLOCK_CODE = 24'h434550;
     localparam [1:0] RESP_OKAY = 2'b00;
     localparam [1:0] RESP_SLVERR = 2'b10;
 
@@ -243,6 +243,19 @@ module cep_cfg (
         end
     end
 
+    // Hold the revision in tie cells
+    // A metal-only fix changes the revision by rewiring these ties. A constant would be folded into the read logic by synthesis, which leaves nothing in metal to change.
+    wire [7:0] revision;
+
+    cep_revision_bit #(.VALUE(0)) u_revision0 (.value(revision[0]));
+    cep_revision_bit #(.VALUE(1)) u_revision1 (.value(revision[1]));
+    cep_revision_bit #(.VALUE(0)) u_revision2 (.value(revision[2]));
+    cep_revision_bit #(.VALUE(0)) u_revision3 (.value(revision[3]));
+    cep_revision_bit #(.VALUE(0)) u_revision4 (.value(revision[4]));
+    cep_revision_bit #(.VALUE(0)) u_revision5 (.value(revision[5]));
+    cep_revision_bit #(.VALUE(0)) u_revision6 (.value(revision[6]));
+    cep_revision_bit #(.VALUE(0)) u_revision7 (.value(revision[7]));
+
     // Select the read data
     reg [31:0] read_value;
     reg        read_mapped;
@@ -251,7 +264,7 @@ module cep_cfg (
         read_value = 32'd0;
         read_mapped = 1'b1;
         case (read_index)
-            INDEX_ID: read_value = BLOCK_ID;
+            INDEX_ID: read_value = {BLOCK_CODE, revision};
             INDEX_CTRL: read_value = {31'd0, ctrl_enable};
             INDEX_STATUS: read_value = {26'd0, time_valid, bist_pass, bist_done, bist_run, 1'b0, engine_busy};
             INDEX_BIST_FAIL: read_value = {20'd0, bist_fail};

@@ -9,7 +9,7 @@ module cep_reset_tb;
   localparam int CLEAR_LIMIT = 330;
   localparam int SETTLE_CYCLES = 64;
   localparam int AXI_TIMEOUT = 40;
-  localparam logic [31:0] BLOCK_ID = 32'h4345_5001;
+  localparam logic [31:0] BLOCK_ID = 32'h4345_5002;
 
   // Ports of cep_top
   logic clk;
