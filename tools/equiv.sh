@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the routed netlist with the RTL
 set -euo pipefail
 
 root=$(pwd)
+threads=${EQUIV_THREADS:-8}
 mkdir -p "$EQUIV_DIR"
 work=$(realpath "$EQUIV_DIR")
-rm -rf "$work"/synthesis "$work"/layout
-mkdir -p "$work/synthesis/in" "$work/layout/in"
+rm -rf "$work"/synthesis "$work"/routed
+mkdir -p "$work/synthesis/in" "$work/routed/in"
 
 # Resolve the sources and libraries from the project's root
 sources=()
@@ -43,19 +44,50 @@ open(sys.argv[2], "w").write(header + body)
 EOF
 }
 
-# Run one job, where only exit 0 passes
+# Run one job, where only exit 0 passes, and print its counts
 prove() {
     local job=$1
-    echo "equiv: proving the $job job"
+    echo "equiv: proving the $job job with $threads threads"
+    local start=$SECONDS
     set +e
     (cd "$work/$job" && eqcheck --config job.yaml > run.log 2>&1)
     local status=$?
     set -e
     tail -n 2 "$work/$job/run.log"
+    echo "equiv: the $job job took $((SECONDS - start)) s"
     if [ $status -ne 0 ]; then
         echo "equiv: FAIL in the $job job (exit $status)"
         exit 1
     fi
+    python3 - "$work/$job/report.json" "$job" <<'EOF' || { echo "equiv: FAIL, the $job job's report cannot be read"; exit 1; }
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+job = sys.argv[2]
+comparison = report["comparison"]
+points = report["designs"][1]["compare_points"]
+counted = report["counted"]
+compared = comparison["compare_points_compared"]
+comparable = comparison["compare_points_comparable"]
+undecided = sum(design["compare_points"][kind] for design in report["designs"] for kind in ("open", "broken"))
+print(f"equiv: {job}: {compared} of {comparable} compare points proved, {undecided} open or broken "
+      f"({counted['outputs_compared']} outputs, {counted['box_pins_compared']} macro pins, "
+      f"{points['sequential_inputs']} register inputs in the candidate)")
+stores = counted["stores"]
+registers = report.get("registers")
+if registers:
+    unpaired = registers["unpaired"]
+    print(f"equiv: {job}: {registers['paired']} registers paired, {unpaired[0]} of the golden's {stores[0]} "
+          f"and {unpaired[1]} of the candidate's {stores[1]} unpaired")
+else:
+    unpaired = []
+    print(f"equiv: {job}: registers free, {stores[0]} in the golden and {stores[1]} in the candidate")
+if report["verdict"] != "EQUIVALENT" or compared != comparable or undecided:
+    sys.exit(f"equiv: FAIL, the {job} job leaves points undecided")
+with open(sys.argv[1] + ".unpaired", "w") as handle:
+    handle.write(" ".join(str(count) for count in unpaired))
+EOF
 }
 
 # Write the reference without the scan outputs, which the RTL ties low
@@ -90,19 +122,104 @@ reset: {rst_n: 0, s_axil_aresetn: 0}
 reset_cycles: 8
 hints: ['in/stages', 'in/hints']
 budget_wall_s: 1800
-threads: 8
+threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 prove synthesis
 
-# Prove the placed netlist against the synthesized one, register by register
+# Survey the cells that the routed netlist holds beyond the synthesized one
+# A spare cell or revision partner with every output open lies outside every compared cone, and an
+# open spare flop or clock gate stands as a register without a partner. One that a metal edit has
+# wired is compared as logic.
+strip_scan_outputs "$(realpath "$EQUIV_SYNTH_NETLIST")" "$work/routed/in/golden.v"
+strip_scan_outputs "$(realpath "$EQUIV_NETLIST")" "$work/routed/in/net.v"
+cp "$boxes" "$work/routed/in/boxes"
+python3 - "$work/routed/in/net.v" "$work/routed/in/golden.v" "$EQUIV_DIR/routed/spares.tsv" $EQUIV_LIBS <<'EOF' \
+    || { echo "equiv: FAIL, the spare cells and revision cells cannot be sorted"; exit 1; }
+import collections
+import gzip
+import re
+import sys
+
+netlist_file, golden_file, table_file = sys.argv[1:4]
+
+# Read the output pins of every cell from the libraries
+outputs = {}
+for library in sys.argv[4:]:
+    text = (gzip.open if library.endswith(".gz") else open)(library, "rt").read()
+    for cell in re.split(r"\n\s*cell\s*\(", text)[1:]:
+        name = cell[:cell.index(")")].strip().strip('"')
+        pins = re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?direction\s*:\s*output", cell)
+        outputs.setdefault(name, set()).update(pins)
+
+# Read the instances and their connections
+def instances(file_name):
+    text = open(file_name).read()
+    found = []
+    pattern = r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);"
+    for master, name, pins in re.findall(pattern, text, re.S | re.M):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        connections = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins))
+        found.append((master, name.lstrip("\\"), connections))
+    return text, found
+
+# Count the connections of each net outside the spares and partners
+text, cells = instances(netlist_file)
+spares = [cell for cell in cells if cell[1].startswith("spare_")]
+partners = [cell for cell in cells if re.fullmatch(r"u_cfg\.u_revision\d+\.(\w+\.)?u_partner", cell[1])]
+extra = {name for _, name, _ in spares + partners}
+uses = collections.Counter()
+for master, name, connections in cells:
+    if name not in extra:
+        for net in connections.values():
+            if net:
+                uses[net] += 1
+for net in re.findall(r"\bassign\s+\S+\s*=\s*(\S+?)\s*;", text):
+    uses[net] += 1
+ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;", text, re.M))
+
+# Sort the extra cells into open ones and those that a metal edit has put to use
+ties = [cell for cell in cells if re.fullmatch(r"u_cfg\.u_revision\d+\.(\w+\.)?u_tie", cell[1])]
+golden_ties = re.findall(r"\\(u_cfg\.u_revision\d+\.(?:\w+\.)?u_tie)\s", open(golden_file).read())
+used = []
+unpaired = 0
+table = open(table_file, "w")
+table.write("instance\tcell\toutputs\tstate\n")
+for master, name, connections in spares + partners:
+    if master not in outputs:
+        sys.exit(f"equiv: {name} is a {master}, which no library defines")
+    nets = [connections.get(pin, "") for pin in sorted(outputs[master])]
+    read = [net for net in nets if net and (uses[net] or net.split("[")[0] in ports)]
+    table.write(f"{name}\t{master}\t{','.join(sorted(outputs[master]))}\t{'used' if read else 'open'}\n")
+    if read:
+        used.append(name)
+    elif re.match(r"(SDF|DFF|ICG)", master):
+        unpaired += 1
+table.close()
+kinds = collections.Counter(re.sub(r"^spare_c\d+_", "", name) for _, name, _ in spares)
+clusters = len({name.split("_")[1] for _, name, _ in spares})
+if spares:
+    print(f"equiv: {len(spares)} spare cells in {clusters} clusters "
+          f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
+else:
+    print("equiv: no spare cells in the routed netlist")
+print(f"equiv: {len(partners)} revision partners; {len(ties)} revision ties in the routed netlist "
+      f"and {len(golden_ties)} in the synthesized one, compared like any other cell")
+print(f"equiv: {len(spares) + len(partners) - len(used)} spare cells and partners have every output open, "
+      f"so no compared cone reaches them; each in {table_file}")
+if used:
+    print(f"equiv: {len(used)} spare cells and partners drive a load and are compared as logic: {', '.join(used)}")
+print(f"equiv: {unpaired} open spare flops and clock gates stand without a partner in the synthesized netlist")
+open(table_file + ".unpaired", "w").write(str(unpaired))
+EOF
+
+# Prove the routed netlist against the synthesized one, register by register
 # The layout keeps every register's name. Holding scan_en and test_mode low compares the functional
-# mode, where the scan muxes pass D and the clock select built in the layout passes clk.
-strip_scan_outputs "$(realpath "$EQUIV_SYNTH_NETLIST")" "$work/layout/in/golden.v"
-strip_scan_outputs "$(realpath "$EQUIV_NETLIST")" "$work/layout/in/net.v"
-cp "$boxes" "$work/layout/in/boxes"
-cat > "$work/layout/job.yaml" <<EOF
+# mode, where the scan muxes pass D whatever the chain order and the clock select built in the
+# layout passes clk.
+cat > "$work/routed/job.yaml" <<EOF
 input_paths:
   - ['in/golden.v', 'in/boxes']
   - ['in/net.v', 'in/boxes']
@@ -114,10 +231,20 @@ clock: ['clk', 'test_clk']
 constants: {scan_en: 0, test_mode: 0}
 control_rule: off
 budget_wall_s: 1800
-threads: 8
+threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
-prove layout
+prove routed
+
+# Match the unpaired registers with the spares
+# The checker passes a register that nothing reads without naming it, so the count is checked here.
+expected="0 $(cat "$work/routed/spares.tsv.unpaired")"
+found=$(cat "$work/routed/report.json.unpaired")
+if [ "$found" != "$expected" ]; then
+    echo "equiv: FAIL, the golden and the candidate leave $found registers unpaired, the spares account for $expected"
+    exit 1
+fi
+echo "equiv: the unpaired registers are exactly the spare flops and clock gates"
 
 echo "equiv: PASS"

@@ -31,24 +31,30 @@ SYNTH_SCRIPTS = tools/synth.tcl tools/clock_mux_standin.v
 # Place and route
 # Every guess stops a stage, so that a constraint matching nothing is an error. The messages let
 # pass change no result, so they stay out of the stages' hashes:
-# both corners' libraries share one session, where each scene names its own (STA-9719); the fast
-# RVT view adds a non-unate arc to XOR2x2 and XNOR2x2 that the slow view lacks, and its unate arcs
-# stand (STA-1122); a mode's constraints are checked alike at both corners, so its first scene may
+# both corners' libraries share one session, where each scene names its own (STA-9719); the kit's
+# fast RVT view of XOR2 and XNOR2 (x1 and x2) holds a non-unate arc that the slow view lacks, which a
+# session of both corners passes by while the unate arcs stand, so that hold at the fast corner reads
+# up to 1.2 ps better behind these gates, and the ECO's corner check and the views time that corner
+# alone (STA-1122); a mode's constraints are checked alike at both corners, so its first scene may
 # stand for it (STA-1556); the kit's LEF has no antenna rules, so the antenna check finds nothing
 # (ANT-9700); no metal fill is drawn, so no step holds the M5 and Pad density rules, which sign-off's
 # DRC judges (DRT-9890).
 PNR_COMMAND = STAGE_HOOK=tools/stage_checks.tcl laypnr --no-guess -exit
 PNR_ALLOW = --allow STA-9719 --allow STA-1122 --allow STA-1556 --allow ANT-9700 --allow DRT-9890
 PNR_RUN = $(subst --no-guess,--no-guess $(PNR_ALLOW),$(PNR_COMMAND))
+# A metal change routes its few nets in a scratch session without Liberty, where the global router
+# says that it has no timing (GRT-0300, GRT-0301). Those nets are routed without it in any case.
+PNR_METAL_ROUTE = $(subst --no-guess,--no-guess $(PNR_ALLOW) --allow GRT-0300 --allow GRT-0301,$(PNR_COMMAND))
 
 # Reports on a saved stage, which judge nothing
 PNR_REPORT = laypnr -exit
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the routed netlist with the RTL, through the synthesized netlist
 # Layout repair may take SLVT cells, so their view joins the synthesis libraries.
 EQUIV_LIBRARIES = $(SYNTH_LIBRARIES) $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz,\
     $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_$(subst %,SLVT_SS_nldm,$(group)))
-EQUIV_RUN = bash tools/equiv.sh
+EQUIV_THREADS ?= 8
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh
 EQUIV_SCRIPTS = tools/equiv.sh
 
 # Four-state run of the RTL after reset
