@@ -64,12 +64,13 @@ STAGE_SCRIPT_4_2_route_detailed := flow/route_detailed.tcl
 STAGE_SCRIPT_4_3_eco := flow/eco.tcl
 STAGE_SCRIPT_5_1_fill := flow/fill.tcl
 STAGE_SCRIPT_5_2_final := flow/final.tcl
+STAGE_EXTRA_2_1_place_global := flow/spares.tcl
 STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # Give each stage its hash and its database
 define stage_rules
 $(BUILD)/$(1).hash: $(2) FORCE
-	$$(call hash_inputs,$$(STAGE_SCRIPT_$(1)) $$(STAGE_COMMON) $(2),$$(PNR_COMMAND))
+	$$(call hash_inputs,$$(STAGE_SCRIPT_$(1)) $$(STAGE_EXTRA_$(1)) $$(STAGE_COMMON) $(2),$$(PNR_COMMAND))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(3)
 	@mkdir -p $(LOG)
 	@echo "stage: $(1)"
@@ -160,7 +161,8 @@ ci-flow: place check-floorplan equiv early
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := four-state clock-report eco-corners check-shares check-scan check-power check-enables check-bist views ir-maps
+SIGNOFF_CHECKS := four-state clock-report eco-corners check-shares check-scan check-power check-enables check-bist check-spares \
+    views ir-maps
 signoff: final image
 	@mkdir -p build/signoff
 	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)

@@ -50,6 +50,9 @@ foreach inst $root_cells {
 # Place with timing
 global_placement -timing_driven -density $place_density
 
+# Add the spare cells and the revision partners
+source flow/spares.tcl
+
 check_constraints
 estimate_parasitics -placement
 source flow/report.tcl

@@ -8,6 +8,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Find the scan inputs and the scan output that a net reaches through repeaters
+# A spare flop is never a chain member, so one met on a chain stops the walk.
 proc scan_loads {net} {
     set found {}
     set waiting [list $net]
@@ -19,9 +20,9 @@ proc scan_loads {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            if {[string match SDFH* $master] && ![string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 lappend waiting [[$inst findITerm Y] getNet]
             }
         }
@@ -213,7 +214,7 @@ set removed 0
 foreach net [lsort -unique $dead_nets] {
     while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
         set driver [[lindex [$net getITerms] 0] getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
             break
         }
         set upstream [[$driver findITerm A] getNet]

@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 
 # Find the scan flops and where they stand
 # A flop whose data comes from a port through buffers or inverters alone is a first stage at the pins.
+# Spare flops stay off the chains.
 set flops {}
 set pin_stages {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -61,7 +62,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # Wire each chain from its scan input to its scan output
 # The scan outputs are tied low in the RTL through a tie cell and port buffers. Once the last flop
-# drives a scan output, the buffer and tie cell left without a load go, and their nets with them.
+# drives a scan output, the repeaters and tie cell left without a load go, and their nets with them.
 proc remove_dead_drivers {net} {
     set removed 0
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
@@ -71,11 +72,11 @@ proc remove_dead_drivers {net} {
         }
         set driver [[lindex $iterms 0] getInst]
         set master [[$driver getMaster] getName]
-        if {![regexp {^(BUF|TIE)} $master]} {
+        if {![regexp {^(BUF|INV|TIE)} $master]} {
             break
         }
         set upstream "NULL"
-        if {[string match BUF* $master]} {
+        if {[regexp {^(BUF|INV)} $master]} {
             set upstream [[$driver findITerm A] getNet]
         }
         odb::dbInst_destroy $driver

@@ -81,6 +81,23 @@ set root_gate_patterns {*.u_root_gate.* *.u_queue_gate.* *.u_state_gate.* u_ingr
 set root_offset 6.0
 set scan_chain_count 8
 
+# Spare cells
+# Clusters stand on a grid of 368 sites by 80 rows whose columns meet the centres of the channels in
+# and between the bank groups. A point on a bank or its keep-out gets no cluster. Each cluster holds
+# the mix below, every input tied low by its own tie cell, and the limit bounds the distance from any
+# logic cell to the nearest spare of each type.
+set spare_origin {9.008 12.960}
+set spare_pitch {19.872 21.600}
+set spare_mix {inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R buf0 BUFx2_ASAP7_75t_R nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R nor2_1 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R ao32 AO32x1_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R sdf SDFHx1_ASAP7_75t_R icg ICGx1_ASAP7_75t_L}
+set spare_tie {tie TIELOx1_ASAP7_75t_R}
+set spare_distance_limit 30.0
+# Each revision tie gets an unwired partner of the opposite kind beside it, named
+# u_cfg.u_revision<i>.u_partner. The pattern also takes the generate block that synthesis keeps in the
+# tie's name (u_cfg.u_revision<i>.tie.u_tie).
+set revision_pattern {u_cfg.u_revision[0-9].*u_tie}
+set revision_count 8
+set revision_masters {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -110,7 +110,7 @@ class Check:
         return condition
 
 
-def check_start(check, start, settings, sizes):
+def check_start(check, start, placed, settings, sizes):
     print("check: outline and utilization at the start")
     die_x0, die_y0, die_x1, die_y1 = start["die"]
     rows = start["rows"]
@@ -135,6 +135,18 @@ def check_start(check, start, settings, sizes):
         if check.expect(master in sizes, f"no size for {master}"):
             width, height = sizes[master]
             area += width * height
+    # Add the spares and revision partners, which the layout gains after global placement
+    added = 0
+    added_area = 0.0
+    for name, (master, location) in placed["components"].items():
+        if not (name.startswith("spare_") or name.endswith(".u_partner")) or name in start["components"]:
+            continue
+        if check.expect(master in sizes, f"no size for {master}"):
+            width, height = sizes[master]
+            added_area += width * height
+            added += 1
+    print(f"  spares and revision partners of the placed layout: {added} cells, {added_area:.1f} um2")
+    area += added_area
     utilization = area / core_area
     target = float(settings["start_utilization"])
     tolerance = float(settings["start_utilization_tolerance"])
@@ -234,7 +246,8 @@ def check_chains(check, placed, settings):
     for net, members in nets.items():
         for inst, pin in members:
             pin_net[(inst, pin)] = net
-    flops = {name for name, (master, location) in components.items() if master.startswith("SDFH")}
+    flops = {name for name, (master, location) in components.items() if master.startswith("SDFH") and not name.startswith("spare_")}
+    spares = {name for name, (master, location) in components.items() if master.startswith("SDFH") and name.startswith("spare_")}
 
     def next_stage(net, chain):
         """Scan inputs and the scan output reached from a net through buffers and inverters."""
@@ -249,7 +262,7 @@ def check_chains(check, placed, settings):
             for inst, pin in nets[current]:
                 if inst == "PIN" and pin == f"scan_out[{chain}]":
                     found.append(("PIN", pin))
-                elif pin == "SI" and inst in flops:
+                elif pin == "SI" and (inst in flops or inst in spares):
                     found.append((inst, pin))
                 elif pin == "A" and REPEATERS.match(components.get(inst, ("",))[0]):
                     waiting.append(pin_net.get((inst, "Y")))
@@ -268,6 +281,8 @@ def check_chains(check, placed, settings):
             inst, pin = found[0]
             if inst == "PIN":
                 reached = True
+                break
+            if not check.expect(inst not in spares, f"chain {chain} runs through spare flop {inst}"):
                 break
             if not check.expect(inst not in seen, f"chain {chain} meets {inst} twice"):
                 break
@@ -294,7 +309,7 @@ def main():
     placed = read_def(args.placed)
 
     check = Check()
-    core = check_start(check, start, settings, sizes)
+    core = check_start(check, start, placed, settings, sizes)
     boxes = check_banks(check, placed, settings, sizes, core)
     check_pins(check, placed, settings, boxes)
     check_layers(check, placed, settings)

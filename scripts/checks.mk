@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: checks check-bist check-scan check-power check-enables check-shares
+.PHONY: checks check-bist check-scan check-power check-enables check-shares check-spares
 
 CHECK_DIR := build/checks
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
@@ -76,6 +76,12 @@ check-shares:
 	@test -f $(CHECK_LAYOUT).odb || (echo "shares: FAIL, $(CHECK_LAYOUT).odb is missing"; exit 1)
 	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_GATED_MIN_PCT=$(CHECK_GATED_MIN_PCT) CHECK_SLVT_MAX_PCT=$(CHECK_SLVT_MAX_PCT) \
 	    $(CHECK_LAYOUT_RUN) scripts/netlist_shares.tcl
+
+# Spare clusters on their grid, tied low and unloaded, and the revision ties with their partners
+CHECK_LEFS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_LAYOUT).def --netlist $(CHECK_LAYOUT).v --settings flow/settings.tcl \
+	    $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --rtl ,$(DESIGN_FILES))
 
 # Every netlist check; make -k runs each to its end
 checks: check-shares check-scan check-power check-enables check-bist

@@ -19,11 +19,13 @@ proc scan_loads {net parity} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[string match SDF* $master] && $pin eq "SI"} {
+        if {[string match SDF* $master] && $pin eq "SI" && [string match spare_* [$inst getName]]} {
+            lappend found [list spare $inst $parity]
+        } elseif {[string match SDF* $master] && $pin eq "SI"} {
             lappend found [list flop $inst $parity]
         } elseif {[regexp {^(BUF|HB)} $master]} {
             lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $parity]
-        } elseif {[string match INV* $master]} {
+        } elseif {[regexp {^(CK)?INV} $master]} {
             lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$parity ^ 1}]]
         }
     }
@@ -35,13 +37,20 @@ proc scan_loads {net parity} {
     return $found
 }
 
-# Count the scan flops
+# Count the scan flops, spares aside
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+    } else {
         incr flop_count
     }
 }
+puts "scan chains: $flop_count scan flops, $spare_count spare flops left out"
 
 # Walk each chain from its scan input to its scan output
 set handle [open $chain_file w]
@@ -71,6 +80,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         lassign [lindex $loads 0] kind target step_parity
         set inverters [expr {$inverters + $step_parity}]
+        if {$kind eq "spare"} {
+            puts "scan chains: chain $chain runs through spare flop [$target getName] after $length flops"
+            incr faults
+            break
+        }
         if {$kind eq "port"} {
             if {$target ne "scan_out\[$chain\]"} {
                 puts "scan chains: chain $chain ends at $target"

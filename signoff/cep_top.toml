@@ -166,3 +166,21 @@ command = "make check-power"
 says = "target at most 15%, FAIL"
 needs = ["build/flow/5_2_final.odb", "build/flow/5_2_final.v"]
 release = true
+
+# Spare cluster missing from the routed layout
+[[fault]]
+name = "spares_cluster_out"
+build = "python3 tests/faults/spares_cluster_out.py"
+command = "make check-spares"
+says = "cluster 17 is missing"
+needs = ["build/flow/5_2_final.def", "build/flow/5_2_final.v"]
+release = true
+
+# Spare flop stitched into a scan chain of the routed netlist
+[[fault]]
+name = "scan_spare"
+build = "python3 tests/faults/scan_spare.py"
+command = "make check-scan"
+says = "scan: FAIL"
+needs = ["build/flow/5_2_final.odb", "build/flow/5_2_final.v"]
+release = true

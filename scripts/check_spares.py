@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+"""Spare cell and revision partner check of cep_top"""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+import numpy
+
+from check_floorplan import Check, read_def, read_settings
+
+SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def read_lef_cells(paths):
+    """Size and pin directions of each macro, supplies left out."""
+    cells = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin = words[1], None
+                cells[macro] = {"size": (0.0, 0.0), "pins": {}}
+            elif not macro:
+                continue
+            elif words[:1] == ["SIZE"] and pin is None:
+                cells[macro]["size"] = (float(words[1]), float(words[3]))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+                cells[macro]["pins"][pin] = "INPUT"
+            elif words[:1] == ["DIRECTION"] and pin:
+                cells[macro]["pins"][pin] = words[1]
+            elif words[:1] == ["USE"] and pin and words[1] in ("POWER", "GROUND"):
+                del cells[macro]["pins"][pin]
+                pin = None
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+    return cells
+
+
+def read_def_status(path):
+    """Placement status of each component."""
+    status = {}
+    text = open(path).read()
+    found = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if found:
+        for statement in found.group(1).split(";"):
+            words = statement.split()
+            if words[:1] == ["-"]:
+                place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)", statement)
+                status[words[1].replace("\\", "")] = place.group(1) if place else "UNPLACED"
+    return status
+
+
+def read_netlist(path):
+    """Instances of the top module with their masters and pin nets."""
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for found in pattern.finditer(text):
+        master, name, body = found.groups()
+        if master in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", body):
+            net = net.strip().replace("\\", "")
+            if net:
+                pins[pin] = net
+        instances[name.replace("\\", "")] = (master, pins)
+    return instances
+
+
+def connections_from_def(design):
+    """Pin nets and net members of the DEF, in the netlist's form."""
+    pins = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if inst != "PIN":
+                pins.setdefault(inst, {})[pin] = net
+    return pins
+
+
+def net_members(pins_by_inst):
+    members = {}
+    for inst, pins in pins_by_inst.items():
+        for pin, net in pins.items():
+            members.setdefault(net, []).append((inst, pin))
+    return members
+
+
+def grid_points(settings, design, cells, halo):
+    """Grid points of the clusters off the banks and their keep-outs, in the flow's order."""
+    rows = design["rows"]
+    core_x1 = max(x + width for x, y, width in rows)
+    core_y1 = max(y for x, y, width in rows) + float(settings["row_height"])
+    width, height = cells[settings["sram_master"]]["size"]
+    banks = []
+    for name, (master, location) in design["components"].items():
+        if master == settings["sram_master"] and location:
+            x, y, orient = location
+            banks.append((x - halo, y - halo, x + width + halo, y + height + halo))
+    origin_x, origin_y = (float(value) for value in settings["spare_origin"].split())
+    pitch_x, pitch_y = (float(value) for value in settings["spare_pitch"].split())
+    points = []
+    y = origin_y
+    row = 0
+    while y < core_y1 - 1e-6:
+        x = origin_x
+        column = 0
+        while x < core_x1 - 1e-6:
+            if not any(x0 - 1e-6 <= x <= x1 + 1e-6 and y0 - 1e-6 <= y <= y1 + 1e-6 for x0, y0, x1, y1 in banks):
+                points.append((x, y))
+            column += 1
+            x = origin_x + column * pitch_x
+        row += 1
+        y = origin_y + row * pitch_y
+    return points, len(banks)
+
+
+def check_view(check, view, pins_by_inst, masters, cells, clusters, tie_kind):
+    """Inputs tied low by the cluster's tie, outputs open, clocks on a clock net, no spare flop on a chain."""
+    print(f"check: spare connections in the {view}")
+    faults = len(check.failures)
+    members = net_members(pins_by_inst)
+    for index, names in clusters.items():
+        tie = names.get(tie_kind)
+        if tie is None:
+            continue
+        tie_master = tie[1]
+        tie_pins = pins_by_inst.get(tie[0], {})
+        outputs = [pin for pin, direction in cells[tie_master]["pins"].items() if direction == "OUTPUT"]
+        low = tie_pins.get(outputs[0]) if outputs else None
+        if not check.expect(low is not None, f"{view}: tie {tie[0]} drives no net"):
+            continue
+        cluster_names = {name for name, master in names.values()}
+        strangers = [inst for inst, pin in members.get(low, []) if inst not in cluster_names]
+        check.expect(not strangers, f"{view}: tie {tie[0]} also drives {', '.join(sorted(strangers)[:3])}")
+        for kind, (name, master) in names.items():
+            if kind == tie_kind:
+                continue
+            pins = pins_by_inst.get(name, {})
+            for pin, direction in cells[master]["pins"].items():
+                net = pins.get(pin)
+                loads = [member for member in members.get(net, []) if member != (name, pin)] if net else []
+                if direction == "OUTPUT":
+                    check.expect(not loads, f"{view}: spare output {name}/{pin} drives {len(loads)} pins, such as {loads[:1]}")
+                elif pin == "CLK" and re.match(r"^(SDF|ICG)", master):
+                    drivers = [(inst, term) for inst, term in loads if not inst.startswith("spare_")
+                               and cells.get(masters.get(inst), {}).get("pins", {}).get(term) == "OUTPUT"]
+                    check.expect(net is not None and net != low and drivers,
+                                 f"{view}: clock pin {name}/{pin} is on no driven clock net ({net})")
+                else:
+                    check.expect(net == low, f"{view}: spare input {name}/{pin} is on {net}, not tied low by {tie[0]}")
+            if master.startswith("SDF"):
+                chained = [member for pin in ("SI", "QN") if pins.get(pin) != low
+                           for member in members.get(pins.get(pin), []) if member[1] == "SI" and member[0] != name]
+                check.expect(not chained, f"{view}: spare flop {name} is on a scan chain, beside {chained[:1]}")
+    print(f"  {len(check.failures) - faults} findings")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
+    parser.add_argument("--netlist", required=True, help="netlist of the same layout")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--rtl", action="append", default=[], help="RTL file, to tell whether the revision bits exist")
+    args = parser.parse_args()
+
+    check = Check()
+    for path in [args.layout, args.netlist, args.settings] + args.lef + args.rtl:
+        if not os.path.exists(path):
+            print(f"spares: FAIL, {path} is missing")
+            sys.exit(1)
+    print(f"check: reading {args.settings}, {args.layout} and {args.netlist}", flush=True)
+    settings = read_settings(args.settings)
+    cells = read_lef_cells(args.lef)
+    design = read_def(args.layout)
+    status = read_def_status(args.layout)
+    netlist = read_netlist(args.netlist)
+    components = design["components"]
+    if not components or not netlist:
+        print(f"spares: FAIL, no components in {args.layout} or no instances in {args.netlist}")
+        sys.exit(1)
+
+    # Spare mix and grid from the settings
+    words = settings["spare_mix"].split()
+    mix = dict(zip(words[0::2], words[1::2]))
+    tie_kind, tie_master = settings["spare_tie"].split()
+    kinds = dict(mix, **{tie_kind: tie_master})
+    limit = float(settings["spare_distance_limit"])
+    points, bank_count = grid_points(settings, design, cells, float(settings["bank_halo"]))
+    pitch_x, pitch_y = (float(value) for value in settings["spare_pitch"].split())
+    row_height = float(settings["row_height"])
+    check.expect(bank_count == 12, f"{bank_count} banks in {args.layout}, expected 12")
+
+    # Gather the spares by cluster
+    print("check: clusters against the grid")
+    clusters = {}
+    strays = []
+    for name, (master, location) in components.items():
+        found = re.match(r"^spare_c(\d{2})_(\w+)$", name)
+        if not name.startswith("spare_"):
+            continue
+        if not found or found.group(2) not in kinds:
+            strays.append(name)
+            continue
+        clusters.setdefault(int(found.group(1)), {})[found.group(2)] = (name, master)
+    check.expect(not strays, f"spare cells outside the mix: {', '.join(sorted(strays)[:5])}")
+    extra = sorted(set(clusters) - set(range(len(points))))
+    check.expect(not extra, f"clusters {extra} are not on the grid of {len(points)} points")
+    spare_area = 0.0
+    spare_count = 0
+    centres = {}
+    for index, (grid_x, grid_y) in enumerate(points):
+        names = clusters.get(index, {})
+        if not check.expect(names, f"cluster {index:02d} is missing at ({grid_x:.3f}, {grid_y:.3f})"):
+            continue
+        for kind, master in kinds.items():
+            if check.expect(kind in names, f"cluster {index:02d} lacks its {kind}"):
+                check.expect(names[kind][1] == master, f"{names[kind][0]} is a {names[kind][1]}, expected {master}")
+                check.expect(status.get(names[kind][0]) == "FIXED", f"{names[kind][0]} is {status.get(names[kind][0])}, not FIXED")
+                check.expect(names[kind][0] in netlist, f"{names[kind][0]} is missing from the netlist")
+        boxes = []
+        for kind, (name, master) in names.items():
+            x, y, orient = components[name][1]
+            width, height = cells[master]["size"]
+            boxes.append((x, y, x + width, y + height))
+            spare_area += width * height
+            spare_count += 1
+            centres.setdefault(master, []).append((x + width / 2, y + height / 2))
+        x0 = min(box[0] for box in boxes)
+        x1 = max(box[2] for box in boxes)
+        y0 = min(box[1] for box in boxes)
+        centre_x, centre_y = (x0 + x1) / 2, y0 + row_height / 2
+        offset = abs(centre_x - grid_x) + abs(centre_y - grid_y)
+        check.expect(abs(centre_x - grid_x) <= pitch_x / 2 and abs(centre_y - grid_y) <= pitch_y / 2,
+                     f"cluster {index:02d} stands {offset:.1f} um from its grid point")
+        centres.setdefault("cluster", []).append((centre_x, centre_y))
+        print(f"  cluster {index:02d} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y0 + row_height:.3f}) um, "
+              f"{offset:.2f} um from grid point ({grid_x:.3f}, {grid_y:.3f}), {len(names)} cells: "
+              + " ".join(sorted(names)))
+    print(f"  {len(clusters)} of {len(points)} clusters, {spare_count} cells, {spare_area:.1f} um2")
+
+    # Check the ties, outputs and clocks in both views
+    def_pins = connections_from_def(design)
+    def_masters = {name: master for name, (master, location) in components.items()}
+    check_view(check, "DEF", def_pins, def_masters, cells, clusters, tie_kind)
+    netlist_pins = {name: pins for name, (master, pins) in netlist.items()}
+    netlist_masters = {name: master for name, (master, pins) in netlist.items()}
+    check_view(check, "netlist", netlist_pins, netlist_masters, cells, clusters, tie_kind)
+
+    # Measure the distance from each logic cell to its nearest spare of each type
+    print(f"check: distance from a logic cell to the nearest spare, limit {limit:.1f} um")
+    logic = []
+    logic_area = 0.0
+    for name, (master, location) in components.items():
+        if name.startswith("spare_") or name.endswith(".u_partner") or SKIPPED.match(master) or location is None:
+            continue
+        if master == settings["sram_master"] or master not in cells:
+            continue
+        width, height = cells[master]["size"]
+        logic.append((location[0] + width / 2, location[1] + height / 2))
+        logic_area += width * height
+    print(f"  {len(logic)} logic cells, {logic_area:.1f} um2; the spares add {100 * spare_area / logic_area:.2f}% of that")
+    logic = numpy.array(logic)
+    types = sorted(set(mix.values())) + ["cluster"]
+    for master in types:
+        places = numpy.array(centres.get(master, []))
+        if not check.expect(len(places) > 0, f"no spare {master}"):
+            continue
+        nearest = numpy.full(len(logic), numpy.inf)
+        for place in places:
+            nearest = numpy.minimum(nearest, numpy.abs(logic[:, 0] - place[0]) + numpy.abs(logic[:, 1] - place[1]))
+        worst = int(numpy.argmax(nearest))
+        label = "cluster centre" if master == "cluster" else master
+        print(f"  {label}: {len(places)} placed, largest distance {nearest[worst]:.1f} um "
+              f"(logic cell at {logic[worst][0]:.1f}, {logic[worst][1]:.1f})")
+        if master != "cluster":
+            check.expect(nearest[worst] <= limit, f"a logic cell lies {nearest[worst]:.1f} um from the nearest {master}")
+
+    # Pair each revision tie with its partner
+    print("check: revision ties and partners")
+    high_master, low_master = settings["revision_masters"].split()
+    expected = 0
+    if any(re.search(r"^\s*module\s+cep_revision_bit\b", open(path).read(), re.M) for path in args.rtl):
+        expected = int(settings["revision_count"])
+    ties = sorted(name for name in components if fnmatch.fnmatchcase(name, settings["revision_pattern"]))
+    check.expect(len(ties) == expected, f"{len(ties)} revision ties in the layout, expected {expected}")
+    if not expected:
+        print("  no module cep_revision_bit in the RTL, so no revision ties are expected")
+    def_members = net_members(def_pins)
+    revision = 0
+    for tie in ties:
+        bit = int(re.search(r"u_revision(\d+)", tie).group(1))
+        partner = f"u_cfg.u_revision{bit}.u_partner"
+        tie_master_found = components[tie][0]
+        if not check.expect(partner in components, f"revision bit {bit}: no partner {partner}"):
+            continue
+        partner_master = components[partner][0]
+        check.expect({tie_master_found, partner_master} == {high_master, low_master},
+                     f"revision bit {bit}: {tie_master_found} and {partner_master} are not one tie of each kind")
+        for name in (tie, partner):
+            check.expect(status.get(name) == "FIXED", f"revision bit {bit}: {name} is {status.get(name)}, not FIXED")
+        tie_x, tie_y, orient = components[tie][1]
+        partner_x, partner_y, orient = components[partner][1]
+        tie_width = cells[tie_master_found]["size"][0]
+        partner_width = cells[partner_master]["size"][0]
+        gap = max(partner_x - (tie_x + tie_width), tie_x - (partner_x + partner_width))
+        distance = abs(tie_x + tie_width / 2 - partner_x - partner_width / 2) + abs(tie_y - partner_y)
+        check.expect(abs(tie_y - partner_y) < 1e-3 and abs(gap) < 1e-3,
+                     f"revision bit {bit}: partner stands {distance:.3f} um from the tie, not beside it in its row")
+        tie_nets = set(def_pins.get(tie, {}).values())
+        loads = [member for net in tie_nets for member in def_members.get(net, []) if member[0] != tie]
+        check.expect(loads, f"revision bit {bit}: the wired tie {tie} drives nothing")
+        check.expect(partner not in def_pins and not netlist.get(partner, ("", {}))[1],
+                     f"revision bit {bit}: the partner {partner} is wired")
+        value = 1 if tie_master_found == high_master else 0
+        revision |= value << bit
+        print(f"  bit {bit}: wired {tie} {tie_master_found} ({value}), partner {partner} {partner_master}, "
+              f"{distance:.3f} um apart, gap {abs(gap):.3f} um, {len(loads)} loads")
+    if ties:
+        print(f"  revision field reads 0x{revision:02X} from the wired ties")
+
+    if check.failures:
+        print(f"spares: FAIL, {len(check.failures)} findings")
+        sys.exit(1)
+    print("spares: PASS")
+
+
+if __name__ == "__main__":
+    main()
