@@ -43,6 +43,7 @@ puts [format "eco: worst setup %.1f ps against %s, worst hold %.1f ps against %s
 # Repair setup, then hold, where a scene misses its margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment M6 $route_adjustment_m6
 set original [cell_snapshot]
 global_route -start_incremental
 # Cells stay where they stand, so that the legalizer only moves what repair changed.

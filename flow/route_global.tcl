@@ -6,6 +6,7 @@ source flow/load.tcl
 # Route on M2 to M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment M6 $route_adjustment_m6
 global_route -congestion_report_file $stage_output.congestion.rpt -verbose
 
 # Repair timing on the routes and route what changed

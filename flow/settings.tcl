@@ -127,10 +127,12 @@ set setup_margin 15
 set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Post-route ECO
-# Setup under 40 ps on the extracted wires is repaired, which holds the routed slack at what earlier
-# layouts reached whatever the placement's draw. Hold keeps 5 ps, since sign-off has read hold up to
-# 6 ps below the flow's final report.
-set eco_setup_margin 40
+# Setup under 80 ps on the extracted wires is repaired, which holds the routed slack at what earlier
+# layouts reached whatever the placement's draw. The flow's extraction has read setup 8 to 12 ps below
+# sign-off's, and a margin of 40 left the layout with spares at +65 ps in sign-off, under the +74 ps of
+# the layout before them. Hold keeps 5 ps, since sign-off has read hold up to 6 ps below the flow's
+# final report.
+set eco_setup_margin 80
 set eco_hold_margin 5
 
 # Routing
@@ -138,6 +140,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 set route_adjustment 0.25
+# M6 keeps a smaller reserve. Over the banks it is the only horizontal layer, and at the pin edges of
+# node 1's west banks the global router ran out of its adjusted capacity by one track on 7 to 13
+# gcells once the spares were in, though every one had free tracks. M6 carries no cell pins, so it
+# needs little room for pin access.
+set route_adjustment_m6 0.05
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
