@@ -118,10 +118,12 @@ eco-corners: $(BUILD)/4_3_eco.odb
 	    cat $(BUILD)/4_3_eco.$$corner.rpt; \
 	done
 
-# Equivalence of the placed, scan-stitched netlist with the RTL
+# Equivalence of the routed netlist with the RTL, through the synthesized netlist
 # The reference is read from the copy of the sources that synthesis took.
-equiv: $(BUILD)/2_2_scan_stitch.odb
-	EQUIV_TOP=$(TOP) EQUIV_DIR=$(BUILD)/equiv EQUIV_NETLIST=$(BUILD)/2_2_scan_stitch.v \
+EQUIV_LAYOUT ?= $(BUILD)/5_2_final
+EQUIV_DIR ?= $(BUILD)/equiv
+equiv: $(EQUIV_LAYOUT).odb
+	EQUIV_TOP=$(TOP) EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_LAYOUT).v \
 	    EQUIV_SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_HINTS=$(SYNTH_DIR)/hints \
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
@@ -157,12 +159,12 @@ ci-flow: place check-floorplan equiv early
 
 # Whole sign-off from the sources: the layout to GDS, the sign-off command and the own checks
 # Each part runs to its end, so that the summary lists every miss; make signoff SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# writes the run's figures to runs/signoff.csv. The worst paths are timed on the sign-off's parasitics.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := four-state clock-report eco-corners check-shares check-scan check-power check-enables check-bist check-spares \
-    views ir-maps
+    equiv worst-paths views ir-maps
 signoff: final image
 	@mkdir -p build/signoff
 	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
@@ -171,7 +173,7 @@ signoff: final image
 	    echo "sign-off command: exit $$?, $$(tail -1 build/signoff/$(TOP).log)" >> $(SIGNOFF_SUMMARY)
 	@for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check, log build/signoff/$$check.log"; \
-	    if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$check REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics > build/signoff/$$check.log 2>&1; then \
 	        echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
 	    else \
 	        echo "$$check: FAIL, see build/signoff/$$check.log" >> $(SIGNOFF_SUMMARY); \
@@ -187,3 +189,4 @@ FORCE:
 
 include scripts/checks.mk
 include flow/views.mk
+include scripts/reports.mk

@@ -1,32 +1,26 @@
 # Chip-level constraints of cep_top
 
-set clock_tree_built 1
-source flow/load.tcl
-source flow/view_sdc.tcl
-set_thread_count 4
+source flow/settings.tcl
+set stage_input $::env(STAGE_INPUT)
+set stage_output $::env(STAGE_OUTPUT)
 
-# Copy the functional constraints without the port drivers
-# The timing models were written so, and the arrivals must count from a sharp edge at the clk pin as theirs do.
-set arrival_sdc ${stage_output}_chip_func.sdc
-copy_without_drivers $arrival_sdc "chip constraints"
-
-# Time the copy at both corners
-set_mode chip
-foreach corner $corner_names {
-    define_scene chip_$corner -mode chip -liberty $libraries($corner)
-}
-read_sdc -mode chip $arrival_sdc
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-
-# Measure the mean arrival of each clock at the registers
+# Read the clock arrivals of the slow and fast timing-model sessions
+# Each corner is measured in a session of its own, because a session that links both drops the
+# non-unate arc that only the fast RVT view of XOR2 and XNOR2 holds.
 set values {}
-foreach clock {clk cfg_clk} {
-    foreach corner {slow fast} {
-        set arrival [mean_clock_arrival $clock chip_$corner]
-        if {![string is double -strict $arrival] || $arrival <= 0} {
-            error "chip constraints: no arrival of $clock at the $corner corner ($arrival)"
+foreach corner {slow fast} {
+    set file ${stage_output}_$corner.arrivals
+    if {![file isfile $file]} {
+        error "chip constraints: $file is missing"
+    }
+    set handle [open $file]
+    set arrivals [dict create {*}[read $handle]]
+    close $handle
+    foreach clock {clk cfg_clk} {
+        if {![dict exists $arrivals $clock] || ![string is double -strict [dict get $arrivals $clock]]} {
+            error "chip constraints: no arrival of $clock in $file"
         }
-        set arrival [format %.1f $arrival]
+        set arrival [dict get $arrivals $clock]
         puts "chip constraints: $clock reaches the registers $arrival ps after the pin at the $corner corner"
         lappend values @[string toupper $clock]_[string toupper $corner]@ $arrival
     }
@@ -53,5 +47,4 @@ set chip_sdc $stage_output.chip.sdc
 set handle [open $chip_sdc w]
 puts -nonewline $handle $text
 close $handle
-file delete $arrival_sdc
 puts "chip constraints: wrote $chip_sdc"

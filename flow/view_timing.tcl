@@ -21,7 +21,88 @@ read_sdc -mode model $model_sdc
 
 # Time the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_parasitic_annotation
+
+# List the drivers left without parasitics, by kind
+# A driver whose net has neither a load nor a wire has nothing to annotate. Adders that synthesis
+# uses for one output only leave the other open (FAx1 CON or SN), and spare cells and revision
+# partners drive nothing. Any other unannotated driver stops the view.
+with_output_to_variable unannotated {report_parasitic_annotation -report_unannotated}
+set block [ord::get_db_block]
+set handle [open $stage_output.unannotated.tsv w]
+puts $handle "driver\tcell\tnet\tloads\twire"
+set kinds [dict create]
+set faults {}
+set listed 0
+foreach line [split $unannotated "\n"] {
+    if {[regexp {^\s*$} $line]} {
+        continue
+    }
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> total partly]} {
+        set found([expr {$partly eq "" ? "whole" : "part"}]) $total
+        continue
+    }
+    if {![regexp {^\s*(\S+)/(\w+)\s*$} $line -> instance_name pin_name]} {
+        error "timing model: unread line in the annotation report: $line"
+    }
+    incr listed
+    set instance [$block findInst $instance_name]
+    if {$instance eq "NULL"} {
+        error "timing model: no instance $instance_name for the unannotated driver $line"
+    }
+    set cell [[$instance getMaster] getName]
+    set net [[$instance findITerm $pin_name] getNet]
+    set loads 0
+    set wire 0
+    set net_name ""
+    if {$net ne "NULL"} {
+        set net_name [$net getName]
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set wire [expr {[$net getWire] ne "NULL"}]
+    }
+    puts $handle "$instance_name/$pin_name\t$cell\t$net_name\t$loads\t$wire"
+    if {$loads || $wire} {
+        lappend faults $instance_name/$pin_name
+        continue
+    }
+    if {[string match spare_* $instance_name]} {
+        set kind "spare cell"
+    } elseif {[string match *.u_partner $instance_name]} {
+        set kind "revision partner"
+    } else {
+        regsub {_ASAP7_75t_\w+$} $cell {} kind
+        append kind " $pin_name"
+    }
+    dict incr kinds $kind
+}
+close $handle
+if {![info exists found(whole)] || ![info exists found(part)] || $found(whole) != $listed} {
+    error "timing model: the annotation report lists $listed drivers and does not give that count"
+}
+if {$found(part)} {
+    error "timing model: $found(part) drivers are partially unannotated"
+}
+puts "timing model: $found(whole) unannotated drivers, $found(part) partially unannotated"
+dict for {kind total} $kinds {
+    puts "timing model: $total unannotated drivers are $kind outputs without load or wire"
+}
+if {[llength $faults]} {
+    error "timing model: [llength $faults] unannotated drivers have a load or a wire, first [lindex $faults 0]"
+}
+puts "timing model: every unannotated driver in $stage_output.unannotated.tsv"
+
+# Measure the mean arrival of each clock at the registers for the chip-level constraints
+# They count from a sharp edge at the clk pin, as the model's arcs do, and each corner is measured in
+# a session of its own.
+set handle [open $stage_output.arrivals w]
+foreach clock {clk cfg_clk} {
+    set arrival [mean_clock_arrival $clock model_$corner]
+    if {![string is double -strict $arrival] || $arrival <= 0} {
+        error "timing model: no arrival of $clock at the $corner corner ($arrival)"
+    }
+    puts $handle "$clock [format %.1f $arrival]"
+    puts "timing model: $clock reaches the registers [format %.1f $arrival] ps after the pin at the $corner corner"
+}
+close $handle
 
 set model_file $stage_output.lib
 write_timing_model -scene model_$corner -library_name ${design_top}_$corner -cell_name $design_top $model_file

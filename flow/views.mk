@@ -41,11 +41,11 @@ $(VIEW_LEF): flow/view_abstract.tcl $(VIEW_INPUTS)
 	@grep "^abstract:" $(VIEW_LOG)/abstract.log
 	$(call view_outputs,$@)
 
-# Liberty timing model, one corner a session
-$(VIEW_DIR)/$(TOP)_%.lib: flow/view_timing.tcl $(VIEW_INPUTS)
+# Liberty timing model, one corner a session, with the clock arrivals and unannotated drivers of its corner
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.arrivals $(VIEW_DIR)/$(TOP)_%.unannotated.tsv: flow/view_timing.tcl $(VIEW_INPUTS)
 	$(call view_session,flow/view_timing.tcl,$(VIEW_DIR)/$(TOP)_$*,$*,$(VIEW_LOG)/timing_$*.log)
 	@grep "^timing model:" $(VIEW_LOG)/timing_$*.log
-	$(call view_outputs,$@)
+	$(call view_outputs,$(VIEW_DIR)/$(TOP)_$*.lib $(VIEW_DIR)/$(TOP)_$*.arrivals $(VIEW_DIR)/$(TOP)_$*.unannotated.tsv)
 
 # Netlists, the constraints of each mode and the parasitics
 $(VIEW_NETLIST) &: flow/view_netlist.tcl $(VIEW_INPUTS)
@@ -72,12 +72,13 @@ $(VIEW_GDS): flow/merge_gds.py $(VIEW_LAYOUT).def
 	$(call view_outputs,$@)
 endif
 
-# Constraints of the block's ports at a chip top, filled in with the layout's clock arrivals
+# Constraints of the block's ports at a chip top, filled in with the clock arrivals of the slow and fast models
 VIEW_CHIP_SDC = $(VIEW_DIR)/$(TOP).chip.sdc
-$(VIEW_CHIP_SDC): flow/view_chip.tcl constraints/$(TOP)_chip.sdc.in $(VIEW_INPUTS)
+VIEW_ARRIVALS = $(VIEW_DIR)/$(TOP)_slow.arrivals $(VIEW_DIR)/$(TOP)_fast.arrivals
+$(VIEW_CHIP_SDC): flow/view_chip.tcl constraints/$(TOP)_chip.sdc.in $(VIEW_ARRIVALS)
 	@mkdir -p $(VIEW_LOG)
-	@echo "views: flow/view_chip.tcl on $(VIEW_LAYOUT).odb at the slow and the fast corner, log $(VIEW_LOG)/chip.log"
-	STAGE_INPUT=$(VIEW_LAYOUT).odb STAGE_OUTPUT=$(VIEW_DIR)/$(TOP) SRAM_LIB=$(VIEW_SRAM_LIB) \
+	@echo "views: flow/view_chip.tcl with the arrivals of the slow and the fast model, log $(VIEW_LOG)/chip.log"
+	STAGE_INPUT=$(VIEW_LAYOUT).odb STAGE_OUTPUT=$(VIEW_DIR)/$(TOP) \
 	    $(PNR_REPORT) flow/view_chip.tcl > $(VIEW_LOG)/chip.log 2>&1 \
 	    || (tail -30 $(VIEW_LOG)/chip.log; echo "views: FAIL, flow/view_chip.tcl ended with an error"; exit 1)
 	@grep "^chip constraints:" $(VIEW_LOG)/chip.log
