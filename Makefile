@@ -190,3 +190,4 @@ FORCE:
 include scripts/checks.mk
 include flow/views.mk
 include scripts/reports.mk
+include flow/metal.mk

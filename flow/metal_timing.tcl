@@ -1,0 +1,53 @@
+# Slack of a metal change at one corner
+
+set clock_tree_built 1
+if {![info exists ::env(STAGE_CORNER)]} {
+    error "metal timing: STAGE_CORNER names no corner"
+}
+source flow/load.tcl
+set_thread_count 4
+set corner [lindex $corner_names 0]
+
+# Time the extracted wires with this corner alone
+# With both corners in one session a divided clock can take the slow latency at the fast corner.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Read the touched nets, of which new ones are missing from the start
+set handle [open $::env(METAL_NETS)]
+set touched [split [string trim [read $handle]] "\n"]
+close $handle
+
+# Give the worst slack of paths through a net in a scene, in ps, from the end-point report
+# The report holds one path for each path group.
+proc net_slack {net scene path_delay} {
+    set file $::stage_output.net.rpt
+    report_checks -through $net -path_delay $path_delay -scenes $scene -format end > $file
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    file delete $file
+    set slacks [lmap {match slack verdict} [regexp -all -inline {(-?[0-9.]+) \((MET|VIOLATED)\)} $text] {set slack}]
+    if {![llength $slacks]} {
+        return unconstrained
+    }
+    return [format "%.1f" [tcl::mathfunc::min {*}$slacks]]
+}
+
+# Report the worst slack of each mode, and the worst through each touched net
+set lines {}
+foreach mode $mode_names {
+    set scene ${mode}_$corner
+    lappend lines [format "%s design setup %.1f hold %.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    foreach name $touched {
+        set net [get_nets -quiet $name]
+        if {$net ne ""} {
+            lappend lines "$scene net $name setup [net_slack $net $scene max] hold [net_slack $net $scene min]"
+        }
+    }
+}
+set handle [open $stage_output.rpt w]
+foreach line $lines {
+    puts "metal timing: $line"
+    puts $handle $line
+}
+close $handle
