@@ -154,7 +154,7 @@ ci-bench:
 # Four-state run after reset
 four-state:
 	$(FOUR_STATE_RUN)
-ci-flow: place check-floorplan equiv early
+ci-flow: place check-floorplan equiv check-spares early
 	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # Whole sign-off from the sources: the layout to GDS, the sign-off command and the own checks
@@ -163,7 +163,7 @@ ci-flow: place check-floorplan equiv early
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := four-state clock-report eco-corners check-shares check-scan check-power check-enables check-bist check-spares \
+SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power check-enables check-bist check-spares \
     equiv worst-paths views ir-maps
 signoff: final image
 	@mkdir -p build/signoff

@@ -58,6 +58,21 @@ foreach {run activity} $::env(CHECK_ACTIVITY) {
     puts $handle [join [concat $run [lmap value $cells {format %.4f $value}] [format %.4f $macro_mw] [format %.1f $annotated_pct]] "\t"]
     puts [format "power: %s standard cells %.3f mW, macros %.3f mW, %.1f%% of pins annotated" \
         $run [lindex $cells 3] $macro_mw $annotated_pct]
+
+    # Add up the spares and revision partners, whose only activity is the spare flops' and gates' clock
+    set spare_count 0
+    set spare_leakage 0.0
+    set spare_total 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] || [string match *.u_partner [$inst getName]]} {
+            set values [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]]
+            set spare_leakage [expr {$spare_leakage + 1000.0 * [lindex $values 2]}]
+            set spare_total [expr {$spare_total + 1000.0 * [lindex $values 3]}]
+            incr spare_count
+        }
+    }
+    puts [format "power: %s spares and revision partners, %d cells, %.4f mW, of which leakage %.4f mW" \
+        $run $spare_count $spare_total $spare_leakage]
     report_power -digits 4
     report_power -highest_power_instances 20
 }
