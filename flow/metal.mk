@@ -100,12 +100,13 @@ metal-sim: $(CHECK_CELLS)
 	    grep "^ID reads\|^ERROR\|^REVISION" $(METAL_SIM_LOG); \
 	    test $$status -eq 0 && grep -q "^REVISION PASS" $(METAL_SIM_LOG)
 
-# Trial on the revision: bit 0 flipped, signed off, and read back
+# Trial on the revision: bit 0 flipped, signed off, its spares and pairs checked, and read back
 # The unchanged netlist must fail against the new identifier, or the read proves nothing.
 METAL_TRIAL_EDITS := flow/metal/revision_bit0.edits
 METAL_TRIAL_ID := 43455003
 metal-trial:
 	$(MAKE) --no-print-directory metal-signoff METAL_EDITS=$(METAL_TRIAL_EDITS) METAL_START=$(METAL_START)
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(METAL_DIR)/$(basename $(notdir $(METAL_TRIAL_EDITS)))/5_2_final
 	$(MAKE) --no-print-directory metal-sim METAL_EDITS=$(METAL_TRIAL_EDITS) METAL_SIM_ID=$(METAL_TRIAL_ID)
 	@if $(MAKE) --no-print-directory metal-sim METAL_SIM_NETLIST=$(METAL_START).v METAL_SIM_ID=$(METAL_TRIAL_ID) \
 	        METAL_SIM_LOG=$(METAL_DIR)/sim/unchanged_$(METAL_TRIAL_ID).log; then \

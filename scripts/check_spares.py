@@ -314,15 +314,23 @@ def main():
         distance = abs(tie_x + tie_width / 2 - partner_x - partner_width / 2) + abs(tie_y - partner_y)
         check.expect(abs(tie_y - partner_y) < 1e-3 and abs(gap) < 1e-3,
                      f"revision bit {bit}: partner stands {distance:.3f} um from the tie, not beside it in its row")
-        tie_nets = set(def_pins.get(tie, {}).values())
-        loads = [member for net in tie_nets for member in def_members.get(net, []) if member[0] != tie]
-        check.expect(loads, f"revision bit {bit}: the wired tie {tie} drives nothing")
-        check.expect(partner not in def_pins and not netlist.get(partner, ("", {}))[1],
-                     f"revision bit {bit}: the partner {partner} is wired")
-        value = 1 if tie_master_found == high_master else 0
+        # Find which cell of the pair drives the bit, which a metal change may have moved to the partner
+        loads = {}
+        for name in (tie, partner):
+            nets = set(def_pins.get(name, {}).values())
+            loads[name] = [member for net in nets for member in def_members.get(net, []) if member[0] != name]
+        wired = [name for name in (tie, partner) if loads[name]]
+        if not check.expect(len(wired) == 1, f"revision bit {bit}: {len(wired)} cells of the pair drive a load, expected one"):
+            continue
+        open_cell = partner if wired[0] == tie else tie
+        check.expect(open_cell not in def_pins and not netlist.get(open_cell, ("", {}))[1],
+                     f"revision bit {bit}: {open_cell} drives no load but is wired")
+        wired_master = components[wired[0]][0]
+        value = 1 if wired_master == high_master else 0
         revision |= value << bit
-        print(f"  bit {bit}: wired {tie} {tie_master_found} ({value}), partner {partner} {partner_master}, "
-              f"{distance:.3f} um apart, gap {abs(gap):.3f} um, {len(loads)} loads")
+        moved = "" if wired[0] == tie else ", moved to the partner"
+        print(f"  bit {bit}: wired {wired[0]} {wired_master} ({value}{moved}), open {open_cell} {components[open_cell][0]}, "
+              f"{distance:.3f} um apart, gap {abs(gap):.3f} um, {len(loads[wired[0]])} loads")
     if ties:
         print(f"  revision field reads 0x{revision:02X} from the wired ties")
 
