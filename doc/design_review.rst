@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone.
 Each row gives a failing case that they showed, its severity, the fix that the plan now carries, and the test or run that covers it.
 Rows S1 to S5 come from a second reading of the plan, made after the RTL was started, and row F1 from a probe of the frozen RTL.
+Rows E1 to E5 are findings on the plan of release 1.1, which adds spare cells, a revision field that metal can change and a metal-only change stage.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,28 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
      - serious
      - Every event passes through every node of the pattern, so node time follows the stream. An event 2^30 or more past the pass time is held while forced passes run, each 2^30 past the last pass time with node time moved up to it. An idle node follows ``now`` in steps of at most 2^28, and a pass is urgent from 2^28. The bounds are worked through in the plan's Time compare section.
      - Bench run ``time_wrap`` (parts "Follow a jump of now at once" and "Turn time past a busy node", which fail on commit 04da5f2 in run r09), and forced passes in ``backpressure``, ``core_reset``, ``config_reset``, ``bist`` and ``late_tick``; the bench passes on the fixed RTL in runs r11 and r12
+   * - E1
+     - A spare scan flop stitched into a chain with its scan enable tied low stops shift at that flop, and a spare flop left off every chain fails the scan check and the floorplan check, which take scan flops by cell type.
+     - serious
+     - Spare cells are named ``spare_*`` in every stage. The scan stitch, the chain order behind the tree, the scan check's chain walk and the floorplan check leave that pattern out, and the spare report fails on a spare flop on a chain.
+     - ``make check-scan`` and ``make check-spares`` in runs r14 and r16, and the release fault ``scan_spare``, which the scan check catches
+   * - E2
+     - A spare flop or clock gate with its clock pin tied off is an unclocked register to the flow's constraint check and to the sign-off's ``constrained`` check.
+     - serious
+     - The spare flop and gate take their clock from the clock net of the nearest functional flop, so after the tree they hang on a nearby leaf, and every other input is tied low. They are not dont_touch, since the tree builder must drive them.
+     - The constraint check at the end of every layout stage, the sign-off's ``constrained`` check in runs r14 and r16
+   * - E3
+     - A revision written as a constant is folded into the read logic by synthesis, a tie cell that drives nothing is dropped, and legalization can move a tie cell away from its partner.
+     - serious
+     - Each revision bit is an instance of ``cep_revision_bit``, which holds the kit's tie cell and is kept through synthesis like the clock-gate wrapper. Its partner of the other kind is placed beside it after global placement, and both are fixed, the wired one and its net dont_touch.
+     - The ID read of 0x4345_5002 in bench run ``registers``, the revision pairs in ``make check-spares`` (runs r14 and r16), and the ID read of 0x4345_5003 on the netlist of the metal-only trial (run r15)
+   * - E4
+     - Incremental detailed routing redraws untouched nets and clock trunks, and a metal-only change has no hold cell to mend what that costs, while hold at FF in ``shift`` has 5 ps.
+     - serious
+     - The metal-only stage routes only the touched nets, with every other net held as special wiring in a scratch session, splices their wiring into the patched layout, and stops if any untouched net's wiring differs from the start.
+     - Run r15: the stage's own comparison, its slack at each corner before and after, and the sign-off's ``frozen`` check with ``base_layers`` kept
+   * - E5
+     - The floorplan check reads the floorplan stage's DEF, which holds no spares, so it never counts them.
+     - minor
+     - The check adds the area of the spares and revision partners in the placed layout to the start's area, prints their count and area, and judges the sum.
+     - ``make check-floorplan`` in CI, on the layout of run r14 and in the whole sign-off of run r16

@@ -3,8 +3,8 @@ Danang-CEP integration notes
 
 These notes tell you how to place ``cep_top`` in a chip and how to read its views.
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
-Every figure below comes from run r11, the layout of the fixed RTL (commit c1a2382) that passed the whole sign-off, and from the views and IR maps that ``make signoff`` wrote for it.
-The release run r12 of Release 1.0 rebuilt that layout from a clean clone byte for byte, and its views, port check and IR maps gave the same figures.
+Every figure below comes from run r14 and from the views and IR maps that ``make signoff`` wrote for it, apart from the trial of run r15 under Metal-only fixes.
+Run r14 is the layout of release 1.1 (RTL commit d9acaf6) with its spare cells and revision ties, and it passed the whole sign-off.
 
 Views
 -----
@@ -18,10 +18,10 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
 
    * - File
      - Content
-     - Size on r11
+     - Size on r14
    * - ``cep_top.gds``
      - Layout with the kit's cells merged in, the flow's own GDS
-     - 89.6 MB
+     - 88.7 MB
    * - ``cep_top.lef``
      - Abstract with 519 pins and a blockage over the whole die on M1 to M9
      - 91 kB
@@ -30,25 +30,31 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
      - 1.38 MB
    * - ``cep_top_typical.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - 1.39 MB
+     - 1.40 MB
    * - ``cep_top_fast.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 1.37 MB
+     - 1.39 MB
    * - ``cep_top_slow_func.sdc``, ``cep_top_typical_func.sdc``, ``cep_top_fast_func.sdc``
      - The functional constraints without the input drivers, as each timing model was written from them
      - 3 kB each
+   * - ``cep_top_slow.arrivals``, ``cep_top_typical.arrivals``, ``cep_top_fast.arrivals``
+     - Mean arrival of ``clk`` and ``cfg_clk`` at the registers, measured in the session of each timing model
+     - 24 bytes each
+   * - ``cep_top_slow.unannotated.tsv``, ``cep_top_typical.unannotated.tsv``, ``cep_top_fast.unannotated.tsv``
+     - Every driver that the timing model's session found without parasitics, with its cell, net, loads and wire
+     - 37 kB each
    * - ``cep_top.v``
      - Routed netlist without taps, fillers and decaps
-     - 7.9 MB
+     - 8.0 MB
    * - ``cep_top.pg.v``
      - Routed netlist of every cell, with supply pins, for LVS and power-aware simulation
-     - 15.2 MB
+     - 15.3 MB
    * - ``cep_top.spef``
      - Extracted parasitics of every routed net, with couplings
-     - 78.9 MB
+     - 79.9 MB
    * - ``cep_top.func.sdc``, ``cep_top.shift.sdc``
      - Constraints of the two modes as read on the layout
-     - 240 kB and 246 kB
+     - 241 kB and 254 kB
    * - ``cep_top_pins.csv``
      - Pin order, a copy of which stands in ``doc/cep_top_pins.csv``
      - 26 kB
@@ -63,15 +69,34 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
      - 195 bytes
    * - ``ir/cep_top.VDD.voltage.csv``, ``ir/cep_top.VSS.voltage.csv``
      - Voltage at the supply pin of every instance
-     - 7.1 MB each
+     - 7.2 MB each
    * - ``ir/ir_VDD.png``, ``ir/ir_VSS.png``
      - Maps of the drop, copies of which stand in ``doc/images``
-     - 37 kB and 36 kB
+     - 35 kB and 36 kB
 
 The timing models describe mode ``func``.
 The SDC files were written by the router after it read the committed constraints on the layout.
 The committed files measure the port budgets from the clock tree's mean arrival, and the written ones name the register that stands for that arrival in each ``set_input_delay`` and ``set_output_delay`` (``-reference_pin``), so you can read them without the script that the committed files source.
 The netlist copies and the SPEF name the layout's own instances, and the SPEF holds the one model of the kit's extraction rules, which serves every corner.
+Both netlists hold the 795 spare cells (``spare_cNN_*``) and the eight revision partners (``u_cfg.u_revision<i>.u_partner``), which are described under Metal-only fixes.
+
+A driver whose net has neither a load nor a wire gets no parasitics, and each timing model's session lists such drivers in its ``unannotated.tsv``.
+The session stops when any listed driver has a load or a wire.
+On r14 each corner lists the same 879 drivers, none with a load or a wire:
+
+.. list-table:: Drivers without parasitics in each timing model's session on r14
+   :header-rows: 1
+
+   * - Drivers
+     - Count
+   * - ``FAx1`` carry outputs (``CON``) that synthesis leaves open
+     - 127
+   * - ``FAx1`` sum outputs (``SN``) that synthesis leaves open
+     - 2
+   * - Spare cell outputs
+     - 742
+   * - Revision partner outputs
+     - 8
 
 Clocks and resets
 -----------------
@@ -101,11 +126,12 @@ Clocks and resets
      - Scan shift clock, selected at the clock root while ``test_mode`` is 1
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
-The next table gives the arrival of ``clk`` inside the block on r11.
+The next table gives the arrival of ``clk`` inside the block on r14.
 The arrivals at the flops and SRAMs come from ``make clock-report``, which times the tree with the constraints' ``BUFx2_ASAP7_75t_L`` driver at the ``clk`` pin and the 5% late derate.
-The timing models carry the tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, given here for a sharp edge at the pin.
+The flop figures include the 53 spare flops, whose clock pins are on the tree.
+The timing models carry the tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, given here for a sharp rising edge at the pin.
 
-.. list-table:: Arrival of ``clk`` after the pin on r11
+.. list-table:: Arrival of ``clk`` after the pin on r14
    :header-rows: 1
 
    * - Corner
@@ -114,15 +140,15 @@ The timing models carry the tree as their ``min_clock_tree_path`` and ``max_cloc
      - Mean at the SRAMs (ps)
      - Clock tree arcs of the model (ps)
    * - SS
-     - 351.7
-     - 39.4
-     - 358.0
-     - 284.2 to 343.6
+     - 346.9
+     - 43.4
+     - 350.5
+     - 283.1 to 337.4
    * - FF
-     - 209.2
-     - 18.6
-     - 209.1
-     - 173.0 to 201.9
+     - 207.0
+     - 21.9
+     - 205.7
+     - 171.1 to 199.8
 
 Both resets are synchronous and active low, and each is registered at its pin.
 ``rst_n`` acts on ``clk`` and must last at least four core cycles.
@@ -192,9 +218,9 @@ Outputs see a load of 10 fF and inputs a ``BUFx2_ASAP7_75t_L`` driver.
 
 In mode ``shift`` every port has 2 ns outside on ``test_clk``, late, and 0 early.
 
-On r11 the layout meets these budgets with at least 117.6 ps of setup slack at SS and 23.8 ps of hold slack at FF, as the port check below shows for each interface.
+On r14 the layout meets these budgets with at least 111.1 ps of setup slack at SS and 21.3 ps of hold slack at FF, as the port check below shows for each interface.
 
-r11's outputs hold no table of the times at the pins that the timing models allow (the latest and earliest time at which each input may change, and the times between which each output changes), so these notes give none for r11.
+r14's outputs hold no table of the times at the pins that the timing models allow (the latest and earliest time at which each input may change, and the times between which each output changes), so these notes give none for r14.
 You can read those times from the models' setup, hold and clock-to-output arcs, or work from the port check's slacks.
 
 Using the timing models
@@ -203,10 +229,10 @@ Using the timing models
 Read the model of each corner in its own scene, with the block's clock uncertainty and the 5% early and late derates of the project's constraints set at your level.
 The model holds no uncertainty, and its output arcs hold no derate, while its setup and hold checks already hold the block's derates and the SRAM's wider one.
 Read so, the models give the block's own timing with its corner loaded alone.
-r11's outputs hold no comparison of the models with the router's timing of the whole netlist, so how closely the r11 models follow it is unchecked.
+r14's outputs hold no comparison of the models with the router's timing of the whole netlist, so how closely the r14 models follow it is unchecked.
 
 Give the block's inputs your own drivers, since the models were written without the constraints' driving cells.
-How far a ``BUFx2_ASAP7_75t_L`` on every input moves the slack from what the bare model gives was not measured on r11.
+How far a ``BUFx2_ASAP7_75t_L`` on every input moves the slack from what the bare model gives was not measured on r14.
 
 A Liberty cell can't hold a clock that is made inside it, so the models relate the AXI4-Lite ports to ``clk``.
 Their hold checks are right, but their setup checks allow one core cycle where the block's registers take two.
@@ -216,13 +242,13 @@ Port timing at the chip top
 ---------------------------
 
 ``make views`` also writes ``cep_top.chip.sdc``, the constraints of the block's ports for a top that reads the timing models.
-``flow/view_chip.tcl`` fills the template ``constraints/cep_top_chip.sdc.in`` with the mean arrival of ``clk`` and ``cfg_clk`` at the block's registers, measured on the layout at the slow and the fast corner after a sharp edge at the ``clk`` pin.
+``flow/view_chip.tcl`` fills the template ``constraints/cep_top_chip.sdc.in`` with the mean arrival of ``clk`` and ``cfg_clk`` at the block's registers after a sharp edge at the ``clk`` pin, which the sessions of the slow and the fast timing model measure on the layout and write into their ``arrivals`` files.
 The port check then reads the slow and the fast model into a top that holds the block alone, with its ports brought out, applies these constraints and reports every port.
 ``make views`` stops when a port misses, and ``make check-ports`` repeats the check on the views as they stand.
 
 The constraints define ``clk`` at 943 ps and propagate it, because the models add their clock tree arcs only to a propagated clock.
-Without that, the models leave the block's insertion delay out, so the inputs read too little setup slack and the outputs too much setup slack at SS and too little hold slack at FF, each by about the tree's delay in the models (284.2 to 343.6 ps at SS and 173.0 to 201.9 ps at FF on r11).
-r11's outputs hold no port check with an ideal clock, so these errors were not measured on r11.
+Without that, the models leave the block's insertion delay out, so the inputs read too little setup slack and the outputs too much setup slack at SS and too little hold slack at FF, each by about the tree's delay in the models (283.1 to 337.4 ps at SS and 171.1 to 199.8 ps at FF on r14).
+r14's outputs hold no port check with an ideal clock, so these errors were not measured on r14.
 Your 530 MHz clock appears as the virtual clock ``cfg_clk`` of 1886 ps, whose rising edges fall on every second rising edge of ``clk``.
 Uncertainty, loads, drivers and derates are those of the project's constraints, with no driver on the clock port.
 
@@ -230,18 +256,18 @@ Each budget counts from the mean arrival of its clock at the block's registers, 
 An input's delay at the pin is therefore its budget plus that arrival, and an output's is its budget less the arrival.
 The late delays take the slow corner's arrival and the early delays the fast corner's, so the constraints serve setup at the slow corner and hold at the fast one.
 
-.. list-table:: Mean clock arrival at the registers on r11
+.. list-table:: Mean clock arrival at the registers on r14
    :header-rows: 1
 
    * - Clock
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 310.7
-     - 187.2
+     - 306.4
+     - 185.1
    * - ``cfg_clk``
-     - 314.5
-     - 186.6
+     - 305.4
+     - 182.4
 
 These arrivals count from a sharp edge at the pin, with no input driver, so they differ from the clock report's above.
 
@@ -285,10 +311,10 @@ The budget part describes a top whose ports are the block's own, like the check'
 Port check results
 ~~~~~~~~~~~~~~~~~~
 
-The port check of r11, run by ``make signoff`` through ``make views``, gave the following worst slack for each interface, with the bit that sets it.
+The port check of r14, run by ``make signoff`` through ``make views``, gave the following worst slack for each interface, with the bit that sets it.
 Every bit's slack is in ``ports/ports.tsv``.
 
-.. list-table:: Port check on r11
+.. list-table:: Port check on r14
    :header-rows: 1
 
    * - Ports
@@ -297,62 +323,62 @@ Every bit's slack is in ``ports/ports.tsv``.
      - Hold at FF (ps)
      - Worst bit, hold
    * - ``s_axis_evt_tdata``, ``s_axis_evt_tvalid``
-     - 139.7
+     - 145.4
      - ``s_axis_evt_tvalid``
-     - 27.9
-     - ``s_axis_evt_tdata[215]``
+     - 24.0
+     - ``s_axis_evt_tdata[80]``
    * - ``s_axis_evt_tready``
-     - 304.8
+     - 266.4
      - ``s_axis_evt_tready``
-     - 62.4
+     - 73.5
      - ``s_axis_evt_tready``
    * - ``m_axis_match_tdata``, ``m_axis_match_tvalid``
-     - 221.1
-     - ``m_axis_match_tdata[68]``
-     - 37.4
-     - ``m_axis_match_tdata[56]``
+     - 164.0
+     - ``m_axis_match_tvalid``
+     - 39.6
+     - ``m_axis_match_tdata[32]``
    * - ``m_axis_match_tready``
-     - 117.6
+     - 111.1
      - ``m_axis_match_tready``
-     - 25.2
+     - 27.1
      - ``m_axis_match_tready``
    * - ``s_axil_*`` inputs, ``s_axil_aresetn`` included
-     - 534.4
-     - ``s_axil_wvalid``
-     - 26.1
-     - ``s_axil_arvalid``
+     - 554.4
+     - ``s_axil_awvalid``
+     - 21.3
+     - ``s_axil_wdata[27]``
    * - ``s_axil_*`` outputs
-     - 684.8
+     - 713.2
+     - ``s_axil_rresp[1]``
+     - 40.6
      - ``s_axil_awready``
-     - 40.2
-     - ``s_axil_bresp[0]``
    * - ``rst_n``, ``cfg_phase``
-     - 194.8
+     - 199.1
      - ``rst_n``
-     - 29.5
+     - 29.4
      - ``cfg_phase``
    * - ``scan_in``
-     - 244.3
-     - ``scan_in[1]``
-     - 23.8
-     - ``scan_in[6]``
+     - 223.0
+     - ``scan_in[0]``
+     - 27.0
+     - ``scan_in[5]``
    * - ``scan_out``
-     - 135.4
-     - ``scan_out[0]``
-     - 41.1
+     - 188.1
+     - ``scan_out[6]``
+     - 40.7
      - ``scan_out[4]``
 
 The check ends in ``ports: PASS, 27 ports meet their budgets at the slow corner for setup and the fast one for hold``, and 505 port bits carry a timed path at both corners.
 ``clk``, ``test_clk``, ``test_mode``, ``scan_en``, ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wstrb`` have no arcs and are listed as held.
 Every other port bit must have a timed path at both corners, and the constraints must read without a warning, or the check fails.
-The figures are the router's, and no second timer was run on the r11 views.
+The figures are the router's, and no second timer was run on the r14 views.
 
 Without the four exceptions, every timed AXI4-Lite port loses one core cycle of setup, and the check must fail.
-The release fault ``ports_no_relation`` makes that run, but sign-off r11 did not run the release faults, so r11's outputs hold no result of it.
-The worst bit of every timed AXI4-Lite port has less than 943 ps of setup slack on r11 (753.1 ps at most, at ``s_axil_awaddr[8]``), so by that reckoning each of the 17 timed AXI4-Lite ports would miss without the exceptions.
+The release fault ``ports_no_relation`` makes that run, but sign-off r14 did not run the release faults, so r14's outputs hold no result of it.
+The worst bit of every timed AXI4-Lite port has less than 943 ps of setup slack on r14 (765.3 ps at most, at ``s_axil_awready``), so by that reckoning each of the 17 timed AXI4-Lite ports would miss without the exceptions.
 
 The block's own constraints count an input's late delay from the late arrival of a reference register, which holds the 5% derate, where these count from the mean.
-The router therefore reads less setup slack on the inputs under the block's own constraints than the check does, and r11's outputs hold no figure for the difference.
+The router therefore reads less setup slack on the inputs under the block's own constraints than the check does, and r14's outputs hold no figure for the difference.
 The check covers setup at SS and hold at FF alone, and the typical model is not read.
 
 Pin order
@@ -360,7 +386,7 @@ Pin order
 
 ``doc/cep_top_pins.csv`` lists the 517 signal pins with their name, direction, side, layer and the centre of the pin shape in um.
 It was generated from the routed DEF by ``python3 scripts/pin_order.py --def build/flow/5_2_final.def --out doc/cep_top_pins.csv``, and CSV has no comment line to say so in the file.
-The committed copy is the same, byte for byte, as the one that ``make views`` wrote for r11.
+The committed copy is the same, byte for byte, as the one that ``make views`` wrote for r14, so the pin order is that of release 1.0.
 The rows run clockwise round the die, west to east along the north edge and south to north along the west edge, and the east and south edges hold no pins.
 
 .. list-table::
@@ -460,9 +486,9 @@ IR drop
 ``make ir-maps`` solves the static drop of each rail at the slow corner, with the 0.63 V supply of the corner's Liberty, the M8 and M9 resistances that the flow gives those layers, and the extracted parasitics.
 The activity is that of the bench's full-load run over its steady window (990.9 to 4006.6 ns), simulated on the routed netlist, and the SRAMs draw the specification's access energy.
 The sign-off command solves the same rails over the same window from its own simulation of the full-load run.
-The next table gives both for r11, each worst point with its instance and the centre of its supply pin.
+The next table gives both for r14, each worst point with its instance and the centre of its supply pin.
 
-.. list-table:: Static drop at the slow corner on r11
+.. list-table:: Static drop at the slow corner on r14
    :header-rows: 1
 
    * - Rail
@@ -473,43 +499,44 @@ The next table gives both for r11, each worst point with its instance and the ce
      - Worst point, instance at x, y (um)
    * - ``VDD``
      - ``make ir-maps``
-     - 5.26 mV
-     - 0.835%
-     - 1.42 mV
-     - ``_081768_`` at 179.253, 72.630
+     - 5.99 mV
+     - 0.951%
+     - 1.39 mV
+     - ``_052153_`` at 179.226, 87.210
    * - ``VDD``
-     - Sign-off r11
-     - 5.59 mV
-     - 0.887%
+     - Sign-off r14
+     - 5.6 mV
+     - 0.889%
      - not reported
-     - ``_081768_`` at 179.253, 72.63
+     - ``_052153_`` at 179.226, 87.21
    * - ``VSS``
      - ``make ir-maps``
-     - 5.84 mV
-     - 0.927%
-     - 1.48 mV
-     - ``clkbuf_0__015861_`` at 15.120, 101.520
+     - 5.82 mV
+     - 0.924%
+     - 1.45 mV
+     - ``clkbuf_3_0__f_u_clock_mux_clk_out`` at 37.206, 88.020
    * - ``VSS``
-     - Sign-off r11
-     - 5.52 mV
-     - 0.876%
+     - Sign-off r14
+     - 5.79 mV
+     - 0.919%
      - not reported
-     - ``clkbuf_0__015856_`` at 15.066, 101.52
+     - ``_053419_`` at 37.044, 88.02
 
 The maps' worst points are the lowest ``VDD`` and the highest ``VSS`` voltage in ``ir/cep_top.VDD.voltage.csv`` and ``ir/cep_top.VSS.voltage.csv``.
+On ``VDD`` two row-end cells and a filler beside ``_052153_`` read the same voltage, and the table names the logic cell.
 The specification's limit is 2.4% at full-load power.
-The maps rest on 28.854 mW, 14.778 mW of it in the SRAMs, and sign-off r11 on 28.64 mW, 14.77 mW of it in the SRAMs, over the same window.
+The maps rest on 28.745 mW, 14.774 mW of it in the SRAMs, and sign-off r14 on 28.55 mW, 14.77 mW of it in the SRAMs, over the same window.
 The SRAM figures rest on the specification's access energy, so they are estimates, and so is every power and IR figure here.
-The two analyses differ by about 0.3 mV on each rail, the maps reading less than sign-off on ``VDD`` and more on ``VSS``, and the cause of that difference has not been traced.
+The maps read more than sign-off on both rails, by about 0.4 mV on ``VDD`` and 0.03 mV on ``VSS``, and the cause of that difference has not been traced.
 
-Both analyses put the worst ``VDD`` point at the same cell, an ``AO21x2`` in node 1's channel beside its west bank column.
-The worst ``VSS`` point lies at two neighbouring ``BUFx24`` clock root buffers near the west edge, north of node 3's west bank column, and each analysis names one of them.
+Both analyses put the worst ``VDD`` point at the same cell, an ``OR2x2`` in node 1's channel beside the north end of its west bank column.
+The worst ``VSS`` point lies in node 3's channel beside the north end of its east bank column, where the maps name a ``BUFx12f`` clock buffer and sign-off the ``INVx4`` beside it.
 
 .. image:: images/ir_VDD.png
-   :alt: Static drop on VDD of the r11 layout
+   :alt: Static drop on VDD of the r14 layout
 
 .. image:: images/ir_VSS.png
-   :alt: Static drop on VSS of the r11 layout
+   :alt: Static drop on VSS of the r14 layout
 
 The grey boxes are the SRAMs and the white squares the feed points.
 
@@ -541,8 +568,9 @@ Scan and test
      - Timed on ``test_clk``
 
 The kit's scan flop has only an inverted output, so a chain inverts its data when it holds an odd number of flops.
+The chains hold 15,083 flops, and the 53 spare flops stand outside them.
 
-.. list-table:: Scan chains of r11
+.. list-table:: Scan chains of r14
    :header-rows: 1
 
    * - Chains
@@ -554,6 +582,119 @@ The kit's scan flop has only an inverted output, so a chain inverts its data whe
    * - 2, 5, 7
      - 1,886
      - As shifted in
+
+Metal-only fixes
+----------------
+
+A fault found after the base layers are made can be mended in metal alone, with the spare cells and the revision ties that the layout carries.
+Their plan is given in the sections Spare cells and Revision of the Danang-CEP specification.
+Every spare input is on its cluster's tie net ``spare_cNN_low``, so a fix moves the inputs that it uses off that net, and every spare output is open.
+
+The low byte of register ``ID`` (offset 0x000) is the revision.
+Each bit flips when the net of its tie cell ``u_cfg.u_revision<i>.tie.u_tie`` moves to the partner ``u_cfg.u_revision<i>.u_partner`` beside it.
+This release reads 0x4345_5002, and with revision bit 0 flipped it reads 0x4345_5003.
+
+Edit list
+~~~~~~~~~
+
+An edit list is a text file in ``flow/metal/`` with one edit a line, applied in order.
+Names are those of the routed database, ``#`` starts a comment, and ``flow/metal/revision_bit0.edits`` is an example.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Effect
+   * - ``net NAME``
+     - Creates an empty net, such as one for a spare output
+   * - ``connect INSTANCE/PIN NET``
+     - Moves a pin onto a net, off the one that it had
+   * - ``tie FROM TO``
+     - Moves the net of tie cell ``FROM`` to the unwired tie cell ``TO`` of the other kind
+   * - ``break INSTANCE/PIN``
+     - Takes a pin off its net. An input left open must be connected again in the same list.
+
+No other edit exists, so a change that would add, move, resize or remove a cell, fill included, cannot be written.
+The stage stops with an error at an unknown edit or name, a supply net, a net left with two drivers or with loads and no driver, and an open input.
+
+Running the stage
+~~~~~~~~~~~~~~~~~
+
+Run ``make metal-eco METAL_EDITS=flow/metal/NAME.edits``.
+The stage starts from ``build/flow/5_2_final`` and writes into ``build/metal/NAME/``, and you can give another start as ``METAL_START=PATH/5_2_final``, with its ``.odb``, ``.def``, ``.v`` and SRAM view beside it.
+It edits the routed database, takes the wires off the touched nets and writes the edited layout as DEF.
+A second session reads that DEF, turns every other signal net into special wiring with its own shapes and routes the touched nets alone.
+The router cannot move special wiring, so no neighbour or clock trunk is redrawn.
+The new wiring of the touched nets is then spliced into the edited DEF, and the database and netlist are written from it.
+
+The stage stops unless the result matches its start in every cell and place, every pin, the supply wiring and the wiring of every untouched net.
+It then times the start and the result at each corner, in a session of its own, and fails on any negative slack, because a metal change can add no hold cell and hold has only 5 ps at the fast corner.
+
+.. list-table:: Files in ``build/metal/NAME/``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``5_2_final.odb``, ``.def``, ``.v``
+     - The changed layout and its netlist
+   * - ``cep_top.gds``
+     - GDS merged from the changed DEF
+   * - ``compare.rpt``
+     - Cells, pins and nets against the start, and the pins of each touched net before and after
+   * - ``timing.rpt``
+     - Worst setup and hold slack of each mode at each corner, and through each touched net, before and after
+   * - ``metal_eco.rpt``
+     - The edits and both reports above
+
+Checks
+~~~~~~
+
+``make metal-signoff`` runs the sign-off on ``signoff/cep_top_metal.toml``, which holds the released configuration and adds the ``frozen`` check.
+That check compares the changed layout with its start and keeps the base layers, the pins, the pin order and the outline.
+The target runs the ``frozen``, timing, ``routing``, ``drc``, ``lvs``, ``placement``, ``grid``, ``macros`` and ``structure`` checks into ``build/metal/signoff/``.
+Give the start as ``METAL_START`` to this target too, so that the ``frozen`` check compares against it.
+
+``make metal-sim METAL_EDITS=flow/metal/NAME.edits METAL_SIM_ID=HEX`` reads ``ID`` from the changed netlist in a gate-level simulation and passes only when it reads ``HEX``.
+``make check-spares CHECK_LAYOUT=build/metal/NAME/5_2_final`` checks the spares and the revision pairs of the changed layout, where each bit must be driven by exactly one cell of its pair, and prints the revision that the wired cells give.
+``make metal-trial`` runs the whole trial on ``revision_bit0.edits``: the stage, the sign-off, the spare check, the read of 0x4345_5003, and a read of the unchanged netlist, which must fail against that value.
+
+Trial of run r15
+~~~~~~~~~~~~~~~~
+
+Run r15 took the layout of release 1.1 (run r14) and moved net ``_043319_`` of revision bit 0 from its TIELO cell to its TIEHI partner.
+The comparison found all 141,837 cells unchanged, one net routed again and 57,902 nets unchanged, and the slack did not change at either corner.
+
+.. list-table:: Worst slack in ps of run r15, before and after the change
+   :header-rows: 1
+
+   * - Scene
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - ``func`` slow
+     - 79.5
+     - 79.5
+     - 15.8
+     - 15.8
+   * - ``shift`` slow
+     - 7,519.1
+     - 7,519.1
+     - 15.8
+     - 15.8
+   * - ``func`` fast
+     - 259.6
+     - 259.6
+     - 5.2
+     - 5.2
+   * - ``shift`` fast
+     - 7,730.9
+     - 7,730.9
+     - 5.2
+     - 5.2
+
+The sign-off passed all 16 checks that it ran, among them ``frozen`` with no change in the base layers, the pins, the pin order or the outline, and ``slack``, ``routing``, ``drc`` and ``lvs``, with +77.7 ps of setup and +4.4 ps of hold as in the released layout.
+The changed netlist read 0x4345_5003 in the gate-level simulation, and the unchanged one read 0x4345_5002 and failed against it.
 
 What the views leave out
 ------------------------

@@ -219,6 +219,9 @@ From then on an RTL change needs a reason from a report, a review or a failing t
 The fix of design review row F1 (commit c1a2382) gives 51,148 cells in the flow's synthesis, in run r09 and again in run r11, and they start at 52.9% of the same core, within the 1.5 points of 53% that the floorplan check allows.
 The sign-off command reports 12 cells fewer (51,136 in r11).
 After placement, timing repair, the clock tree and the post-route ECO, the layout of run r11 holds 61,154 cells without fill, 56,470 of them logic cells, at 58.4% utilization of the core.
+The revision ties of design review row E3 (commit d9acaf6) are the second change, and they give 51,139 cells in the flow's synthesis in run r14 (51,127 in the sign-off command's count).
+With the 795 spare cells and the 8 revision partners, which the floorplan check adds to the start, they fill 53.2% of the core.
+The layout of r14 holds 61,993 cells without fill, 57,309 of them logic cells, at 58.7% utilization.
 
 .. list-table:: Planned sizes
    :header-rows: 1
@@ -261,6 +264,74 @@ The north edge carries, west to east, ``m_axis_match_tdata[0]`` to ``[127]``, ``
 These 388 pins alternate between M5 and M7.
 The west edge, above the bank groups, carries the AXI4-Lite port, the clock, the resets, ``cfg_phase`` and the test pins.
 Signals route on M2 to M7.
+Global routing keeps a quarter of each layer's capacity in reserve, but only 5% of M6's, because M6 carries no cell pins and is the only horizontal layer over the banks, where the global router reaches every bank pin (run r14).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a fault that is found after the base layers are made be mended in metal alone.
+They are placed in clusters of 15 cells, one row high and 7.074 um wide (1.910 um2).
+The mix follows the cells that the netlist uses most (SDFHx1, AO32x1, INVx1, the AO, OA and AND families) and the gates that a typical fix needs.
+Every combinational spare is RVT, since spares are idle for the life of the part and RVT leaks least, and the clock gate is the LVT cell that synthesis infers.
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use in a fix
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - Inversion, and a repeater with the second one
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - Repeater or delay
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - Gating a term, or a small function built from several
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - Inverting AND-OR and OR-AND terms
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - Two-input select, in place of a mux
+   * - ``AO32x1_ASAP7_75t_R``
+     - 1
+     - The netlist's most used gate, for an enable or select term
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - Parity, compare and key-hash terms
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - A register, the netlist's flop
+   * - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - A clock gate for a new register group
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - Ties every input of the cluster low
+
+Clusters stand on a grid with its origin at (9.008, 12.960) um and a pitch of 19.872 x 21.600 um (368 sites by 80 rows), whose columns meet the centres of the channels in and between the bank groups.
+Of its 77 points, the 24 that fall on a bank or its keep-out get no cluster, which leaves 53 clusters over the logic field and the channels.
+They are placed after global placement, each in the free row span nearest to its point, and fixed.
+Every spare input is tied low by the cluster's own tie cell, and every output is open.
+The spare flop and clock gate take the clock net of the nearest functional flop, so that the tree gives them a leaf, and every other input is tied low.
+A clock pin tied off would leave an unclocked register for the flow's constraint check and the sign-off's ``constrained`` check.
+The two clocked spares are therefore not dont_touch, which would stop the tree builder, while the other spares, the tie cells and their nets are.
+Spares are named ``spare_cNN_<kind>`` in every stage, and timing repair, the scan stitch, the chain order behind the tree, the scan check and the floorplan check leave that pattern out.
+
+In run r14 the 53 clusters hold 795 cells and 101.2 um2, which is 0.98% of the 10,281 um2 of logic cells.
+No logic cell lies more than 22.5 um from the nearest cluster, and the largest distance to the nearest spare of one type is 25.6 um (the clock gate), within the 30 um that the spare check allows.
+``make check-spares`` lists each cluster and these distances, and fails on a missing cluster, a spare input that is not tied low, a spare output with a load, or a spare flop on a chain.
+
+Revision
+~~~~~~~~
+
+The low byte of ``ID`` is the layout revision (0x01 in release 1.0, 0x02 in release 1.1).
+Each of its bits is an instance of ``cep_revision_bit``, which holds one tie cell and is kept through synthesis, since synthesis folds a constant into the read logic and drops a tie cell that drives nothing.
+After global placement an unwired tie cell of the other kind (``u_cfg.u_revision<i>.u_partner``) is placed beside each wired one (``u_cfg.u_revision<i>.tie.u_tie``), and both are fixed, so that any bit can be changed by moving its net from one cell to the other in metal alone.
+The spare check fails on a missing partner or one that does not abut its tie cell in the same row.
+The procedure of a metal-only change is in the integration notes, section Metal-only fixes.
 
 Timing budgets
 --------------
@@ -290,8 +361,8 @@ The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow c
      - 958 ps inside
 
 Hold is repaired before routing with a margin of -1 ps, so that ends which already meet hold take no cells.
-The post-route ECO stage then times the routed layout on its extracted wires at both corners and repairs every end with less than 5 ps of hold slack or 40 ps of setup slack.
-In run r11 the ECO mended one fast-corner hold miss of -1.5 ps with 24 added and 3 resized cells, and sign-off read +74.4 ps of setup at the slow corner and +5.0 ps of hold at the fast one.
+The post-route ECO stage then times the routed layout on its extracted wires at both corners and repairs every end with less than 5 ps of hold slack or 80 ps of setup slack.
+In run r14 the ECO raised setup at the slow corner from +52.9 to +79.5 ps and mended a fast-corner hold miss of -1.2 ps, with 29 added and 103 resized cells, and sign-off read +77.7 ps of setup at the slow corner and +4.4 ps of hold at the fast one (r11: +74.4 and +5.0 ps).
 
 Power
 -----
@@ -304,5 +375,6 @@ The grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the banks that jo
 Bumps sit on M9 at 50 um pitch for each rail, the two rails offset by half a pitch, and IR analysis feeds each rail at the bump footprints.
 The static drop must stay within 3% at 1.25 times full-load power, which is 2.4% at full-load power, since the drop scales with the current.
 Each SRAM counts 2.0 mW times its enable rate in the full-load run.
+The spares and revision partners draw 0.014 mW at full load, the clock pins of the spare flops and clock gates, and 0.002 mW of leakage (run r14).
 
 Cells are LVT by default, SLVT only on paths that need it (at most 28% of cells), and RVT where slack allows.

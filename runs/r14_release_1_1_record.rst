@@ -79,26 +79,43 @@ Worst paths
 .. code-block:: text
 
    Setup in mode func at SS
-   rank  slack  launch  capture  startpoint                          endpoint
-      1   77.3   350.1    300.5  u_node3.u_bank0.u_ram/rd_out[2]     u_egress.count[1]$_DFFE_PP_/D
-      2   82.5   355.9    298.5  u_node2.u_bank3.u_ram/rd_out[0]     u_node3.u_queue.free_q[3]$_DFFE_PP_/D
-      3   83.2   350.1    300.6  u_node3.u_bank0.u_ram/rd_out[2]     u_egress.count[0]$_DFFE_PP_/D
-      4   85.1   350.1    300.5  u_node3.u_bank0.u_ram/rd_out[2]     u_egress.free[0]$_DFFE_PP_/D
-      5   85.5   355.9    286.6  u_node2.u_bank3.u_ram/rd_out[17]    u_node3.u_queue.head_q[171]$_DFFE_PP_/D
-      6   86.2   355.9    298.5  u_node2.u_bank3.u_ram/rd_out[0]     u_node3.u_queue.free_q[2]$_DFFE_PP_/D
-      7   86.5   340.1    301.9  m_axis_match_tready                 u_egress.m_axis_match_tdata[92]$_DFFE_PP_/D
-      8   88.2   359.0    298.4  u_bist.maint_active$_DFFE_PP_/QN    u_node3.head_near$_DFFE_PP_/D
-      9   88.8   350.1    300.5  u_node3.u_bank0.u_ram/rd_out[2]     u_egress.free[1]$_DFFE_PP_/D
-     10   89.0   355.9    299.0  u_node2.u_bank3.u_ram/rd_out[0]     u_node3.u_queue.free_q[0]$_DFFE_PP_/D
+   rank  slack  launch  capture  startpoint -> endpoint
+      1   77.3   350.1    300.5  u_node3.u_bank0.u_ram/rd_out[2] -> u_egress.count[1]$_DFFE_PP_/D
+      2   82.5   355.9    298.5  u_node2.u_bank3.u_ram/rd_out[0] -> u_node3.u_queue.free_q[3]$_DFFE_PP_/D
+      3   83.2   350.1    300.6  u_node3.u_bank0.u_ram/rd_out[2] -> u_egress.count[0]$_DFFE_PP_/D
+      4   85.1   350.1    300.5  u_node3.u_bank0.u_ram/rd_out[2] -> u_egress.free[0]$_DFFE_PP_/D
+      5   85.5   355.9    286.6  u_node2.u_bank3.u_ram/rd_out[17] -> u_node3.u_queue.head_q[171]$_DFFE_PP_/D
+      6   86.2   355.9    298.5  u_node2.u_bank3.u_ram/rd_out[0] -> u_node3.u_queue.free_q[2]$_DFFE_PP_/D
+      7   86.5   340.1    301.9  m_axis_match_tready -> u_egress.m_axis_match_tdata[92]$_DFFE_PP_/D
+      8   88.2   359.0    298.4  u_bist.maint_active$_DFFE_PP_/QN -> u_node3.head_near$_DFFE_PP_/D
+      9   88.8   350.1    300.5  u_node3.u_bank0.u_ram/rd_out[2] -> u_egress.free[1]$_DFFE_PP_/D
+     10   89.0   355.9    299.0  u_node2.u_bank3.u_ram/rd_out[0] -> u_node3.u_queue.free_q[0]$_DFFE_PP_/D
 
    Hold in mode func at FF
-      1    3.3   174.1    205.7  s_axis_evt_tdata[80]                u_ingress.beat[80]$_DFFE_PP_/D
-      2    3.5   174.1    205.6  s_axis_evt_tdata[70]                u_ingress.beat[70]$_DFFE_PP_/D
-     10    4.5   172.8    207.2  u_node2.u_state.gen_row[203].state[2]$_DFFE_PP_/QN  u_node3.u_queue.head_q[182]$_DFFE_PP_/SI
+   rank  slack  launch  capture  startpoint -> endpoint
+      1    3.3   174.1    205.7  s_axis_evt_tdata[80] -> u_ingress.beat[80]$_DFFE_PP_/D
+      2    3.5   174.1    205.6  s_axis_evt_tdata[70] -> u_ingress.beat[70]$_DFFE_PP_/D
+      3    3.9   174.1    203.9  s_axis_evt_tdata[21] -> u_ingress.beat[21]$_DFFE_PP_/D
+      4    4.0   174.1    203.9  s_axis_evt_tdata[24] -> u_ingress.beat[24]$_DFFE_PP_/D
+      5    4.2   174.1    205.8  s_axis_evt_tdata[50] -> u_ingress.beat[50]$_DFFE_PP_/D
+      6    4.2   174.1    204.3  s_axis_evt_tdata[12] -> u_ingress.beat[12]$_DFFE_PP_/D
+      7    4.2   174.1    205.7  s_axis_evt_tdata[29] -> u_ingress.beat[29]$_DFFE_PP_/D
+      8    4.3   174.1    204.9  s_axis_evt_tdata[4] -> u_ingress.beat[4]$_DFFE_PP_/D
+      9    4.3   174.1    202.7  s_axis_evt_tdata[89] -> u_ingress.beat[89]$_DFFE_PP_/D
+     10    4.5   172.8    207.2  u_node2.u_state.gen_row[203].state[2]$_DFFE_PP_/QN -> u_node3.u_queue.head_q[182]$_DFFE_PP_/SI
 
    Hold in mode shift at FF
-      1    4.5   171.3    205.6  u_node2.u_state.gen_row[203].state[2]$_DFFE_PP_/QN  u_node3.u_queue.head_q[182]$_DFFE_PP_/SI
-      2    4.8   169.7    205.3  u_cfg.s_axil_rdata[13]$_DFFE_PP_/QN                 u_egress.entry_end[1][31]$_DFFE_PP_/SI
+   rank  slack  launch  capture  startpoint -> endpoint
+      1    4.5   171.3    205.6  u_node2.u_state.gen_row[203].state[2]$_DFFE_PP_/QN -> u_node3.u_queue.head_q[182]$_DFFE_PP_/SI
+      2    4.8   169.7    205.3  u_cfg.s_axil_rdata[13]$_DFFE_PP_/QN -> u_egress.entry_end[1][31]$_DFFE_PP_/SI
+      3    5.4   170.0    202.6  u_cfg.s_axil_rresp[0]$_DFFE_PP_/QN -> u_node3.u_queue.store[2][269]$_DFFE_PP_/SI
+      4    5.6   172.6    205.1  u_node3.u_queue.store[0][156]$_DFFE_PP_/QN -> u_node2.stage_item[161]$_DFFE_PP_/SI
+      5    5.8   169.0    199.9  u_cfg.s_axil_rdata[0]$_DFFE_PP_/QN -> u_node3.u_state.gen_row[65].state[5]$_DFFE_PP_/SI
+      6    6.0   173.7    207.3  u_node1.u_state.gen_row[238].state[1]$_DFFE_PP_/QN -> u_node1.u_queue.store[6][159]$_DFFE_PP_/SI
+      7    6.2   172.7    206.3  u_node2.u_queue.store[4][5]$_DFFE_PP_/QN -> u_cfg.read_index[5]$_DFFE_PP_/SI
+      8    6.3   173.0    206.6  u_node3.u_queue.store[2][177]$_DFFE_PP_/QN -> u_node3.u_queue.store[0][181]$_DFFE_PP_/SI
+      9    6.3   175.4    205.9  u_node2.u_queue.store[1][41]$_DFFE_PP_/QN -> u_cfg.write_data[16]$_DFFE_PP_/SI
+     10    6.6   172.9    210.8  u_node2.u_queue.store[4][152]$_DFFE_PP_/QN -> u_node2.u_queue.head_q[170]$_DFFE_PP_/SI
 
 The worst setup paths now start at the SRAM outputs of node 3's bank 0 and node 2's bank 3, which are clocked 50 to 55 ps after the registers that capture them.
 The worst hold paths are the event input bits at the ports and the scan hop from node 2's bucket state to node 3's queue.
