@@ -152,3 +152,47 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,272 (sign-off)
      - 61,154
      - ``r12_release.rst``
+   * - r13
+     - c1a2382
+     - rebuild of release 1.0 (commit 2169c4b) to GDS, power check
+     - +66.0 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - 0
+     -
+     - 61,154
+     - ``r13_release_1_0_rebuild.rst``
+   * - r14
+     - d9acaf6
+     - layout of release 1.1 with spares and its whole sign-off, SIGNOFF PASS
+     - +77.7 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 10,383 (sign-off)
+     - 61,993
+     - ``r14_release_1_1_record.rst``
+   * - r15
+     - d9acaf6
+     - metal-only change of the r14 layout (revision bit 0), 16 sign-off checks passed
+     - +77.7 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 10,383 (sign-off)
+     - 61,993
+     - ``r15_metal_trial.rst``
+   * - r16
+     - d9acaf6
+     - release run 1.1 from a clean clone, SIGNOFF PASS with faults
+     - +77.7 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 10,383 (sign-off)
+     - 61,993
+     - ``r16_release_1_1.rst``
