@@ -119,8 +119,9 @@ Worst paths
 
 The worst setup paths now start at the SRAM outputs of node 3's bank 0 and node 2's bank 3, which are clocked 50 to 55 ps after the registers that capture them.
 The worst hold paths are the event input bits at the ports and the scan hop from node 2's bucket state to node 3's queue.
-The report reads the port inputs' hold 1.1 ps below the sign-off, whose worst hold at FF is the scan hop at +4.4 ps (the report gives +4.5 ps for it), and the worst setup 0.4 ps below the sign-off's +77.7 ps.
-The cause of these differences has not been traced.
+The report reads the port inputs' hold below the sign-off, whose worst hold at FF is the scan hop at +4.4 ps (the report gives +4.5 ps for it), and the worst setup 0.4 ps below the sign-off's +77.7 ps.
+For ``s_axis_evt_tdata[80]`` the sign-off's hold report in r16 gives +4.7 ps, with the input delay counted from the reference register's clock at 175.5 ps, where the report counts from 174.1 ps.
+Why the two timers put that clock 1.4 ps apart has not been traced.
 
 Against r11
 -----------

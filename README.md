@@ -94,7 +94,7 @@ Still open:
   97 (node 3's partial mask, which is forced to 0 at LENGTH 4, the only length at which node 3 probes).
 - The bench parts on purge holds rest on the interface's bounds for holds and settling, and some assume EMIT_DEPTH 8.
 - Hold at the fast corner has the least room, +4.4 ps, which the ECO's 5 ps hold margin sets in the flow's extraction. A metal-only change can add no hold cell, so the metal stage fails on any negative slack.
-- The worst-path report reads the port inputs' hold at FF 1.1 ps below the sign-off (+3.3 ps on `s_axis_evt_tdata[80]`, against the sign-off's worst of +4.4 ps on a scan hop) and the worst setup 0.4 ps below it; the cause has not been traced.
+- The worst-path report reads the event inputs' hold at FF below the sign-off: +3.3 ps from `s_axis_evt_tdata[80]` to `u_ingress.beat[80]`, where the sign-off reads +4.7 ps for the same path, because its input delay counts from the reference register's clock at 175.5 ps and the report's from 174.1 ps. The sign-off's worst hold is +4.4 ps on a scan hop, which the report gives as +4.5 ps, and the report reads the worst setup 0.4 ps below the sign-off's. Why the two timers put the reference clock 1.4 ps apart has not been traced.
 - The sign-off's `frozen` check of the metal trial lists one cell added and one removed in its figures, while each kept layer shows no change and the stage's own comparison finds every cell unchanged; the cause has not been traced.
 - The spare flops and clock gates are clocked sinks of the tree, which they add to; their clock pins draw the spares' 0.014 mW.
 - The ECO stage repairs in one session with both corners loaded; `make eco-corners` then times its result at each corner alone.
