@@ -37,13 +37,4 @@ foreach line [split [string trim [read $handle]] "\n"] {
 close $handle
 puts "metal save: $marks dont_touch marks"
 
-# Run the tools' own end-of-session checks, where the make include names a hook
-if {[info exists ::env(STAGE_HOOK)]} {
-    source $::env(STAGE_HOOK)
-}
-
-# Save the layout, and its netlist without taps and fillers
-write_db $stage_output.odb
-write_def $stage_output.def
-write_verilog -remove_cells [concat $fill_cells [list $tap_master]] $stage_output.v
-puts "metal save: saved $stage_output"
+source flow/save.tcl

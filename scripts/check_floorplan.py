@@ -68,13 +68,17 @@ def read_def(path):
     design["rows"] = rows
 
     components = {}
+    status = {}
     for statement in statements(text, "COMPONENTS"):
         words = statement.split()
         name, master = unescape(words[0]), words[1]
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         location = (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)) if place else None
         components[name] = (master, location)
+        kind = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)", statement)
+        status[name] = kind.group(1) if kind else "UNPLACED"
     design["components"] = components
+    design["status"] = status
 
     pins = {}
     for statement in statements(text, "PINS"):

@@ -41,20 +41,6 @@ def read_lef_cells(paths):
     return cells
 
 
-def read_def_status(path):
-    """Placement status of each component."""
-    status = {}
-    text = open(path).read()
-    found = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if found:
-        for statement in found.group(1).split(";"):
-            words = statement.split()
-            if words[:1] == ["-"]:
-                place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)", statement)
-                status[words[1].replace("\\", "")] = place.group(1) if place else "UNPLACED"
-    return status
-
-
 def read_netlist(path):
     """Instances of the top module with their masters and pin nets."""
     text = open(path).read()
@@ -180,7 +166,7 @@ def main():
     settings = read_settings(args.settings)
     cells = read_lef_cells(args.lef)
     design = read_def(args.layout)
-    status = read_def_status(args.layout)
+    status = design["status"]
     netlist = read_netlist(args.netlist)
     components = design["components"]
     if not components or not netlist:
