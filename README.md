@@ -10,6 +10,7 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cel
 **Status: Release 1.1, signed off.**
 The release run r16 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 71efde6, RTL of commit d9acaf6) ended in SIGNOFF PASS with 30 checks passed, the eleven release faults caught and nothing open, and every own check passed.
 Its figures equal those of the whole sign-off run r14, which wrote `runs/signoff.csv`.
+Commits after 71efde6 change documents and run records, and commit 4c296e2 lets the spare check take placement status from the floorplan check's DEF reader and the metal stage save through the stages' save script; the spare check and the metal stage gave the same output on it, but the release run has not been repeated on it.
 The trial metal-only change of run r15 passed the sign-off's frozen, timing, routing, DRC and LVS checks with the base layers kept, and its netlist reads the new revision.
 
 ## Release 1.1
