@@ -86,7 +86,7 @@ else:
 if report["verdict"] != "EQUIVALENT" or compared != comparable or undecided:
     sys.exit(f"equiv: FAIL, the {job} job leaves points undecided")
 with open(sys.argv[1] + ".unpaired", "w") as handle:
-    handle.write(" ".join(str(count) for count in unpaired))
+    handle.write(" ".join(str(count) for count in unpaired) + "\n")
 EOF
 }
 
@@ -135,18 +135,18 @@ prove synthesis
 strip_scan_outputs "$(realpath "$EQUIV_SYNTH_NETLIST")" "$work/routed/in/golden.v"
 strip_scan_outputs "$(realpath "$EQUIV_NETLIST")" "$work/routed/in/net.v"
 cp "$boxes" "$work/routed/in/boxes"
-python3 - "$work/routed/in/net.v" "$work/routed/in/golden.v" "$EQUIV_DIR/routed/spares.tsv" $EQUIV_LIBS <<'EOF' \
+python3 - "$work/routed/in/net.v" "$work/routed/in/golden.v" "$EQUIV_DIR/routed/spares.tsv" "${EQUIV_SPARES:-}" $EQUIV_LIBS <<'EOF' \
     || { echo "equiv: FAIL, the spare cells and revision cells cannot be sorted"; exit 1; }
 import collections
 import gzip
 import re
 import sys
 
-netlist_file, golden_file, table_file = sys.argv[1:4]
+netlist_file, golden_file, table_file, spares_file = sys.argv[1:5]
 
 # Read the output pins of every cell from the libraries
 outputs = {}
-for library in sys.argv[4:]:
+for library in sys.argv[5:]:
     text = (gzip.open if library.endswith(".gz") else open)(library, "rt").read()
     for cell in re.split(r"\n\s*cell\s*\(", text)[1:]:
         name = cell[:cell.index(")")].strip().strip('"')
@@ -157,7 +157,7 @@ for library in sys.argv[4:]:
 def instances(file_name):
     text = open(file_name).read()
     found = []
-    pattern = r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);"
+    pattern = r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);"
     for master, name, pins in re.findall(pattern, text, re.S | re.M):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
@@ -183,21 +183,66 @@ ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\w+)\s
 # Sort the extra cells into open ones and those that a metal edit has put to use
 ties = [cell for cell in cells if re.fullmatch(r"u_cfg\.u_revision\d+\.(\w+\.)?u_tie", cell[1])]
 golden_ties = re.findall(r"\\(u_cfg\.u_revision\d+\.(?:\w+\.)?u_tie)\s", open(golden_file).read())
-used = []
+# A spare that only feeds other spares is used once one of those is, so the use spreads back from the logic.
+for master, name, connections in spares + partners:
+    if master not in outputs:
+        sys.exit(f"equiv: {name} is a {master}, which no library defines")
+used = set()
+while True:
+    grown = {name for master, name, connections in spares + partners
+             if any(net and (uses[net] or net.split("[")[0] in ports)
+                    for net in (connections.get(pin, "") for pin in outputs[master]))}
+    if grown == used:
+        break
+    for master, name, connections in spares + partners:
+        if name in grown - used:
+            for pin, net in connections.items():
+                if pin not in outputs[master] and net:
+                    uses[net] += 1
+    used = grown
 unpaired = 0
 table = open(table_file, "w")
 table.write("instance\tcell\toutputs\tstate\n")
 for master, name, connections in spares + partners:
-    if master not in outputs:
-        sys.exit(f"equiv: {name} is a {master}, which no library defines")
-    nets = [connections.get(pin, "") for pin in sorted(outputs[master])]
-    read = [net for net in nets if net and (uses[net] or net.split("[")[0] in ports)]
-    table.write(f"{name}\t{master}\t{','.join(sorted(outputs[master]))}\t{'used' if read else 'open'}\n")
-    if read:
-        used.append(name)
-    elif re.match(r"(SDF|DFF|ICG)", master):
+    table.write(f"{name}\t{master}\t{','.join(sorted(outputs[master]))}\t{'used' if name in used else 'open'}\n")
+    if name not in used and re.match(r"(SDF|DFF|ICG)", master):
         unpaired += 1
 table.close()
+used = sorted(used)
+# Hold the used spares to a change's own list, and give each listed flop its register's name
+# A metal change keeps the spare's name, while the reference netlist names the register from the RTL.
+listed = {}
+if spares_file:
+    for number, line in enumerate(open(spares_file), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            sys.exit(f"equiv: {spares_file} line {number}: give a spare and a register name or '-'")
+        listed[words[0]] = words[1]
+    print(f"equiv: {len(listed)} spare cells in use by {spares_file}")
+used_spares = {name for name in used if name.startswith("spare_")}
+if set(listed) != used_spares:
+    sys.exit(f"equiv: FAIL, spares in use but not listed: {sorted(used_spares - set(listed))}; "
+             f"listed but not in use: {sorted(set(listed) - used_spares)}")
+renames = {spare: register for spare, register in listed.items() if register != "-"}
+for spare, register in renames.items():
+    master = next(master for master, name, _ in spares if name == spare)
+    if not re.match(r"(SDF|DFF)", master):
+        sys.exit(f"equiv: FAIL, {spare} is a {master}, which stands for no register")
+    escaped = "\\" + register + " "
+    text, count = re.subn(r"(?<=\s)" + re.escape(spare) + r"(?=\s*\()", lambda match: escaped, text)
+    if count != 1:
+        sys.exit(f"equiv: FAIL, {spare} found {count} times in the netlist")
+    print(f"equiv: {spare} is paired as {register}")
+if renames:
+    open(netlist_file, "w").write(text)
+
+# Count the clock gates of both netlists, which a proof with gates as enables leaves unpaired
+gates = [sum(1 for master, _, _ in found if master.startswith("ICG")) for found in (instances(golden_file)[1], cells)]
+open_gates = sum(1 for master, name, _ in spares + partners if master.startswith("ICG") and name not in used)
+open(table_file + ".gates", "w").write(f"{gates[0]} {gates[1]} {open_gates}\n")
+
 kinds = collections.Counter(re.sub(r"^spare_c\d+_", "", name) for _, name, _ in spares)
 clusters = len({name.split("_")[1] for _, name, _ in spares})
 if spares:
@@ -230,6 +275,7 @@ registers: paired
 clock: ['clk', 'test_clk']
 constants: {scan_en: 0, test_mode: 0}
 control_rule: off
+clock_gates: ${EQUIV_ROUTED_GATES:-as_cells}
 budget_wall_s: 1800
 threads: $threads
 report_json: 'report.json'
@@ -239,12 +285,26 @@ prove routed
 
 # Match the unpaired registers with the spares
 # The checker passes a register that nothing reads without naming it, so the count is checked here.
-expected="0 $(cat "$work/routed/spares.tsv.unpaired")"
-found=$(cat "$work/routed/report.json.unpaired")
-if [ "$found" != "$expected" ]; then
-    echo "equiv: FAIL, the golden and the candidate leave $found registers unpaired, the spares account for $expected"
-    exit 1
+open_spares=$(cat "$work/routed/spares.tsv.unpaired")
+read -r golden_unpaired candidate_unpaired < "$work/routed/report.json.unpaired"
+if [ "${EQUIV_ROUTED_GATES:-as_cells}" = as_cells ]; then
+    if [ "$golden_unpaired $candidate_unpaired" != "0 $open_spares" ]; then
+        echo "equiv: FAIL, the golden and the candidate leave $golden_unpaired and $candidate_unpaired registers unpaired," \
+            "the spares account for 0 and $open_spares"
+        exit 1
+    fi
+    echo "equiv: the unpaired registers are exactly the spare flops and clock gates"
+else
+    # With gates as enables, as many gates pair in each netlist, so the candidate leaves its extra gates and
+    # its open spare flops more unpaired than the golden.
+    read -r golden_gates candidate_gates open_gates < "$work/routed/spares.tsv.gates"
+    expected=$((candidate_gates - golden_gates + open_spares - open_gates))
+    if [ "$golden_unpaired" -gt "$golden_gates" ] || [ $((candidate_unpaired - golden_unpaired)) -ne "$expected" ]; then
+        echo "equiv: FAIL, $golden_unpaired and $candidate_unpaired registers unpaired, against $golden_gates and" \
+            "$candidate_gates clock gates and $((open_spares - open_gates)) open spare flops"
+        exit 1
+    fi
+    echo "equiv: the unpaired registers are clock gates, which stand as enables, and open spares"
 fi
-echo "equiv: the unpaired registers are exactly the spare flops and clock gates"
 
 echo "equiv: PASS"
