@@ -11,8 +11,9 @@ SRAM_LIB := $(BUILD)/fakeram_256x64.lib
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py files)
-DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc)
+DESIGN ?= design.json
+DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py files $(DESIGN))
+DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc $(DESIGN))
 
 include tools/tools.mk
 
@@ -120,10 +121,14 @@ eco-corners: $(BUILD)/4_3_eco.odb
 
 # Equivalence of the routed netlist with the RTL, through the synthesized netlist
 # The reference is read from the copy of the sources that synthesis took.
+# A metal change names the spares that it uses, and may take clock gates as enables in the layout's proof.
 EQUIV_LAYOUT ?= $(BUILD)/5_2_final
 EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_SPARES ?=
+EQUIV_ROUTED_GATES ?= as_cells
 equiv: $(EQUIV_LAYOUT).odb
 	EQUIV_TOP=$(TOP) EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_LAYOUT).v \
+	    EQUIV_SPARES=$(EQUIV_SPARES) EQUIV_ROUTED_GATES=$(EQUIV_ROUTED_GATES) \
 	    EQUIV_SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_HINTS=$(SYNTH_DIR)/hints \
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
@@ -191,3 +196,4 @@ include scripts/checks.mk
 include flow/views.mk
 include scripts/reports.mk
 include flow/metal.mk
+include eco/eco.mk

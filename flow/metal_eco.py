@@ -217,11 +217,12 @@ def slack(args):
     missing = [key for key in before if key[1] == "design" and key not in after]
     if missing:
         sys.exit(f"slack: FAIL, no slack after the change for {missing}")
-    lines = [f"{'scene':<11} {'item':<36} {'setup before':>14} {'after':>14} {'hold before':>14} {'after':>14}"]
+    width = max(36, *(len(key[1]) for key in after))
+    lines = [f"{'scene':<11} {'item':<{width}} {'setup before':>14} {'after':>14} {'hold before':>14} {'after':>14}"]
     misses = []
     for key, (setup, hold) in after.items():
         setup_before, hold_before = before.get(key, ("-", "-"))
-        lines.append(f"{key[0]:<11} {key[1]:<36} {setup_before:>14} {setup:>14} {hold_before:>14} {hold:>14}")
+        lines.append(f"{key[0]:<11} {key[1]:<{width}} {setup_before:>14} {setup:>14} {hold_before:>14} {hold:>14}")
         for kind, value in (("setup", setup), ("hold", hold)):
             if value != "unconstrained" and float(value) < 0:
                 misses.append(f"{key[0]} {key[1]} {kind} {value} ps")

@@ -45,6 +45,45 @@ foreach mode $mode_names {
         }
     }
 }
+# Time every register on a touched clock net, to its data pins and from its clock pin
+# A clock net that a change touches is routed again whole, so each of its sinks gets new clock wiring.
+proc register_slack {pins scene path_delay direction} {
+    if {![llength $pins]} {
+        return unconstrained
+    }
+    set file $::stage_output.register.rpt
+    report_checks $direction $pins -path_delay $path_delay -scenes $scene -format end > $file
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    file delete $file
+    set slacks [lmap {match slack verdict} [regexp -all -inline {(-?[0-9.]+) \((MET|VIOLATED)\)} $text] {set slack}]
+    if {![llength $slacks]} {
+        return unconstrained
+    }
+    return [format "%.1f" [tcl::mathfunc::min {*}$slacks]]
+}
+foreach name $touched {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $clock_pin]
+        if {![get_property $cell is_sequential] || [get_property $clock_pin lib_pin_name] ne "CLK"} {
+            continue
+        }
+        set cell_name [get_full_name $cell]
+        set data_pins [get_pins -quiet -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+        foreach mode $mode_names {
+            set scene ${mode}_$corner
+            lappend lines "$scene clock $name register $cell_name to\
+                setup [register_slack $data_pins $scene max -to] hold [register_slack $data_pins $scene min -to]"
+            lappend lines "$scene clock $name register $cell_name from\
+                setup [register_slack $clock_pin $scene max -from] hold [register_slack $clock_pin $scene min -from]"
+        }
+    }
+}
 set handle [open $stage_output.rpt w]
 foreach line $lines {
     puts "metal timing: $line"

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""RTL file list from design.json"""
+"""RTL file list from a design file"""
 
 import json
 import sys
 
-with open("design.json") as handle:
+design_file = sys.argv[2] if len(sys.argv) > 2 else "design.json"
+with open(design_file) as handle:
     design = json.load(handle)
 key = sys.argv[1]
 if key not in ("files", "inc"):
