@@ -307,4 +307,95 @@ else
     echo "equiv: the unpaired registers are clock gates, which stand as enables, and open spares"
 fi
 
+# List the registers and fan-in cones in which the change's reference netlist differs from the base's
+# A change differs by design, so the job is read for its findings: the points that differ, the registers
+# without a partner, and every register whose cone reaches one of those.
+if [ -n "${EQUIV_BASE_NETLIST:-}" ]; then
+    rm -rf "$work/change"
+    mkdir -p "$work/change/in"
+    strip_scan_outputs "$(realpath "$EQUIV_BASE_NETLIST")" "$work/change/in/base.v"
+    strip_scan_outputs "$(realpath "$EQUIV_SYNTH_NETLIST")" "$work/change/in/net.v"
+    cp "$boxes" "$work/change/in/boxes"
+    sed -e "s|in/golden.v|in/base.v|" -e "s|^budget_wall_s:.*|budget_wall_s: 600|" "$work/routed/job.yaml" \
+        | grep -v "^clock_gates:" > "$work/change/job.yaml"
+    printf "clock_gates: as_enables\nmax_reported_differences: 200\n" >> "$work/change/job.yaml"
+    echo "equiv: comparing the reference netlist with the base's $EQUIV_BASE_NETLIST"
+    set +e
+    (cd "$work/change" && eqcheck --config job.yaml > run.log 2>&1)
+    status=$?
+    set -e
+    python3 - "$work/change/report.json" "$work/change/in/net.v" "$status" "$EQUIV_DIR/change.rpt" <<'EOF' \
+        || { echo "equiv: FAIL, the change's differences cannot be listed"; exit 1; }
+import collections
+import json
+import re
+import sys
+
+report_file, netlist_file, status, listing_file = sys.argv[1:5]
+report = json.load(open(report_file))
+if int(status) == 0 or report["verdict"] == "EQUIVALENT":
+    sys.exit("equiv: FAIL, the reference netlist equals the base's, so the change holds nothing")
+diagnosis = report.get("diagnosis") or {}
+failing = [entry["candidate"].split(":")[0] for entry in diagnosis.get("failing", [])]
+new = [entry["register"] for entry in diagnosis.get("unmatched", [])
+       if entry["design"] == "candidate" and not entry["cause"].startswith("gate")]
+gone = [entry["register"] for entry in diagnosis.get("unmatched", [])
+        if entry["design"] == "golden" and not entry["cause"].startswith("gate")]
+if diagnosis.get("undecided") or (not failing and not new and not gone):
+    sys.exit(f"equiv: FAIL, the comparison with the base ended {report['verdict']} without findings")
+
+# Read the reference netlist's cells, with each net's driver
+cells = {}
+driver = {}
+text = open(netlist_file).read()
+for master, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.S | re.M):
+    if master in ("module", "input", "output", "wire", "assign"):
+        continue
+    connections = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins))
+    name = name.lstrip("\\")
+    cells[name] = (master, connections)
+    for pin, net in connections.items():
+        if pin in ("Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"):
+            driver[net] = name
+sequential = {name for name, (master, _) in cells.items() if re.match(r"(DFF|SDF|ICG|fakeram)", master)}
+
+# Walk a register's data cone back to registers, ports and ties
+def cone(register):
+    master, connections = cells[register]
+    logic, leaves, seen = [], set(), set()
+    stack = [net for pin, net in connections.items() if pin == "D"]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = driver.get(net)
+        if source is None:
+            leaves.add(net)
+        elif source in sequential or cells[source][0].startswith("TIE"):
+            leaves.add(source)
+        else:
+            logic.append(source)
+            stack.extend(value for pin, value in cells[source][1].items() if pin not in ("Y", "CON", "SN"))
+    return logic, leaves
+
+changed = sorted(set(failing) | set(new))
+reaching = sorted(name for name in sequential if name not in changed
+                  and cells[name][0].startswith("DFF") and set(new) & cone(name)[1])
+lines = [f"# Written by tools/equiv.sh from {netlist_file}: what the reference netlist changes against the base", ""]
+for register in changed + reaching:
+    logic, leaves = cone(register)
+    kind = "new register" if register in new else "differs" if register in failing else "reads a new register"
+    kinds = collections.Counter(cells[name][0] for name in logic)
+    lines.append(f"{register}: {kind}, {len(logic)} cells in its cone "
+                 f"({', '.join(f'{count} {master}' for master, count in sorted(kinds.items()))})")
+    lines.append("  leaves: " + " ".join(sorted(leaves)))
+for register in gone:
+    lines.append(f"{register}: in the base only")
+open(listing_file, "w").write("\n".join(lines) + "\n")
+print(f"equiv: the change adds {len(new)} registers, alters {len(failing)} and lets {len(reaching)} read a new one; "
+      f"{len(gone)} registers are gone; listed in {listing_file}")
+EOF
+fi
+
 echo "equiv: PASS"
