@@ -45,4 +45,5 @@ eco-metal:
 ECO_SPARES := eco/stalled.spares
 .PHONY: eco-equiv
 eco-equiv: eco-synth
-	$(ECO_MAKE) equiv EQUIV_LAYOUT=$(ECO_LAYOUT) EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_SPARES=$(ECO_SPARES) EQUIV_ROUTED_GATES=as_enables
+	$(ECO_MAKE) equiv EQUIV_LAYOUT=$(ECO_LAYOUT) EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_SPARES=$(ECO_SPARES) EQUIV_ROUTED_GATES=as_enables \
+	    EQUIV_BASE_NETLIST=$(SYNTH_DIR)/$(TOP).v
