@@ -18,7 +18,7 @@ worst-paths: $(REPORT_LAYOUT).odb $(SRAM_LIB)
 	    echo "worst paths: $(REPORT_LAYOUT).odb at the $$corner corner, log $(REPORT_DIR)/worst_paths_$$corner.log"; \
 	    STAGE_CORNER=$$corner STAGE_INPUT=$(REPORT_LAYOUT).odb STAGE_OUTPUT=$(REPORT_DIR)/worst_paths_$$corner \
 	        SRAM_LIB=$(SRAM_LIB) WORST_PATHS_COUNT=$(REPORT_PATH_COUNT) WORST_PATHS_SPEF_DIR=$(REPORT_SPEF_DIR) \
-	        $(PNR_REPORT) scripts/worst_paths.tcl > $(REPORT_DIR)/worst_paths_$$corner.log 2>&1 \
+	        $(PNR_REPORT_LIKE_SIGNOFF) scripts/worst_paths.tcl > $(REPORT_DIR)/worst_paths_$$corner.log 2>&1 \
 	        || { tail -20 $(REPORT_DIR)/worst_paths_$$corner.log; rm -f $(WORST_PATHS); exit 1; }; \
 	    grep "^worst paths:" $(REPORT_DIR)/worst_paths_$$corner.log; \
 	done
