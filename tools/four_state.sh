@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=${FOUR_STATE_DIR:-build/four_state}
 rtl=${FOUR_STATE_RTL:-rtl}
+bench=${FOUR_STATE_BENCH:-tb/cep_reset_tb.sv}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 mkdir -p "$out"
 
@@ -25,12 +26,12 @@ sources=()
 for file in $(python3 scripts/design_files.py files); do
     sources+=("$rtl/${file#rtl/}")
 done
-echo "four-state: simulating ${#sources[@]} files from $rtl"
+echo "four-state: simulating ${#sources[@]} files from $rtl with $bench"
 
 # Run from unknown registers and memories, without timing checks
 status=0
 poppy sim -nospecify --timescale 1ns/1ps +incdir+"$rtl" --top cep_reset_tb \
-    -v "$out/seq_cells.v" -v "$ties" tb/fakeram_256x64_model.v "${sources[@]}" tb/cep_reset_tb.sv \
+    -v "$out/seq_cells.v" -v "$ties" tb/fakeram_256x64_model.v "${sources[@]}" "$bench" \
     > "$out/four_state.log" 2>&1 || status=$?
 grep -E "^(Applying|Resets|Event ready|ID reads|Checked|ERROR)" "$out/four_state.log" || true
 

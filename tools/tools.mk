@@ -60,4 +60,5 @@ EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh
 EQUIV_SCRIPTS = tools/equiv.sh
 
 # Four-state run of the RTL after reset
-FOUR_STATE_RUN = FOUR_STATE_DIR=$(BUILD)/four_state PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
+FOUR_STATE_RUN = FOUR_STATE_DIR=$(BUILD)/four_state FOUR_STATE_RTL=$(FOUR_STATE_RTL) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) \
+    PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
