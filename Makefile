@@ -158,14 +158,17 @@ ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # Four-state run after reset
+FOUR_STATE_RTL ?= rtl
+FOUR_STATE_BENCH ?= tb/cep_reset_tb.sv
 four-state:
 	$(FOUR_STATE_RUN)
 ci-flow: place check-floorplan equiv check-spares early
 	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
-# Whole sign-off from the sources: the layout to GDS, the sign-off command and the own checks
-# Each part runs to its end, so that the summary lists every miss; make signoff SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv. The worst paths are timed on the sign-off's parasitics.
+# Whole sign-off from the sources: the 1.1 layout to GDS, then the 1.2 change on it, each signed off by
+# the sign-off command and the own checks. Each part runs to its end, so that the summary lists every
+# miss; make signoff SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv. The worst
+# paths are timed on the sign-off's parasitics.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
@@ -176,7 +179,7 @@ signoff: final image
 	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
 	@echo "signoff: whole run, log build/signoff/$(TOP).log"
 	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff/$(TOP).log 2>&1; \
-	    echo "sign-off command: exit $$?, $$(tail -1 build/signoff/$(TOP).log)" >> $(SIGNOFF_SUMMARY)
+	    echo "sign-off command, release 1.1: exit $$?, $$(tail -1 build/signoff/$(TOP).log)" >> $(SIGNOFF_SUMMARY)
 	@for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check, log build/signoff/$$check.log"; \
 	    if $(MAKE) --no-print-directory $$check REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics > build/signoff/$$check.log 2>&1; then \
@@ -185,8 +188,9 @@ signoff: final image
 	        echo "$$check: FAIL, see build/signoff/$$check.log" >> $(SIGNOFF_SUMMARY); \
 	    fi; \
 	done
+	@$(MAKE) --no-print-directory eco-signoff
 	@cat $(SIGNOFF_SUMMARY)
-	@grep -q "SIGNOFF PASS" $(SIGNOFF_SUMMARY) && ! grep -q FAIL $(SIGNOFF_SUMMARY)
+	@test "$$(grep -c "^sign-off command.*SIGNOFF PASS" $(SIGNOFF_SUMMARY))" -eq 2 && ! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 clean-flow:
 	rm -rf $(BUILD)
