@@ -134,9 +134,10 @@ equiv: $(EQUIV_LAYOUT).odb
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
 
-# Floorplan and scan targets of the placed layout
+# Floorplan and scan targets of the placed layout, or of the routed one that a metal change gives
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/2_2_scan_stitch.def
 check-floorplan: $(BUILD)/2_2_scan_stitch.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/2_2_scan_stitch.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py$(CHECK_SPARES_OPTION) --def $(CHECK_FLOORPLAN_DEF) --settings flow/settings.tcl \
 	    --start $(BUILD)/1_1_floorplan.def --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef

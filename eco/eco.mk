@@ -59,6 +59,9 @@ ECO_VIEW_SETTINGS = VIEW_LAYOUT=$(ECO_LAYOUT) VIEW_DIR=$(ECO_DIR)/views VIEW_SRA
 .PHONY: eco-four-state eco-worst-paths eco-views eco-ir-maps eco-clock-report
 eco-check-%: eco-sources
 	$(ECO_MAKE) check-$* $(ECO_CHECK_SETTINGS)
+# The change keeps the 1.1 placement, so the floorplan check reads its routed DEF against 1.1's start
+eco-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DEF=$(ECO_LAYOUT).def CHECK_SPARES=$(ECO_SPARES)
 eco-four-state: eco-sources
 	$(ECO_MAKE) four-state FOUR_STATE_RTL=$(ECO_SOURCES)/rtl FOUR_STATE_BENCH=$(ECO_TESTBENCH)/cep_reset_tb.sv
 eco-worst-paths:

@@ -50,6 +50,19 @@ def statements(text, section):
             yield statement[2:]
 
 
+def read_used_spares(path):
+    """Spares that a metal change puts to use, each with the register it stands for or None."""
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2 or not words[0].startswith("spare_") or words[0] in used:
+            raise ValueError(f"{path} line {number} is not a spare and its register or '-': {line.strip()}")
+        used[words[0]] = None if words[1] == "-" else words[1]
+    return used
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -242,16 +255,19 @@ def check_layers(check, placed, settings):
         check.expect(layer in allowed, f"pin {name} is on {layer}")
 
 
-def check_chains(check, placed, settings):
+def check_chains(check, placed, settings, used):
     print("check: scan chains")
     components = placed["components"]
     nets = placed["nets"]
+    missing = sorted(name for name in used if name not in components)
+    check.expect(not missing, f"used spares {', '.join(missing[:3])} are not in the layout")
     pin_net = {}
     for net, members in nets.items():
         for inst, pin in members:
             pin_net[(inst, pin)] = net
-    flops = {name for name, (master, location) in components.items() if master.startswith("SDFH") and not name.startswith("spare_")}
-    spares = {name for name, (master, location) in components.items() if master.startswith("SDFH") and name.startswith("spare_")}
+    flops = {name for name, (master, location) in components.items()
+             if master.startswith("SDFH") and (not name.startswith("spare_") or name in used)}
+    spares = {name for name, (master, location) in components.items() if master.startswith("SDFH") and name not in flops}
 
     def next_stage(net, chain):
         """Scan inputs and the scan output reached from a net through buffers and inverters."""
@@ -292,9 +308,13 @@ def check_chains(check, placed, settings):
                 break
             seen.add(inst)
             length += 1
+            if inst in used:
+                print(f"  chain {chain}: used spare flop {inst} is flop {length}")
             net = pin_net.get((inst, "QN"))
         check.expect(reached, f"chain {chain} does not reach scan_out[{chain}]")
         print(f"  chain {chain}: {length} flops")
+    for name in sorted(set(used) & flops - seen):
+        check.expect(False, f"used spare flop {name} is on no chain")
     check.expect(seen == flops, f"{len(flops - seen)} scan flops are on no chain")
 
 
@@ -304,9 +324,19 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the floorplan before placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", default="",
+                        help="spares that a metal change uses, whose flops may sit in a chain")
     args = parser.parse_args()
 
     print(f"check: reading {args.settings}, {args.start} and {args.placed}")
+    used = {}
+    if args.spares:
+        try:
+            used = read_used_spares(args.spares)
+        except (OSError, ValueError) as error:
+            print(f"check: FAIL, {error}")
+            sys.exit(1)
+        print(f"check: {len(used)} used spares from {args.spares}")
     settings = read_settings(args.settings)
     sizes = read_sizes(args.lef)
     start = read_def(args.start)
@@ -317,7 +347,7 @@ def main():
     boxes = check_banks(check, placed, settings, sizes, core)
     check_pins(check, placed, settings, boxes)
     check_layers(check, placed, settings)
-    check_chains(check, placed, settings)
+    check_chains(check, placed, settings, used)
 
     if check.failures:
         print(f"check: FAIL, {len(check.failures)} findings")

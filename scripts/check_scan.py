@@ -9,6 +9,7 @@ import shlex
 import sys
 
 import bench_sim
+from check_floorplan import read_used_spares
 
 CHAINS = 8
 
@@ -17,10 +18,21 @@ parser.add_argument("--layout", required=True, help="layout path without suffix"
 parser.add_argument("--runner", required=True, help="NAME=COMMAND of the simulator with the harness")
 parser.add_argument("--layout-run", required=True, help="command that runs a layout script")
 parser.add_argument("--chains", default="", help="chain table to use instead of the layout's trace")
+parser.add_argument("--spares", default="", help="spares that a metal change uses, whose flops are chain flops")
 parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=900)
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
+
+# Read the spares that a metal change uses
+used = {}
+if arguments.spares:
+    try:
+        used = read_used_spares(arguments.spares)
+    except (OSError, ValueError) as error:
+        print(f"scan: FAIL, {error}")
+        sys.exit(1)
+    print(f"scan: {len(used)} used spares from {arguments.spares}")
 
 # Trace the chains in the layout
 chains = arguments.chains or os.path.join(arguments.out, "chains.tsv")
@@ -29,7 +41,7 @@ if not arguments.chains:
         os.remove(chains)
     log_path = os.path.join(arguments.out, "chains.log")
     print(f"scan: tracing the chains of {arguments.layout}.odb, log {log_path}", flush=True)
-    environment = dict(os.environ, CHECK_LAYOUT=arguments.layout, CHECK_CHAINS=chains)
+    environment = dict(os.environ, CHECK_LAYOUT=arguments.layout, CHECK_CHAINS=chains, CHECK_USED_SPARES=" ".join(used))
     status, text = bench_sim.run(shlex.split(arguments.layout_run) + ["scripts/scan_chains.tcl"], log_path,
                                  arguments.timeout, "scan chains", environment)
     for line in text.splitlines():

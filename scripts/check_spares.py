@@ -9,7 +9,7 @@ import sys
 
 import numpy
 
-from check_floorplan import Check, read_def, read_settings
+from check_floorplan import Check, read_def, read_settings, read_used_spares
 
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -107,8 +107,11 @@ def grid_points(settings, design, cells, halo):
     return points, len(banks)
 
 
-def check_view(check, view, pins_by_inst, masters, cells, clusters, tie_kind):
-    """Inputs tied low by the cluster's tie, outputs open, clocks on a clock net, no spare flop on a chain."""
+def check_view(check, view, pins_by_inst, masters, cells, clusters, tie_kind, used):
+    """Inputs tied low by the cluster's tie, outputs open, clocks on a clock net, no spare flop on a chain.
+
+    A spare that a metal change uses is logic: its inputs are connected and each output drives a load.
+    """
     print(f"check: spare connections in the {view}")
     faults = len(check.failures)
     members = net_members(pins_by_inst)
@@ -124,7 +127,7 @@ def check_view(check, view, pins_by_inst, masters, cells, clusters, tie_kind):
             continue
         cluster_names = {name for name, master in names.values()}
         strangers = [inst for inst, pin in members.get(low, []) if inst not in cluster_names]
-        check.expect(not strangers, f"{view}: tie {tie[0]} also drives {', '.join(sorted(strangers)[:3])}")
+        check.expect(not strangers or tie[0] in used, f"{view}: tie {tie[0]} also drives {', '.join(sorted(strangers)[:3])}")
         for kind, (name, master) in names.items():
             if kind == tie_kind:
                 continue
@@ -132,7 +135,11 @@ def check_view(check, view, pins_by_inst, masters, cells, clusters, tie_kind):
             for pin, direction in cells[master]["pins"].items():
                 net = pins.get(pin)
                 loads = [member for member in members.get(net, []) if member != (name, pin)] if net else []
-                if direction == "OUTPUT":
+                if name in used and direction == "OUTPUT":
+                    check.expect(loads, f"{view}: used spare output {name}/{pin} drives no load")
+                elif name in used and pin != "CLK":
+                    check.expect(net is not None, f"{view}: used spare input {name}/{pin} is unconnected")
+                elif direction == "OUTPUT":
                     check.expect(not loads, f"{view}: spare output {name}/{pin} drives {len(loads)} pins, such as {loads[:1]}")
                 elif pin == "CLK" and re.match(r"^(SDF|ICG)", master):
                     drivers = [(inst, term) for inst, term in loads if not inst.startswith("spare_")
@@ -141,7 +148,7 @@ def check_view(check, view, pins_by_inst, masters, cells, clusters, tie_kind):
                                  f"{view}: clock pin {name}/{pin} is on no driven clock net ({net})")
                 else:
                     check.expect(net == low, f"{view}: spare input {name}/{pin} is on {net}, not tied low by {tie[0]}")
-            if master.startswith("SDF"):
+            if master.startswith("SDF") and name not in used:
                 chained = [member for pin in ("SI", "QN") if pins.get(pin) != low
                            for member in members.get(pins.get(pin), []) if member[1] == "SI" and member[0] != name]
                 check.expect(not chained, f"{view}: spare flop {name} is on a scan chain, beside {chained[:1]}")
@@ -155,12 +162,23 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--rtl", action="append", default=[], help="RTL file, to tell whether the revision bits exist")
+    parser.add_argument("--spares", default="", help="spares that a metal change uses")
     args = parser.parse_args()
 
     check = Check()
-    for path in [args.layout, args.netlist, args.settings] + args.lef + args.rtl:
+    inputs = [args.layout, args.netlist, args.settings] + args.lef + args.rtl
+    if args.spares:
+        inputs.append(args.spares)
+    for path in inputs:
         if not os.path.exists(path):
             print(f"spares: FAIL, {path} is missing")
+            sys.exit(1)
+    used = {}
+    if args.spares:
+        try:
+            used = read_used_spares(args.spares)
+        except ValueError as error:
+            print(f"spares: FAIL, {error}")
             sys.exit(1)
     print(f"check: reading {args.settings}, {args.layout} and {args.netlist}", flush=True)
     settings = read_settings(args.settings)
@@ -197,6 +215,8 @@ def main():
             continue
         clusters.setdefault(int(found.group(1)), {})[found.group(2)] = (name, master)
     check.expect(not strays, f"spare cells outside the mix: {', '.join(sorted(strays)[:5])}")
+    unknown = sorted(name for name in used if name not in components or name in strays)
+    check.expect(not unknown, f"used spares {', '.join(unknown[:3])} are no spare cells of {args.layout}")
     extra = sorted(set(clusters) - set(range(len(points))))
     check.expect(not extra, f"clusters {extra} are not on the grid of {len(points)} points")
     spare_area = 0.0
@@ -218,7 +238,8 @@ def main():
             boxes.append((x, y, x + width, y + height))
             spare_area += width * height
             spare_count += 1
-            centres.setdefault(master, []).append((x + width / 2, y + height / 2))
+            if name not in used:
+                centres.setdefault(master, []).append((x + width / 2, y + height / 2))
         x0 = min(box[0] for box in boxes)
         x1 = max(box[2] for box in boxes)
         y0 = min(box[1] for box in boxes)
@@ -226,22 +247,56 @@ def main():
         offset = abs(centre_x - grid_x) + abs(centre_y - grid_y)
         check.expect(abs(centre_x - grid_x) <= pitch_x / 2 and abs(centre_y - grid_y) <= pitch_y / 2,
                      f"cluster {index:02d} stands {offset:.1f} um from its grid point")
-        centres.setdefault("cluster", []).append((centre_x, centre_y))
+        if any(name not in used for name, master in names.values()):
+            centres.setdefault("cluster", []).append((centre_x, centre_y))
         print(f"  cluster {index:02d} at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y0 + row_height:.3f}) um, "
               f"{offset:.2f} um from grid point ({grid_x:.3f}, {grid_y:.3f}), {len(names)} cells: "
               + " ".join(sorted(names)))
     print(f"  {len(clusters)} of {len(points)} clusters, {spare_count} cells, {spare_area:.1f} um2")
+    if used:
+        touched = {index: [kind for kind, (name, master) in names.items() if name in used]
+                   for index, names in clusters.items()}
+        touched = {index: kinds_used for index, kinds_used in touched.items() if kinds_used}
+        whole = len(clusters) - len(touched)
+        free = spare_count - sum(len(kinds_used) for kinds_used in touched.values())
+        print(f"  after the change: {whole} clusters whole, {free} of {spare_count} cells free")
+        for index, kinds_used in sorted(touched.items()):
+            print(f"  cluster {index:02d}: {len(clusters[index]) - len(kinds_used)} of {len(clusters[index])} cells free, "
+                  f"used {' '.join(sorted(kinds_used))}")
 
     # Check the ties, outputs and clocks in both views
     def_pins = connections_from_def(design)
+    def_members = net_members(def_pins)
     def_masters = {name: master for name, (master, location) in components.items()}
-    check_view(check, "DEF", def_pins, def_masters, cells, clusters, tie_kind)
+    check_view(check, "DEF", def_pins, def_masters, cells, clusters, tie_kind, used)
     netlist_pins = {name: pins for name, (master, pins) in netlist.items()}
     netlist_masters = {name: master for name, (master, pins) in netlist.items()}
-    check_view(check, "netlist", netlist_pins, netlist_masters, cells, clusters, tie_kind)
+    check_view(check, "netlist", netlist_pins, netlist_masters, cells, clusters, tie_kind, used)
+
+    # List the used spares with the nets they drive, and a flop's register and clock
+    if used:
+        print(f"check: spares used by {args.spares}")
+        for name, register in sorted(used.items()):
+            master = def_masters.get(name)
+            if master not in cells:
+                continue
+            pins = def_pins.get(name, {})
+            drives = [f"{pins.get(pin)} ({len(def_members.get(pins.get(pin), [])) - 1} loads)"
+                      for pin, direction in cells[master]["pins"].items() if direction == "OUTPUT"]
+            if master.startswith("SDF"):
+                check.expect(register is not None, f"used spare flop {name} names no register")
+                role = f"register {register}, clock {pins.get('CLK')}"
+            else:
+                check.expect(register is None, f"used spare {name} is logic but names register {register}")
+                role = "logic"
+            print(f"  {name} {master}: {role}, drives {', '.join(drives)}")
 
     # Measure the distance from each logic cell to its nearest spare of each type
-    print(f"check: distance from a logic cell to the nearest spare, limit {limit:.1f} um")
+    if used:
+        print(f"check: distance from a logic cell to the nearest free spare after the change, "
+              f"{limit:.1f} um allowed before any change")
+    else:
+        print(f"check: distance from a logic cell to the nearest spare, limit {limit:.1f} um")
     logic = []
     logic_area = 0.0
     for name, (master, location) in components.items():
@@ -255,8 +310,12 @@ def main():
     print(f"  {len(logic)} logic cells, {logic_area:.1f} um2; the spares add {100 * spare_area / logic_area:.2f}% of that")
     logic = numpy.array(logic)
     types = sorted(set(mix.values())) + ["cluster"]
+    # A change only reports what it leaves for the next one, since it moves no spare.
     for master in types:
         places = numpy.array(centres.get(master, []))
+        if used and not len(places):
+            print(f"  {master}: none free")
+            continue
         if not check.expect(len(places) > 0, f"no spare {master}"):
             continue
         nearest = numpy.full(len(logic), numpy.inf)
@@ -264,9 +323,10 @@ def main():
             nearest = numpy.minimum(nearest, numpy.abs(logic[:, 0] - place[0]) + numpy.abs(logic[:, 1] - place[1]))
         worst = int(numpy.argmax(nearest))
         label = "cluster centre" if master == "cluster" else master
-        print(f"  {label}: {len(places)} placed, largest distance {nearest[worst]:.1f} um "
-              f"(logic cell at {logic[worst][0]:.1f}, {logic[worst][1]:.1f})")
-        if master != "cluster":
+        beyond = ", beyond the limit" if used and master != "cluster" and nearest[worst] > limit else ""
+        print(f"  {label}: {len(places)} {'free' if used else 'placed'}, largest distance {nearest[worst]:.1f} um "
+              f"(logic cell at {logic[worst][0]:.1f}, {logic[worst][1]:.1f}){beyond}")
+        if master != "cluster" and not used:
             check.expect(nearest[worst] <= limit, f"a logic cell lies {nearest[worst]:.1f} um from the nearest {master}")
 
     # Pair each revision tie with its partner
@@ -279,7 +339,6 @@ def main():
     check.expect(len(ties) == expected, f"{len(ties)} revision ties in the layout, expected {expected}")
     if not expected:
         print("  no module cep_revision_bit in the RTL, so no revision ties are expected")
-    def_members = net_members(def_pins)
     revision = 0
     for tie in ties:
         bit = int(re.search(r"u_revision(\d+)", tie).group(1))

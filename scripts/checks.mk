@@ -11,6 +11,11 @@ CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 CHECK_LAYOUT ?= $(BUILD)/5_2_final
 CHECK_OUT = $(CHECK_DIR)/$(notdir $(CHECK_LAYOUT))
 
+# Spares that a metal change on the layout uses, listed one a line; none by default
+# The option is left out when empty, so that a run without a change echoes the same commands as before.
+CHECK_SPARES ?=
+CHECK_SPARES_OPTION = $(if $(CHECK_SPARES), --spares $(CHECK_SPARES))
+
 # Cell models from the slow-corner Liberty of every flavor
 CHECK_CELL_LIBRARIES = $(foreach flavor,LVT RVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
@@ -65,7 +70,7 @@ check-power: $(CHECK_CELLS)
 
 # Shift through every chain
 check-scan: $(CHECK_CELLS)
-	$(PYTHON) scripts/check_scan.py --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/scan \
+	$(PYTHON) scripts/check_scan.py$(CHECK_SPARES_OPTION) --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/scan \
 	    --layout-run "$(CHECK_LAYOUT_RUN)" \
 	    --runner "simulator=$(call CHECK_SIM,cep_scan_tb,$(CHECK_CELLS) tb/fakeram_256x64_model.v $(CHECK_LAYOUT).v tb/cep_scan_tb.sv)"
 
@@ -80,7 +85,7 @@ check-shares:
 # Spare clusters on their grid, tied low and unloaded, and the revision ties with their partners
 CHECK_LEFS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 check-spares:
-	$(PYTHON) scripts/check_spares.py --def $(CHECK_LAYOUT).def --netlist $(CHECK_LAYOUT).v --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_spares.py$(CHECK_SPARES_OPTION) --def $(CHECK_LAYOUT).def --netlist $(CHECK_LAYOUT).v --settings flow/settings.tcl \
 	    $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --rtl ,$(DESIGN_FILES))
 
 # Every netlist check; make -k runs each to its end

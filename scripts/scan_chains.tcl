@@ -8,6 +8,23 @@ puts "scan chains: reading $layout.odb"
 read_db $layout.odb
 set block [ord::get_db_block]
 
+# Take the spare flops that a metal change uses as scan flops
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+    set used_spares $::env(CHECK_USED_SPARES)
+}
+set used_flops [dict create]
+set faults 0
+foreach name $used_spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "scan chains: used spare $name is not in $layout.odb"
+        incr faults
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        dict set used_flops $name 1
+    }
+}
+
 # Find the scan inputs and ports that a net reaches through buffers and inverters
 # A flop output also feeds logic, so every branch of its buffer tree is searched.
 proc scan_loads {net parity} {
@@ -19,7 +36,8 @@ proc scan_loads {net parity} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[string match SDF* $master] && $pin eq "SI" && [string match spare_* [$inst getName]]} {
+        set spare [expr {[string match spare_* [$inst getName]] && ![dict exists $::used_flops [$inst getName]]}]
+        if {[string match SDF* $master] && $pin eq "SI" && $spare} {
             lappend found [list spare $inst $parity]
         } elseif {[string match SDF* $master] && $pin eq "SI"} {
             lappend found [list flop $inst $parity]
@@ -44,19 +62,23 @@ foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $used_flops [$inst getName]]} {
         incr spare_count
     } else {
         incr flop_count
     }
 }
 puts "scan chains: $flop_count scan flops, $spare_count spare flops left out"
+if {[llength $used_spares]} {
+    set listed [expr {[dict size $used_flops] ? [join [dict keys $used_flops]] : "none"}]
+    puts "scan chains: used spare flops among the scan flops: $listed"
+}
 
 # Walk each chain from its scan input to its scan output
 set handle [open $chain_file w]
 puts $handle "chain\tflops\tinversions\tfirst\tlast"
 set chained 0
-set faults 0
+set placed_used [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -104,6 +126,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         set last $name
         incr length
+        if {[dict exists $used_flops $name]} {
+            puts "scan chains: chain $chain takes used spare flop $name as flop $length"
+            dict set placed_used $name $chain
+        }
         set net [[$target findITerm QN] getNet]
     }
 
@@ -115,7 +141,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $handle
 
-# Require every scan flop on a chain
+# Require every scan flop on a chain, a used spare flop as well
+foreach name [dict keys $used_flops] {
+    if {![dict exists $placed_used $name]} {
+        puts "scan chains: used spare flop $name is on no chain"
+        incr faults
+    }
+}
 if {$chained != $flop_count} {
     puts "scan chains: [expr {$flop_count - $chained}] of $flop_count scan flops are on no chain"
     incr faults
