@@ -136,6 +136,7 @@ Fields may overlap.
 Otherwise it is high.
 While matching is disabled (CTRL.ENABLE is 0), the port still accepts beats and discards them.
 A discarded beat changes no counter and no state.
+A beat that the port refuses while matching is enabled sets STATUS.STALLED (see Input stall flag).
 
 Classification and hashing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,8 +295,8 @@ A write to a read-only register completes with OKAY and changes nothing.
    * - 0x000
      - ID
      - RO
-     - 0x4345_5002
-     - [31:8] block code 0x434550, [7:0] REVISION (0x01 in release 1.0, 0x02 in release 1.1, and a new value after each later metal-only fix)
+     - 0x4345_5003
+     - [31:8] block code 0x434550, [7:0] REVISION (see the table of revisions below)
    * - 0x004
      - CTRL
      - RW
@@ -305,7 +306,7 @@ A write to a read-only register completes with OKAY and changes nothing.
      - STATUS
      - RO
      - 0
-     - [0] BUSY, [2] BIST_RUN, [3] BIST_DONE, [4] BIST_PASS, [5] TIME_VALID
+     - [0] BUSY, [1] STALLED, [2] BIST_RUN, [3] BIST_DONE, [4] BIST_PASS, [5] TIME_VALID
    * - 0x00C
      - BIST_FAIL
      - RO
@@ -383,6 +384,25 @@ They are cleared by a core reset and by writing COUNTER_CLEAR.
 
 ID.REVISION is held by tie cells, and a metal-only fix changes it by rewiring them.
 Software tells such a fix from the base release of the same layers by these bits.
+Each later metal-only fix takes a new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - STATUS bit 1
+   * - 1.0
+     - 0x4345_5001
+     - Reads 0
+   * - 1.1
+     - 0x4345_5002
+     - Reads 0
+   * - 1.2, metal-only fix of 1.1
+     - 0x4345_5003
+     - STALLED
+
+Read ID.REVISION before you rely on STATUS.STALLED, because earlier releases read the bit as 0 whatever the port did.
 
 A locked register can be written only while CTRL.ENABLE is 0, the engine is empty (STATUS.BUSY is 0), no BIST runs and no clear sequence runs.
 A write at any other time completes with SLVERR and changes nothing.
@@ -394,6 +414,52 @@ No entry therefore outlives the configuration that made it.
 Writing ENABLE low stops new events from entering matching, and the events already accepted complete normally.
 
 STATUS.BUSY is 1 while the engine is not empty.
+
+Input stall flag
+~~~~~~~~~~~~~~~~
+
+STATUS.STALLED tells you that the event source had to wait for the block.
+It is set at the end of every core cycle in which ``s_axis_evt_tvalid`` is high, ``s_axis_evt_tready`` is low and the core sees CTRL.ENABLE set, and it stays set until it is cleared.
+The core sees a new CTRL value from the first core edge after the configuration edge that raises BVALID for the write.
+A beat that is refused while matching is disabled leaves the flag unchanged.
+
+With matching enabled, the port refuses beats, and so sets the flag, in these cases:
+
+* under output backpressure, once egress, the nodes and the queues are full back to the first queue,
+* during a purge hold, once the queues in front of the holding node are full,
+* during the bucket clear sequence that a rising CTRL.ENABLE starts, from the first cycle in which the core sees ENABLE,
+* from a BIST start until the BIST ends, if CTRL.ENABLE is set,
+* in the first cycles of a configuration reset, and from the end of a core reset until its clear sequence ends.
+
+Only a core reset and a write of CTRL.COUNTER_CLEAR clear the flag, and a configuration reset keeps it.
+The clear of a COUNTER_CLEAR write acts at the end of the core cycle that begins one core edge after the configuration edge that raises BVALID for the write.
+A refused beat in that same cycle does not set the flag, because the clear wins.
+A refused beat in the next cycle sets it.
+
+The resets act on the flag in these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cycles
+     - STALLED
+   * - Core reset
+     - Every core edge after the first one that samples ``rst_n`` low, up to and including the first one that samples it high
+     - Cleared
+   * - Core reset
+     - From the first cycle after the reset ends until the clear sequence ends
+     - ``s_axis_evt_tready`` is low and CTRL.ENABLE keeps its value, so an offered beat sets the flag again
+   * - Configuration reset
+     - The two core cycles that begin one and two core edges after the configuration edge that first samples ``s_axil_aresetn`` low
+     - ``s_axis_evt_tready`` is already low while the core still sees CTRL.ENABLE set, so an offered beat sets the flag
+   * - Configuration reset
+     - From the core cycle that begins three core edges after that edge
+     - Kept, because matching is disabled
+
+To leave a core reset with STALLED clear, hold ``s_axis_evt_tvalid`` low until ``s_axis_evt_tready`` rises, or disable matching before the reset.
+A read of STATUS offered in the first cycle after a core reset ends is answered after the clear sequence ends, and it shows any beat refused up to then.
+After a configuration reset, such a read is answered at once and shows the kept flag.
 
 Requests that meet
 ------------------
@@ -422,7 +488,11 @@ Requests that meet
    * - Locked register write while matching is enabled or the engine is busy
      - SLVERR, no change.
    * - Events while matching is disabled
-     - Accepted and discarded.
+     - Accepted and discarded. A beat refused meanwhile leaves STATUS.STALLED unchanged.
+   * - A refused beat and the clear of a COUNTER_CLEAR write in the same core cycle
+     - The clear wins, and STATUS.STALLED reads 0. A beat refused in the next cycle sets it again.
+   * - A refused beat in the first two core cycles of a configuration reset (see Input stall flag)
+     - STATUS.STALLED is set, since the core still sees CTRL.ENABLE, and the reset keeps it.
    * - A read and a write starting in one cycle
      - The write goes first.
 
@@ -439,9 +509,9 @@ Both resets are synchronous and active low.
    * - Reset
      - Effect
    * - Core reset alone
-     - Clears ingress, queues, nodes, egress, counters, ``now`` and TIME_VALID, drops an offered match beat, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends. The configuration registers keep their values, CTRL.ENABLE included.
+     - Clears ingress, queues, nodes, egress, counters, ``now``, TIME_VALID and STALLED, drops an offered match beat, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends. The configuration registers keep their values, CTRL.ENABLE included.
    * - Configuration reset alone
-     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now`` and TIME_VALID keep their values. A BIST in progress stops, and the bucket clear sequence then runs.
+     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now``, TIME_VALID and STALLED keep their values. A BIST in progress stops, and the bucket clear sequence then runs.
    * - Both
      - The effects of both.
 
