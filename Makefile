@@ -17,7 +17,7 @@ DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc $(DESIGN))
 
 include tools/tools.mk
 
-.PHONY: all synth place route final image clock-report eco-corners equiv check-floorplan early bumps ci ci-bench ci-flow four-state signoff clean-flow views ir-maps FORCE
+.PHONY: all synth place route final image clock-report eco-corners equiv check-floorplan early bumps ci ci-bench ci-flow ci-eco four-state signoff clean-flow views ir-maps FORCE
 all: final image
 
 # Rewrite a hash file only when the content of its input files or its command changes
@@ -151,7 +151,7 @@ bumps: $(BUILD)/1_5_power_grid.odb
 	cp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # Flow checks for continuous integration
-ci: ci-bench ci-flow
+ci: ci-bench ci-flow ci-eco
 
 # Bench, mutants and coverage of the sign-off command on the sources
 ci-bench:
@@ -165,6 +165,13 @@ four-state:
 	$(FOUR_STATE_RUN)
 ci-flow: place check-floorplan equiv check-spares early
 	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
+
+# Release 1.2 on the routed 1.1 layout: the bench, mutants and coverage of the patched sources, the
+# metal-only stage, the equivalence proof and the spare and floorplan checks of the changed layout
+# The change's whole sign-off, its netlist runs, views and IR maps are left to make signoff.
+ci-eco: ci-flow eco-sources
+	signoff run signoff/$(TOP)_1_2.toml --only design,bench,mutants,coverage --out $(ECO_DIR)/signoff-ci
+	$(MAKE) --no-print-directory eco-metal eco-equiv eco-check-spares eco-check-floorplan
 
 # Whole sign-off from the sources: the 1.1 layout to GDS, then the 1.2 change on it, each signed off by
 # the sign-off command and the own checks. Each part runs to its end, so that the summary lists every
