@@ -17,11 +17,11 @@ set handle [open $::env(METAL_NETS)]
 set touched [split [string trim [read $handle]] "\n"]
 close $handle
 
-# Give the worst slack of paths through a net in a scene, in ps, from the end-point report
+# Give the worst slack in ps of the paths that report_checks finds with the given options, from its end-point report
 # The report holds one path for each path group.
-proc net_slack {net scene path_delay} {
-    set file $::stage_output.net.rpt
-    report_checks -through $net -path_delay $path_delay -scenes $scene -format end > $file
+proc worst_of {scene path_delay args} {
+    set file $::stage_output.slack.rpt
+    report_checks {*}$args -path_delay $path_delay -scenes $scene -format end > $file
     set handle [open $file]
     set text [read $handle]
     close $handle
@@ -41,27 +41,18 @@ foreach mode $mode_names {
     foreach name $touched {
         set net [get_nets -quiet $name]
         if {$net ne ""} {
-            lappend lines "$scene net $name setup [net_slack $net $scene max] hold [net_slack $net $scene min]"
+            lappend lines "$scene net $name setup [worst_of $scene max -through $net] hold [worst_of $scene min -through $net]"
         }
     }
 }
+
 # Time every register on a touched clock net, to its data pins and from its clock pin
 # A clock net that a change touches is routed again whole, so each of its sinks gets new clock wiring.
 proc register_slack {pins scene path_delay direction} {
     if {![llength $pins]} {
         return unconstrained
     }
-    set file $::stage_output.register.rpt
-    report_checks $direction $pins -path_delay $path_delay -scenes $scene -format end > $file
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    file delete $file
-    set slacks [lmap {match slack verdict} [regexp -all -inline {(-?[0-9.]+) \((MET|VIOLATED)\)} $text] {set slack}]
-    if {![llength $slacks]} {
-        return unconstrained
-    }
-    return [format "%.1f" [tcl::mathfunc::min {*}$slacks]]
+    return [worst_of $scene $path_delay $direction $pins]
 }
 foreach name $touched {
     set net [get_nets -quiet $name]

@@ -63,6 +63,19 @@ def read_used_spares(path):
     return used
 
 
+def load_used_spares(path, label):
+    """The list of a metal change's spares, or none without a path; an unreadable list ends the check."""
+    if not path:
+        return {}
+    try:
+        used = read_used_spares(path)
+    except (OSError, ValueError) as error:
+        print(f"{label}: FAIL, {error}")
+        sys.exit(1)
+    print(f"{label}: {len(used)} used spares from {path}")
+    return used
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -329,14 +342,7 @@ def main():
     args = parser.parse_args()
 
     print(f"check: reading {args.settings}, {args.start} and {args.placed}")
-    used = {}
-    if args.spares:
-        try:
-            used = read_used_spares(args.spares)
-        except (OSError, ValueError) as error:
-            print(f"check: FAIL, {error}")
-            sys.exit(1)
-        print(f"check: {len(used)} used spares from {args.spares}")
+    used = load_used_spares(args.spares, "check")
     settings = read_settings(args.settings)
     sizes = read_sizes(args.lef)
     start = read_def(args.start)

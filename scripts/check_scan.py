@@ -9,7 +9,7 @@ import shlex
 import sys
 
 import bench_sim
-from check_floorplan import read_used_spares
+from check_floorplan import load_used_spares
 
 CHAINS = 8
 
@@ -25,14 +25,7 @@ arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 
 # Read the spares that a metal change uses
-used = {}
-if arguments.spares:
-    try:
-        used = read_used_spares(arguments.spares)
-    except (OSError, ValueError) as error:
-        print(f"scan: FAIL, {error}")
-        sys.exit(1)
-    print(f"scan: {len(used)} used spares from {arguments.spares}")
+used = load_used_spares(arguments.spares, "scan")
 
 # Trace the chains in the layout
 chains = arguments.chains or os.path.join(arguments.out, "chains.tsv")

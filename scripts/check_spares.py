@@ -9,7 +9,7 @@ import sys
 
 import numpy
 
-from check_floorplan import Check, read_def, read_settings, read_used_spares
+from check_floorplan import Check, load_used_spares, read_def, read_settings
 
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -173,13 +173,7 @@ def main():
         if not os.path.exists(path):
             print(f"spares: FAIL, {path} is missing")
             sys.exit(1)
-    used = {}
-    if args.spares:
-        try:
-            used = read_used_spares(args.spares)
-        except ValueError as error:
-            print(f"spares: FAIL, {error}")
-            sys.exit(1)
+    used = load_used_spares(args.spares, "spares")
     print(f"check: reading {args.settings}, {args.layout} and {args.netlist}", flush=True)
     settings = read_settings(args.settings)
     cells = read_lef_cells(args.lef)
