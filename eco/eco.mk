@@ -53,8 +53,7 @@ eco-equiv: eco-synth
 ECO_TESTBENCH := $(ECO_SOURCES)/tb
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)_1_2
 ECO_CHECK_SETTINGS = CHECK_LAYOUT=$(ECO_LAYOUT) CHECK_DIR=$(ECO_DIR)/checks CHECK_SPARES=$(ECO_SPARES) \
-    CHECK_BENCH="tb/fakeram_256x64_model.v $(ECO_TESTBENCH)/cep_tb.sv $(ECO_TESTBENCH)/cep_activity_tb.sv" \
-    CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef SRAM_LIB=$(SRAM_LIB)
+    CHECK_BENCH="tb/fakeram_256x64_model.v $(ECO_TESTBENCH)/cep_tb.sv $(ECO_TESTBENCH)/cep_activity_tb.sv" SRAM_LIB=$(SRAM_LIB)
 ECO_VIEW_SETTINGS = VIEW_LAYOUT=$(ECO_LAYOUT) VIEW_DIR=$(ECO_DIR)/views VIEW_SRAM_LIB=$(SRAM_LIB) VIEW_NAME="release 1.2"
 .PHONY: eco-four-state eco-worst-paths eco-views eco-ir-maps eco-clock-report
 eco-check-%: eco-sources

@@ -56,7 +56,7 @@ $(METAL_OUT)/$(TOP).gds: $(METAL_OUT)/5_2_final.odb flow/merge_gds.py
 	@grep "^gds:" $(METAL_LOG)/gds.log
 
 # Slack before and after the change, each corner in a session of its own
-$(METAL_OUT)/timing.rpt: $(METAL_OUT)/5_2_final.odb flow/metal_timing.tcl flow/metal_eco.py
+$(METAL_OUT)/timing.rpt: $(METAL_OUT)/5_2_final.odb flow/metal_timing.tcl flow/load_wired.tcl flow/metal_eco.py
 	for corner in $(METAL_CORNERS); do \
 	    for layout in before:$(METAL_START) after:$(METAL_OUT)/5_2_final; do \
 	        name=$${layout%%:*}.$$corner; \

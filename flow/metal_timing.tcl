@@ -4,13 +4,12 @@ set clock_tree_built 1
 if {![info exists ::env(STAGE_CORNER)]} {
     error "metal timing: STAGE_CORNER names no corner"
 }
-source flow/load.tcl
-set_thread_count 4
-set corner [lindex $corner_names 0]
 
 # Time the extracted wires with this corner alone
 # With both corners in one session a divided clock can take the slow latency at the fast corner.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/load_wired.tcl
+set_thread_count 4
+set corner [lindex $corner_names 0]
 
 # Read the touched nets, of which new ones are missing from the start
 set handle [open $::env(METAL_NETS)]

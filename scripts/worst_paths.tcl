@@ -5,31 +5,12 @@ if {![info exists ::env(STAGE_CORNER)]} {
     error "worst paths: STAGE_CORNER names no corner"
 }
 
-# Read the wires ahead of the constraints
-# The port budgets take their reference register from the clock arrivals that the timer holds when
-# the SDC is read, so the wires must be in by then, as in the sign-off's timing. Read after the SDC,
-# they left the fast corner's port hold counted from another register, 1.4 ps earlier.
-rename read_sdc read_sdc_unwired
-proc read_sdc {args} {
-    if {![info exists ::parasitics]} {
-        # Time the wires with this corner alone, extracted or from the corner's SPEF in a given folder
-        set file_corner [lindex $::corner_files 0]
-        if {[info exists ::env(WORST_PATHS_SPEF_DIR)] && $::env(WORST_PATHS_SPEF_DIR) ne ""} {
-            set ::parasitics $::env(WORST_PATHS_SPEF_DIR)/$file_corner.spef
-            read_spef $::parasitics
-        } else {
-            set ::parasitics "extracted parasitics"
-            extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-        }
-    }
-    read_sdc_unwired {*}$args
+# Time the wires with this corner alone, from the corner's SPEF in a given folder or extracted
+set spef_dir ""
+if {[info exists ::env(WORST_PATHS_SPEF_DIR)]} {
+    set spef_dir $::env(WORST_PATHS_SPEF_DIR)
 }
-source flow/load.tcl
-rename read_sdc {}
-rename read_sdc_unwired read_sdc
-if {![info exists parasitics]} {
-    error "worst paths: the layout was loaded without reading its constraints"
-}
+source flow/load_wired.tcl
 set_thread_count 4
 if {[info exists ::env(REPORT_TIMER)]} {
     source $::env(REPORT_TIMER)
