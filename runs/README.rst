@@ -196,3 +196,14 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,383 (sign-off)
      - 61,993
      - ``r16_release_1_1.rst``
+   * - r17
+     - d9acaf6 and the 1.2 patch
+     - sign-off of 1.1 and of the 1.2 metal change, recorded, SIGNOFF PASS for both
+     - +77.7 (both)
+     - 0
+     - +4.4 (1.1), +3.9 (1.2)
+     - 0
+     - 0
+     - 10,383 (both)
+     - 61,993
+     - ``r17_release_1_2_record.rst``
