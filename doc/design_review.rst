@@ -5,6 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each row gives a failing case that they showed, its severity, the fix that the plan now carries, and the test or run that covers it.
 Rows S1 to S5 come from a second reading of the plan, made after the RTL was started, and row F1 from a probe of the frozen RTL.
 Rows E1 to E5 are findings on the plan of release 1.1, which adds spare cells, a revision field that metal can change and a metal-only change stage.
+Rows G1 to G5 are findings on the plan of release 1.2, the input-stall flag made in metal on the 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,28 @@ Rows E1 to E5 are findings on the plan of release 1.1, which adds spare cells, a
      - minor
      - The check adds the area of the spares and revision partners in the placed layout to the start's area, prints their count and area, and judges the sum.
      - ``make check-floorplan`` in CI, on the layout of run r14 and in the whole sign-off of run r16
+   * - G1
+     - The change's sign-off configuration includes the released one, whose ``design`` names the 1.1 RTL and testbench, and included files can't override one another. The ``rtl`` check would compare the changed netlist with the 1.1 RTL and fail, and the bench and mutants would never exercise STALLED.
+     - serious
+     - The settings that both releases share stand in ``signoff/cep_top.setup.toml``, which takes its design file, synthesized netlist and layout from variables. The released configuration sets them to today's files, and ``signoff/cep_top_1_2.toml`` sets them to ``eco/design.json`` (the patched RTL, model and testbench), the change's reference netlist and the changed layout.
+     - The change's ``rtl``, ``bench``, ``mutants`` and ``gatesim`` checks on the patched sources in runs r17 and r18
+   * - G2
+     - The patch as planned leaves revision bit 0 at its old value while the edit list moves its net to the TIEHI partner, so ``equiv`` and ``rtl`` differ on ``s_axil_rdata[0]`` for a read of ID. A spare flop whose D takes the inverted next value holds the complement of the reference register and fails the proof.
+     - serious
+     - The patch sets revision bit 0 to 1 (ID 0x4345_5003) in the RTL, model, testbench and interface document. The spare flop's D takes the true next value and ``spare_c36_inv0`` restores the true output.
+     - The change's ``equiv`` and ``rtl`` checks, and ``make eco-equiv`` with every point decided (1,155 and 37,902 points), in runs r17 and r18
+   * - G3
+     - Moving a spare flop's clock pin to a free-running leaf touches both leaves, and the metal stage routes each touched net whole, so every sink on both gets new clock wiring.
+     - serious
+     - Every spare flop near the configuration unit sits on a gated leaf, and the one on a free-running leaf lies 150 um away, so the flag's flop does move, from ``clknet_leaf_4__015852_`` (25 configuration registers) to ``clknet_leaf_47_u_clock_mux_clk_out`` (``enable_seen``, ``engine_busy``, ``beat_valid``). The metal stage times every register on a touched clock net, to its data pins and from its clock pin, in both modes at both corners, before and after.
+     - The metal stage's timing report (least hold at FF on the two leaves 19.9 ps, run r18), the change's ``slack``, ``corners`` and ``clocks`` checks in runs r17 and r18
+   * - G4
+     - A configuration reset in mid-traffic drops ``s_axis_evt_tready`` one core cycle after the reset is sampled, while the core copy of CTRL.ENABLE falls two cycles later, so a beat still offered sets STALLED across a reset that is said to keep it.
+     - serious
+     - The interface document states that a beat refused in the first two core cycles of a configuration reset sets STALLED, and that the reset keeps it after that.
+     - The patched ``registers`` run, whose configuration reset in mid-traffic offers single beats three and four core cycles after ``s_axil_aresetn`` falls, which must set STALLED, and five cycles after, which must leave it, since matching is disabled by then; it passes on the patched RTL and the changed netlist and fails on 1.1's (runs r17 and r18)
+   * - G5
+     - The flag register, left off every chain with its spare name, is an unscanned functional register that the scan check and the spare check both skip, so full scan is lost with no check failing.
+     - serious
+     - The edit list stitches the flag between ``enable_seen`` and ``engine_busy`` on its leaf, with SE on their scan-enable net. The equivalence script, the scan check, the spare check and the floorplan check read ``eco/stalled.spares`` and treat the listed spares as logic, and every other spare stays out.
+     - The scan shift through all eight chains on the changed netlist (chain 4 with 1,886 flops) in runs r17 and r18, and the release fault ``stalled_off_chain`` in run r18

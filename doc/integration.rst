@@ -3,7 +3,7 @@ Danang-CEP integration notes
 
 These notes tell you how to place ``cep_top`` in a chip and how to read its views.
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
-Every figure below comes from run r14 and from the views and IR maps that ``make signoff`` wrote for it, apart from the trial of run r15 under Metal-only fixes.
+Every figure below comes from run r14 and from the views and IR maps that ``make signoff`` wrote for it, apart from the trial of run r15 under Metal-only fixes and the section Release 1.2.
 Run r14 is the layout of release 1.1 (RTL commit d9acaf6) with its spare cells and revision ties, and it passed the whole sign-off.
 
 Views
@@ -592,13 +592,14 @@ Every spare input is on its cluster's tie net ``spare_cNN_low``, so a fix moves 
 
 The low byte of register ``ID`` (offset 0x000) is the revision.
 Each bit flips when the net of its tie cell ``u_cfg.u_revision<i>.tie.u_tie`` moves to the partner ``u_cfg.u_revision<i>.u_partner`` beside it.
-This release reads 0x4345_5002, and with revision bit 0 flipped it reads 0x4345_5003.
+Release 1.1 reads 0x4345_5002, and release 1.2, which flips revision bit 0 in metal, reads 0x4345_5003.
 
 Edit list
 ~~~~~~~~~
 
 An edit list is a text file in ``flow/metal/`` with one edit a line, applied in order.
 Names are those of the routed database, ``#`` starts a comment, and ``flow/metal/revision_bit0.edits`` is an example.
+The edit list of release 1.2 stands with the rest of that change in ``eco/stalled.edits``.
 
 .. list-table::
    :header-rows: 1
@@ -695,6 +696,88 @@ The comparison found all 141,837 cells unchanged, one net routed again and 57,90
 
 The sign-off passed all 16 checks that it ran, among them ``frozen`` with no change in the base layers, the pins, the pin order or the outline, and ``slack``, ``routing``, ``drc`` and ``lvs``, with +77.7 ps of setup and +4.4 ps of hold as in the released layout.
 The changed netlist read 0x4345_5003 in the gate-level simulation, and the unchanged one read 0x4345_5002 and failed against it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change of release 1.1: the base layers, the pins, the pin order and the outline are those of run r14, and only wires and vias differ.
+The figures of this section come from run r17, whose views stand in ``build/eco/views/``.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Release 1.2
+   * - ``ID`` (0x000)
+     - 0x4345_5002
+     - 0x4345_5003
+   * - ``STATUS`` (0x008) bit 1
+     - Reads 0
+     - STALLED: the event source offered a beat that the block refused while matching was enabled
+
+Every other register, port and timing of the interface is unchanged.
+STALLED stays set until a core reset or a write of ``CTRL.COUNTER_CLEAR`` clears it, and a configuration reset keeps it.
+The interface document gives the cycles that set it, in section Input stall flag.
+Read ``ID.REVISION`` before you rely on the bit, since releases 1.0 and 1.1 read it as 0 whatever the port did.
+
+Views of 1.2
+~~~~~~~~~~~~
+
+``make eco-views`` and ``make eco-ir-maps`` write the same files as for 1.1 into ``build/eco/views/``, from the changed database ``build/metal/stalled/5_2_final``.
+The LEF abstract holds the same lines as 1.1's, with the two supply pins in another order, and the pin order is the same.
+
+The port check of the 1.2 views passes all 27 ports.
+The two ports whose nets the change loads lose setup at SS and gain hold at FF, and every other port reads as in 1.1:
+
+.. list-table:: Port check, 1.1 (run r14) and 1.2 (run r17)
+   :header-rows: 1
+
+   * - Port
+     - Setup at SS, 1.1
+     - Setup at SS, 1.2
+     - Hold at FF, 1.1
+     - Hold at FF, 1.2
+   * - ``s_axis_evt_tvalid``
+     - 145.4 ps
+     - 130.1 ps
+     - 38.2 ps
+     - 43.1 ps
+   * - ``s_axis_evt_tready``
+     - 266.4 ps
+     - 234.1 ps
+     - 73.5 ps
+     - 84.6 ps
+
+Chain 4 takes the flag's flop as its 1,477th flop, so it holds 1,886 flops and passes its data through as shifted in, where 1.1's inverted it.
+Test patterns written for 1.1 therefore do not fit 1.2, and the patterns must come from the 1.2 netlist.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+The change is kept in ``eco/``: patches to the RTL, model and testbench, the change's design file, its edit list and its list of used spares.
+The targets run in this order, and ``make signoff`` runs them all after release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-sources``
+     - Copies the RTL, model, testbench and case generator to ``build/eco/sources`` and applies the patches
+   * - ``make eco-synth``
+     - Synthesizes the patched copy into the change's reference netlist, ``build/eco/flow/synth/cep_top.v``
+   * - ``make eco-metal``
+     - Runs the metal-only stage with ``eco/stalled.edits`` on ``build/flow/5_2_final``, into ``build/metal/stalled/``
+   * - ``make eco-equiv``
+     - Proves the patched RTL equal to the reference netlist and that netlist equal to the changed layout, and lists what the change alters in ``build/eco/equiv/change.rpt``
+   * - ``make eco-netlist-bench``
+     - Runs the patched bench's ``registers`` run on the changed netlist, where it must pass, and on 1.1's, where it must fail
+   * - ``make eco-signoff``
+     - The sign-off command on ``signoff/cep_top_1_2.toml`` and every own check on the changed layout
 
 What the views leave out
 ------------------------

@@ -319,6 +319,7 @@ The spare flop and clock gate take the clock net of the nearest functional flop,
 A clock pin tied off would leave an unclocked register for the flow's constraint check and the sign-off's ``constrained`` check.
 The two clocked spares are therefore not dont_touch, which would stop the tree builder, while the other spares, the tie cells and their nets are.
 Spares are named ``spare_cNN_<kind>`` in every stage, and timing repair, the scan stitch, the chain order behind the tree, the scan check and the floorplan check leave that pattern out.
+A metal change keeps the names, so it lists the spares that it puts to use, and the equivalence script, the scan check, the spare check and the floorplan check read that list and treat those spares as logic.
 
 In run r14 the 53 clusters hold 795 cells and 101.2 um2, which is 0.98% of the 10,281 um2 of logic cells.
 No logic cell lies more than 22.5 um from the nearest cluster, and the largest distance to the nearest spare of one type is 25.6 um (the clock gate), within the 30 um that the spare check allows.
@@ -327,11 +328,76 @@ No logic cell lies more than 22.5 um from the nearest cluster, and the largest d
 Revision
 ~~~~~~~~
 
-The low byte of ``ID`` is the layout revision (0x01 in release 1.0, 0x02 in release 1.1).
+The low byte of ``ID`` is the layout revision (0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 1.2).
 Each of its bits is an instance of ``cep_revision_bit``, which holds one tie cell and is kept through synthesis, since synthesis folds a constant into the read logic and drops a tie cell that drives nothing.
 After global placement an unwired tie cell of the other kind (``u_cfg.u_revision<i>.u_partner``) is placed beside each wired one (``u_cfg.u_revision<i>.tie.u_tie``), and both are fixed, so that any bit can be changed by moving its net from one cell to the other in metal alone.
 The spare check fails on a missing partner or one that does not abut its tie cell in the same row.
 The procedure of a metal-only change is in the integration notes, section Metal-only fixes.
+
+Release 1.2: an input-stall flag in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``STATUS.STALLED`` on the 1.1 base layers, in metal alone.
+The flag is one register on the free-running core clock in the configuration unit, set in every core cycle in which ``s_axis_evt_tvalid`` is high, ``s_axis_evt_tready`` is low and the core copy of ``CTRL.ENABLE`` is high, and cleared by the core reset register or the counter-clear pulse, which win over a set in the same cycle.
+The interface document gives the exact cycles that software can rely on.
+The same change moves revision bit 0 to its ``TIEHI`` partner, so that ``ID`` reads 0x4345_5003.
+
+The 1.1 RTL, model, testbench and scripts stay as they are, and make still rebuilds the 1.1 database byte for byte.
+The change is kept as patches in ``eco/`` to the RTL (``rtl.patch``), the model (``model.patch``) and the testbench and case generator (``bench.patch``).
+``make eco-sources`` applies them to a copy in ``build/eco/sources`` and writes the copy's case files, and ``eco/design.json`` names the patched copy for the sign-off.
+``make eco-synth`` synthesizes the copy into the change's reference netlist, with the 1.1 synthesis script.
+The equivalence script then compares that netlist with the 1.1 synthesized netlist register by register and lists what differs in ``build/eco/equiv/change.rpt``: ``u_cfg.stalled`` is new, with 11 cells in its cone and the event port's valid, the ready register, ``enable_seen``, ``core_reset`` and the counter-clear pair as its leaves, ``s_axil_rdata[0]`` differs by the revision tie, and ``s_axil_rdata[1]`` reads the new register.
+
+Mapping onto spares
+^^^^^^^^^^^^^^^^^^^
+
+No tool computes the patch, so the difference is written by hand as the edit list ``eco/stalled.edits`` on the routed 1.1 database.
+It uses eight spares, listed in ``eco/stalled.spares``, from cluster 36, which lies beside the configuration unit's core-clock registers, and cluster 51, beside the event port's valid buffer and the ready register.
+
+.. list-table:: Spares of release 1.2
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``spare_c36_sdf``
+     - The flag register ``u_cfg.stalled``, output ``stalled_n``
+     - D ``stalled_next``, clock ``clknet_leaf_47``, SI from ``enable_seen``, SE on the scan-enable net of its neighbours
+   * - ``spare_c36_inv0``
+     - ``stalled``, the flag's true value
+     - ``stalled_n``
+   * - ``spare_c51_buf0``
+     - Copy of the event port's valid beside the port
+     - The port buffer's output
+   * - ``spare_c51_inv0``
+     - Inverted ready beside the port
+     - The ready register's true output
+   * - ``spare_c36_ao32``
+     - ``stalled_hold``: a refused beat with matching enabled, or the flag already set
+     - Valid copy, inverted ready, ``enable_seen``, and ``stalled`` twice
+   * - ``spare_c36_nand2_0`` and ``spare_c36_inv1``
+     - ``stalled_next``: ``stalled_hold`` while neither clear is asserted
+     - ``stalled_hold`` and the existing net that is low on ``core_reset`` or the counter-clear pulse
+   * - ``spare_c36_ao22``
+     - Bit 1 of the read data, inverted, with STALLED added for a read of ``STATUS``
+     - The existing inverted bit 1 twice, the inverted ``STATUS`` decode and ``stalled_n``
+
+The flop's D takes the true next value and ``spare_c36_inv0`` restores the true output, so the spare holds the same value as the reference netlist's register.
+The read data's bit 1 keeps its register and its ``NOR2`` with the configuration reset: only that ``NOR2``'s second input moves to the ``AO22``'s output, which is low for a read of ``STATUS`` while the flag is set.
+The valid copy and the inverted ready come from a spare buffer and inverter beside the port, so that the port's own nets gain one pin each and the long wires to cluster 36 (about 100 um) hang on spare drivers.
+
+Every spare flop near the configuration unit sits on a gated leaf, and the only spare flop on a free-running leaf (cluster 5) lies 150 um away, where the valid and ready wires would need repeaters.
+The flag's spare flop therefore moves its clock pin from ``clknet_leaf_4__015852_`` (the configuration unit's root gate, 25 sinks) to ``clknet_leaf_47_u_clock_mux_clk_out``, the free-running leaf of ``enable_seen``, ``engine_busy`` and ``beat_valid``.
+Both leaves are routed again, so the metal stage times every register on them for setup and hold in both modes at both corners, before and after.
+The flop joins chain 4 between ``enable_seen`` and ``engine_busy``, which share its leaf, so the chain holds 1,886 flops and one more inversion.
+
+Results
+^^^^^^^
+
+The metal stage changes no cell and routes 21 nets again, and the sign-off's ``frozen`` check finds no change in the base layers, the pins, the pin order or the outline (runs r17 and r18).
+In run r18 its timing sessions read the wires before the constraints, as the sign-off does, and every register on the two clock leaves keeps at least 19.9 ps of hold at FF (``beat_valid``, 23.7 ps before), the new scan hops 35.1 and 38.8 ps, and the valid's path to the flag 91.6 ps of setup at SS.
+The sign-off of r17 read +77.7 ps of setup at SS, as for 1.1, and +3.9 ps of hold at FF in ``func`` on ``s_axis_evt_tdata[80]``, 0.8 ps less than in 1.1 on an unchanged path, because the event port's reference register, which the budgets take from the tree's mean arrival, moved to one that the fast clock reaches 0.8 ps earlier.
+After the change 51 clusters are whole and 787 of the 795 spares free, and the nearest free ``BUFx2`` lies 30.8 um from one logic cell, beyond the 30 um that the base layout keeps.
 
 Timing budgets
 --------------
