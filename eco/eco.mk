@@ -115,3 +115,12 @@ eco-signoff: eco-synth eco-metal
 	        echo "$$check: FAIL, see build/signoff/$$check.log" >> $(SIGNOFF_SUMMARY); \
 	    fi; \
 	done
+
+# Picture of the change over the cells of clusters 36 and 51 and the event port
+ECO_IMAGE_AREA := 95 105 205 158
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/change.png
+$(ECO_DIR)/change.png: flow/metal_image.tcl $(ECO_LAYOUT).def $(ECO_SPARES)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_LAYOUT).def LAYOUT_IMAGE=$@ METAL_NETS=$(dir $(ECO_LAYOUT))metal_edit.nets \
+	    METAL_SPARES=$(ECO_SPARES) IMAGE_AREA="$(ECO_IMAGE_AREA)" openroad -gui -no_init flow/metal_image.tcl > $(ECO_DIR)/image.log 2>&1
+	@grep "^image:" $(ECO_DIR)/image.log
