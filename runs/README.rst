@@ -207,3 +207,14 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,383 (both)
      - 61,993
      - ``r17_release_1_2_record.rst``
+   * - r18
+     - d9acaf6 and the 1.2 patch
+     - release run of 1.1 and 1.2 from a clean clone, SIGNOFF PASS for both with faults
+     - +77.7 (both)
+     - 0
+     - +4.4 (1.1), +3.9 (1.2)
+     - 0
+     - 0
+     - 10,383 (both)
+     - 61,993
+     - ``r18_release_1_2.rst``
