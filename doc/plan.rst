@@ -395,7 +395,7 @@ Results
 ^^^^^^^
 
 The metal stage changes no cell and routes 21 nets again, and the sign-off's ``frozen`` check finds no change in the base layers, the pins, the pin order or the outline (runs r17 and r18).
-In run r18 its timing sessions read the wires before the constraints, as the sign-off does, and every register on the two clock leaves keeps at least 19.9 ps of hold at FF (``beat_valid``, 23.7 ps before), the new scan hops 35.1 and 38.8 ps, and the valid's path to the flag 91.6 ps of setup at SS.
+In run r18 its timing sessions read the wires before the constraints, as the sign-off does, and every register on the two clock leaves keeps at least 19.9 ps of hold at FF (``beat_valid``, 23.7 ps before), the new scan hops 38.8 and 41.0 ps, and the valid's path to the flag 91.6 ps of setup at SS.
 The sign-off of r17 read +77.7 ps of setup at SS, as for 1.1, and +3.9 ps of hold at FF in ``func`` on ``s_axis_evt_tdata[80]``, 0.8 ps less than in 1.1 on an unchanged path, because the event port's reference register, which the budgets take from the tree's mean arrival, moved to one that the fast clock reaches 0.8 ps earlier.
 After the change 51 clusters are whole and 787 of the 795 spares free, and the nearest free ``BUFx2`` lies 30.8 um from one logic cell, beyond the 30 um that the base layout keeps.
 
