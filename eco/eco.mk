@@ -120,7 +120,7 @@ eco-signoff: eco-synth eco-metal
 ECO_IMAGE_AREA := 95 105 205 158
 .PHONY: eco-image
 eco-image: $(ECO_DIR)/change.png
-$(ECO_DIR)/change.png: flow/metal_image.tcl $(ECO_LAYOUT).def $(ECO_SPARES)
+$(ECO_DIR)/change.png: flow/metal_image.tcl flow/read_picture.tcl $(ECO_LAYOUT).def $(ECO_SPARES)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_LAYOUT).def LAYOUT_IMAGE=$@ METAL_NETS=$(dir $(ECO_LAYOUT))metal_edit.nets \
 	    METAL_SPARES=$(ECO_SPARES) IMAGE_AREA="$(ECO_IMAGE_AREA)" openroad -gui -no_init flow/metal_image.tcl > $(ECO_DIR)/image.log 2>&1
 	@grep "^image:" $(ECO_DIR)/image.log

@@ -1,14 +1,7 @@
 # Layout picture of cep_top
 
-source flow/settings.tcl
-
 # Read the views and the layout
-read_lef $tech_lef
-foreach flavor $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/$sram_master.lef
-read_def $::env(LAYOUT_DEF)
+source flow/read_picture.tcl
 
 # Draw cells, banks and pins without the supply grid and the fill
 save_image -width 1200 \

@@ -1,14 +1,7 @@
 # Picture of a metal change: its touched nets and used spares over the cells
 
-source flow/settings.tcl
-
-# Read the views and the changed layout
-read_lef $tech_lef
-foreach flavor $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/$sram_master.lef
-read_def $::env(LAYOUT_DEF)
+# Read the views and the layout
+source flow/read_picture.tcl
 
 # Highlight each touched net but the cluster ties, and the used spares
 # The GUI's selection groups hold eight colours, so nets share them in turn.
