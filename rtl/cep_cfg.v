@@ -9,6 +9,10 @@ module cep_cfg (
     input  wire        core_reset,
     input  wire        core_reset_input,
 
+    // Event port handshake, seen by the input-stall flag
+    input  wire        s_axis_evt_tvalid,
+    input  wire        s_axis_evt_tready,
+
     // AXI4-Lite slave
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [11:0] s_axil_awaddr,
@@ -108,6 +112,7 @@ module cep_cfg (
     reg        counter_clear_request;
 
     reg        engine_busy;
+    reg        stalled;
     reg        enable_seen;
     reg        enable_seen_last;
     reg        bist_start_seen;
@@ -248,8 +253,8 @@ module cep_cfg (
     wire [7:0] revision;
 
     cep_revision_bit #(.VALUE(0)) u_revision0 (.value(revision[0]));
-    cep_revision_bit #(.VALUE(1)) u_revision1 (.value(revision[1]));
-    cep_revision_bit #(.VALUE(0)) u_revision2 (.value(revision[2]));
+    cep_revision_bit #(.VALUE(0)) u_revision1 (.value(revision[1]));
+    cep_revision_bit #(.VALUE(1)) u_revision2 (.value(revision[2]));
     cep_revision_bit #(.VALUE(0)) u_revision3 (.value(revision[3]));
     cep_revision_bit #(.VALUE(0)) u_revision4 (.value(revision[4]));
     cep_revision_bit #(.VALUE(0)) u_revision5 (.value(revision[5]));
@@ -266,7 +271,7 @@ module cep_cfg (
         case (read_index)
             INDEX_ID: read_value = {BLOCK_CODE, revision};
             INDEX_CTRL: read_value = {31'd0, ctrl_enable};
-            INDEX_STATUS: read_value = {26'd0, time_valid, bist_pass, bist_done, bist_run, 1'b0, engine_busy};
+            INDEX_STATUS: read_value = {26'd0, time_valid, bist_pass, bist_done, bist_run, stalled, engine_busy};
             INDEX_BIST_FAIL: read_value = {20'd0, bist_fail};
             INDEX_PATTERN: read_value = {13'd0, select[11:9], 1'b0, select[8:6], 1'b0, select[5:3], 1'b0, select[2:0], 1'b0, length};
             INDEX_WINDOW: read_value = {1'b0, window};
@@ -404,6 +409,13 @@ module cep_cfg (
     // Either one sees the engine a core cycle late, which is safe because an idle engine with matching disabled never starts again.
     always @(posedge clk_root) begin
         engine_busy <= ~engine_empty;
+    end
+
+    // Record an event beat refused while matching is enabled (STATUS.STALLED)
+    // The flag runs on the free-running core clock. A core reset or a counter clear in the same cycle wins over a refused beat,
+    // and a configuration reset leaves the flag as it is.
+    always @(posedge clk_root) begin
+        stalled <= ~core_reset & ~counter_clear & (stalled | (s_axis_evt_tvalid & ~s_axis_evt_tready & enable_seen));
     end
 
     // Copy the control bits to the core clock

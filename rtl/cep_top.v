@@ -223,6 +223,8 @@ cep_cfg u_cfg (
     .cfg_reset_input(cfg_reset_input),
     .core_reset(core_reset),
     .core_reset_input(core_reset_input),
+    .s_axis_evt_tvalid(s_axis_evt_tvalid),
+    .s_axis_evt_tready(s_axis_evt_tready),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
