@@ -127,6 +127,10 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 prove synthesis
+if [ "${EQUIV_JOBS:-all}" = synthesis ]; then
+    echo "equiv: the synthesis job alone was asked for"
+    exit 0
+fi
 
 # Survey the cells that the routed netlist holds beyond the synthesized one
 # A spare cell or revision partner with every output open lies outside every compared cone, and an

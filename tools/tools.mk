@@ -61,4 +61,10 @@ EQUIV_SCRIPTS = tools/equiv.sh
 
 # Four-state run of the RTL after reset
 FOUR_STATE_RUN = FOUR_STATE_DIR=$(BUILD)/four_state FOUR_STATE_RTL=$(FOUR_STATE_RTL) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) \
-    PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
+    FOUR_STATE_ID="$(FOUR_STATE_ID)" FOUR_STATE_MODEL=$(FOUR_STATE_MODEL) PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
+
+# Equivalence of an earlier release's patched RTL, its revision ties set as today's, with today's synthesized netlist
+FOLD_RUN = FOLD_DIR=$(FOLD_DIR) FOLD_RELEASE=$(FOLD_RELEASE) FOLD_PATCH=$(FOLD_PATCH) FOLD_FILES="$(DESIGN_FILES)" \
+    FOLD_CLOCK_MUX=tools/clock_mux_standin.v EQUIV_TOP=$(TOP) EQUIV_SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+    EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_LIBS="$(EQUIV_LIBRARIES)" \
+    EQUIV_THREADS=$(EQUIV_THREADS) bash tools/fold.sh
