@@ -134,6 +134,15 @@ equiv: $(EQUIV_LAYOUT).odb
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
 
+# Release 1.3 against release 1.2, the stall flag made in metal: the RTL equals the patched RTL of 1.2's
+# release commit at every output and register, once the revision ties of both read alike
+FOLD_DIR := $(BUILD)/fold
+FOLD_RELEASE := ad99f8a
+FOLD_PATCH := eco/rtl.patch
+.PHONY: fold-equiv
+fold-equiv: $(SYNTH_DIR)/$(TOP).v
+	$(FOLD_RUN)
+
 # Floorplan and scan targets of the placed layout, or of the routed one that a metal change gives
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/2_2_scan_stitch.def
 check-floorplan: $(BUILD)/2_2_scan_stitch.odb
@@ -159,8 +168,11 @@ ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # Four-state run after reset
+# The bench expects the ID that the model beside the RTL folder gives.
 FOUR_STATE_RTL ?= rtl
 FOUR_STATE_BENCH ?= tb/cep_reset_tb.sv
+FOUR_STATE_MODEL ?= $(dir $(patsubst %/,%,$(FOUR_STATE_RTL)))model/cep_model.py
+FOUR_STATE_ID = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % runpy.run_path(sys.argv[1])["ID_VALUE"])' $(FOUR_STATE_MODEL))
 four-state:
 	$(FOUR_STATE_RUN)
 ci-flow: place check-floorplan equiv check-spares early
