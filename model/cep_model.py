@@ -24,7 +24,7 @@ NOW = 0x094
 
 # Block code and revision of the ID register
 BLOCK_CODE = 0x434550
-REVISION = 0x02
+REVISION = 0x04
 ID_VALUE = BLOCK_CODE << 8 | REVISION
 
 # Control and status bits
@@ -32,7 +32,7 @@ ENABLE = 1 << 0
 BIST_START = 1 << 1
 COUNTER_CLEAR = 1 << 2
 BUSY = 1 << 0
-CLEARING = 1 << 1
+STALLED = 1 << 1
 BIST_RUN = 1 << 2
 BIST_DONE = 1 << 3
 BIST_PASS = 1 << 4
@@ -185,6 +185,7 @@ class Engine:
         self.unwrapped_now = 0
         self.may_hold = False
         self.bist_done = False
+        self.stalled = False
         self.clear_rows()
 
     def clear_rows(self):
@@ -241,6 +242,7 @@ class Engine:
             self.enable = enable
             if value & COUNTER_CLEAR:
                 self.counters = Counters()
+                self.stalled = False
             if value & BIST_START:
                 self.run_bist()
             return OKAY
@@ -283,6 +285,8 @@ class Engine:
 
     def status(self, busy=False):
         value = BUSY if busy else 0
+        if self.stalled:
+            value |= STALLED
         if self.bist_done:
             value |= BIST_DONE | BIST_PASS
         if self.time_valid:
@@ -291,6 +295,15 @@ class Engine:
 
     def now_range(self):
         return (self.now + self.tick_low) & MASK32, (self.now + self.tick_high) & MASK32
+
+    def refuse(self):
+        """Note a beat that the port refused.
+
+        Only a refusal with matching enabled sets STALLED. A case that can't tell whether a beat
+        was refused sets stalled to None, and STATUS then reads as if the flag were clear.
+        """
+        if self.enable:
+            self.stalled = True
 
     def run_bist(self):
         self.clear_rows()

@@ -249,7 +249,31 @@ class RegisterTest(unittest.TestCase):
 
     def test_id(self):
         model = m.Engine()
-        self.assertEqual(model.read(m.ID), (0x43455002, 0x43455002, m.OKAY))
+        self.assertEqual(model.read(m.ID), (0x43455004, 0x43455004, m.OKAY))
+
+    def test_stalled_needs_enable(self):
+        model = m.Engine()
+        model.refuse()
+        self.assertEqual(model.read(m.STATUS)[0], 0)
+        model.write(m.CTRL, m.ENABLE)
+        model.refuse()
+        self.assertEqual(model.read(m.STATUS)[0], m.STALLED)
+
+    def test_stalled_clears(self):
+        model = engine()
+        model.refuse()
+        model.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+        self.assertEqual(model.read(m.STATUS)[0], 0)
+        model.refuse()
+        model.core_reset()
+        self.assertEqual(model.read(m.STATUS)[0], 0)
+
+    def test_stalled_kept_by_config_reset(self):
+        model = engine()
+        model.refuse()
+        model.config_reset()
+        self.assertEqual(model.read(m.STATUS)[0], m.STALLED)
+        self.assertEqual(model.read(m.CTRL)[0], 0)
 
     def test_unmapped(self):
         model = m.Engine()
