@@ -27,6 +27,27 @@ patch = "tests/faults/bench_phase_off.patch"
 fails = "bench"
 release = true
 
+# Input-stall flag set by a beat refused in the cycle of a counter clear
+[[fault]]
+name = "stalled_clear_loses"
+patch = "tests/faults/stalled_clear_loses.patch"
+fails = "bench"
+release = true
+
+# Input-stall flag cleared a core cycle after the counter clear pulse
+[[fault]]
+name = "stalled_clear_late"
+patch = "tests/faults/stalled_clear_late.patch"
+fails = "bench"
+release = true
+
+# Input-stall flag cleared by the core reset input instead of its register
+[[fault]]
+name = "stalled_reset_input"
+patch = "tests/faults/stalled_reset_input.patch"
+fails = "bench"
+release = true
+
 # Configuration write response without reset
 [[fault]]
 name = "four_state_bvalid"

@@ -9,7 +9,6 @@ module cep_reset_tb;
   localparam int CLEAR_LIMIT = 330;
   localparam int SETTLE_CYCLES = 64;
   localparam int AXI_TIMEOUT = 40;
-  localparam logic [31:0] BLOCK_ID = 32'h4345_5002;
 
   // Ports of cep_top
   logic clk;
@@ -80,6 +79,7 @@ module cep_reset_tb;
     .scan_out(scan_out)
   );
 
+  logic [31:0] expected_id;
   int cycle;
   int errors;
   bit checking;
@@ -169,6 +169,11 @@ module cep_reset_tb;
     errors = 0;
     checking = 0;
     ready_cycle = -1;
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      $display("FOUR-STATE FAIL: no +expected_id=HEX given");
+      $error("no expected identifier");
+      $finish;
+    end
 
     // Hold both resets and every other input at rest
     rst_n = 0;
@@ -216,7 +221,7 @@ module cep_reset_tb;
 
     // Read the block identifier
     axi_read(12'h000, value, response);
-    if (value !== BLOCK_ID || response !== 2'b00) fail($sformatf("ID reads %08h answered %b, expected %08h", value, response, BLOCK_ID));
+    if (value !== expected_id || response !== 2'b00) fail($sformatf("ID reads %08h answered %b, expected %08h", value, response, expected_id));
     else $display("ID reads %08h at cycle %0d", value, cycle);
     repeat (8) @(posedge clk);
 

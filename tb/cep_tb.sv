@@ -30,6 +30,7 @@ module cep_tb;
   localparam logic [7:0] OP_REPORT = 8'h10;
   localparam logic [7:0] OP_NOTE = 8'h11;
   localparam logic [7:0] OP_OVERLAP = 8'h12;
+  localparam logic [7:0] OP_PROBE = 8'h13;
   localparam logic [7:0] OP_HEADER = 8'hFE;
   localparam logic [7:0] OP_END = 8'hFF;
 
@@ -37,6 +38,15 @@ module cep_tb;
   localparam int FLAG_STRICT = 0;
   localparam int FLAG_WINDOW_FIRST = 1;
   localparam int FLAG_WINDOW_LAST = 2;
+  localparam int FLAG_ANCHORED = 3;
+
+  // Reset flags
+  localparam int FLAG_KEEP_OFFERING = 0;
+
+  // Anchor references
+  localparam int AFTER_WRITE = 0;
+  localparam int AFTER_CONFIG_RESET = 1;
+  localparam int AFTER_CORE_RELEASE = 2;
 
   // Expected-beat flags
   localparam int FLAG_OPTIONAL = 0;
@@ -114,6 +124,7 @@ module cep_tb;
 
   // Run settings
   string test_name;
+  string case_dir;
   real period;
   logic [319:0] commands [0:COMMAND_DEPTH-1];
   logic [159:0] expected [0:EXPECTED_DEPTH-1];
@@ -141,6 +152,17 @@ module cep_tb;
   bit flush_request;
   int accept_cycle [0:COMMAND_DEPTH-1];
   int accepted_count;
+
+  // Anchor of a probe or a held beat
+  bit anchor_armed;
+  bit anchor_probe;
+  int anchor_reference;
+  int anchor_offset;
+  int anchor_cycle;
+  bit probe_active;
+  logic [255:0] probe_beat;
+  int probes_refused;
+  int anchored_offered;
 
   // Window and latency figures
   int window_first_cycle;
@@ -270,7 +292,11 @@ module cep_tb;
   endtask
 
   // Drive events and match ready
+  // An offered event stays offered, unchanged, until it is accepted. A core reset withdraws it, as a
+  // source reset with the block would, unless the case keeps it offered.
   always @(posedge phase_stream) begin
+    int next;
+    bit anchored;
     if (flush_request) begin
       flush_request <= 0;
       offering = 0;
@@ -278,17 +304,52 @@ module cep_tb;
       last_accept_cycle = -1000000;
     end
     if (!offering && offered < released) begin
-      if (cycle >= last_accept_cycle + int'(commands[event_queue[offered]][311:288])) begin
-        offer_command = event_queue[offered];
+      next = event_queue[offered];
+      anchored = commands[next][256 + FLAG_ANCHORED];
+      if (anchored ? (anchor_cycle >= 0 && cycle >= anchor_cycle) : (cycle >= last_accept_cycle + int'(commands[next][311:288]))) begin
+        if (anchored) begin
+          if (cycle != anchor_cycle) fail($sformatf("held event %0d offered %0d cycles after its anchor", next, cycle - anchor_cycle));
+          anchor_armed = 0;
+          anchor_cycle = -1;
+          anchored_offered++;
+        end
+        offer_command = next;
         offered = offered + 1;
         offering = 1;
         offer_cycle = cycle;
         s_axis_evt_tdata <= commands[offer_command][255:0];
       end
     end
-    s_axis_evt_tvalid <= offering;
+
+    // Offer a probe for its one cycle alone
+    // The probe is the source's one break of the stream protocol. It serves only where a refusal must
+    // fall in one chosen cycle and in no other, at a counter clear during a BIST run and at the end of a
+    // core reset, because a held beat would be refused in the next cycle too. It is never an event.
+    probe_active = anchor_armed && anchor_probe && cycle == anchor_cycle;
+    if (probe_active) begin
+      if (offering) fail("probe beat meets an offered event");
+      s_axis_evt_tdata <= probe_beat;
+      anchor_armed = 0;
+      anchor_cycle = -1;
+    end
+    s_axis_evt_tvalid <= offering || probe_active;
     m_axis_match_tready <= ready_pattern[cycle % 16];
   end
+
+  // Arm the anchor of a probe or a held event
+  task automatic arm_anchor(input bit probe, input int reference, input int offset);
+    if (anchor_armed) fail("anchor armed while another waits");
+    anchor_armed = 1;
+    anchor_probe = probe;
+    anchor_reference = reference;
+    anchor_offset = offset;
+    anchor_cycle = -1;
+  endtask
+
+  // Place the anchor at its reference cycle
+  task automatic reference_seen(input int reference);
+    if (anchor_armed && anchor_cycle < 0 && anchor_reference == reference) anchor_cycle = cycle + anchor_offset;
+  endtask
 
   // Check one accepted match beat
   task automatic check_beat(input logic [127:0] beat);
@@ -344,8 +405,14 @@ module cep_tb;
     axi_control = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, 1'b0};
     core_reset_recent = rst_n !== 1'b1 || (cycle - core_reset_low_cycle) <= 4;
 
+    // Check that the probe beat is refused
+    if (probe_active) begin
+      if (s_axis_evt_tready !== 1'b0) fail($sformatf("probe beat met event ready %b, not a refusal", s_axis_evt_tready));
+      else probes_refused++;
+    end
+
     // Accept events
-    if (s_axis_evt_tvalid && s_axis_evt_tready === 1'b1) begin
+    if (s_axis_evt_tvalid && !probe_active && s_axis_evt_tready === 1'b1) begin
       accept_cycle[offer_command] = cycle;
       accepted_count++;
       if (commands[offer_command][256 + FLAG_STRICT]) begin
@@ -512,6 +579,7 @@ module cep_tb;
       end
     end
     write_accept_cycle = cycle;
+    reference_seen(AFTER_WRITE);
     s_axil_bready = 1;
     waited = 0;
     forever begin
@@ -785,6 +853,15 @@ module cep_tb;
     read_open = 0;
     write_open = 0;
     for (int i = 0; i < COMMAND_DEPTH; i++) accept_cycle[i] = -1;
+    anchor_armed = 0;
+    anchor_probe = 0;
+    anchor_reference = 0;
+    anchor_offset = 0;
+    anchor_cycle = -1;
+    probe_active = 0;
+    probe_beat = '0;
+    probes_refused = 0;
+    anchored_offered = 0;
 
     // Hold inputs at rest
     rst_n = 0;
@@ -808,11 +885,12 @@ module cep_tb;
 
     // Load the run
     if (!$value$plusargs("test=%s", test_name)) test_name = "full_load";
-    $display("Loading run %s", test_name);
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases/";
+    $display("Loading run %s from %s", test_name, case_dir);
     for (int i = 0; i < COMMAND_DEPTH; i++) commands[i] = '0;
     for (int i = 0; i < EXPECTED_DEPTH; i++) expected[i] = '0;
-    $readmemh({"tests/cases/", test_name, "_commands.hex"}, commands);
-    $readmemh({"tests/cases/", test_name, "_matches.hex"}, expected);
+    $readmemh({case_dir, test_name, "_commands.hex"}, commands);
+    $readmemh({case_dir, test_name, "_matches.hex"}, expected);
     if (commands[0][319:312] !== OP_HEADER) begin
       fail($sformatf("no command file for run %s", test_name));
       finish_run();
@@ -854,6 +932,7 @@ module cep_tb;
       case (op)
 
         OP_EVENT: begin
+          if (argument[FLAG_ANCHORED]) arm_anchor(0, int'(argument[9:8]), count);
           event_queue[released] = pc;
           released++;
         end
@@ -934,7 +1013,7 @@ module cep_tb;
         end
 
         OP_CORE_RESET: begin
-          flush_request = 1;
+          if (!argument[FLAG_KEEP_OFFERING]) flush_request = 1;
           while (cycle % 2 != 1) drive_point();
           rst_n = 0;
           core_reset_low_cycle = cycle;
@@ -944,14 +1023,15 @@ module cep_tb;
           core_reset_low_cycle = cycle;
           core_reset_release_cycle = cycle;
           clear_watch = 1;
+          reference_seen(AFTER_CORE_RELEASE);
         end
 
         OP_CONFIG_RESET: begin
-          flush_request = 1;
           cfg_drive_point();
           s_axil_aresetn = 0;
           config_reset_low = 1;
           config_reset_low_cycle = cycle;
+          reference_seen(AFTER_CONFIG_RESET);
           repeat (count) cfg_drive_point();
           s_axil_aresetn = 1;
           config_reset_low = 0;
@@ -970,6 +1050,12 @@ module cep_tb;
             waited++;
           end
           if (m_axis_match_tvalid !== 1'b1) fail("no match beat offered");
+        end
+
+        OP_PROBE: begin
+          if (argument != AFTER_WRITE && argument != AFTER_CORE_RELEASE) fail($sformatf("probe after reference %0d", argument));
+          arm_anchor(1, int'(argument), count);
+          probe_beat = data;
         end
 
         OP_STALL_FROM: begin
@@ -1016,6 +1102,10 @@ module cep_tb;
           if (!drained(expected_count)) fail($sformatf("match beat %0d of %0d not seen at the end", match_index, expected_count));
           repeat (64) drive_point();
           if (m_axis_match_tvalid !== 1'b0) fail("a match beat is still offered at the end");
+          if (anchor_armed) fail("an anchored beat was never offered");
+          if (probes_refused > 0 || anchored_offered > 0) begin
+            $display("%0d probe beats refused, %0d held beats offered at their anchors", probes_refused, anchored_offered);
+          end
           finish_run();
           break;
         end

@@ -32,6 +32,7 @@ OP_WAIT_READY = 0x0F
 OP_REPORT = 0x10
 OP_NOTE = 0x11
 OP_OVERLAP = 0x12
+OP_PROBE = 0x13
 OP_HEADER = 0xFE
 OP_END = 0xFF
 
@@ -39,6 +40,17 @@ OP_END = 0xFF
 STRICT = 1 << 0
 WINDOW_FIRST = 1 << 1
 WINDOW_LAST = 1 << 2
+ANCHORED = 1 << 3
+
+# Reset flags
+KEEP_OFFERING = 1 << 0
+
+# Anchor references, in bits 9 and 8 of an anchored event's argument
+AFTER_WRITE = 0
+AFTER_CONFIG_RESET = 1
+AFTER_CORE_RELEASE = 2
+ANCHOR_NAMES = {AFTER_WRITE: "write", AFTER_CONFIG_RESET: "configuration reset",
+                AFTER_CORE_RELEASE: "core reset release"}
 
 # Expected-beat flags
 OPTIONAL = 1 << 0
@@ -89,6 +101,10 @@ class Case:
         self.busy = False
         self.event_slack = 0
         self.longest_interval = 0
+        # Events released and not yet seen accepted, and whether the port surely refuses the next one
+        self.pending = False
+        self.refusing = False
+        self.ready_pattern = 0xFFFF
 
     # Plain commands
 
@@ -109,12 +125,15 @@ class Case:
     def sync(self, timeout=20000):
         timeout = max(timeout, self.longest_interval + 2000)
         self.longest_interval = 0
+        self.pending = False
+        self.refusing = False
         self.command(OP_SYNC, count=timeout, comment="wait for acceptance", cycles=50)
 
     def drain(self, timeout=20000):
         self.command(OP_DRAIN, count=timeout, argument=len(self.expected), comment="wait for match beats", cycles=100)
 
     def ready(self, pattern):
+        self.ready_pattern = pattern
         self.command(OP_READY, data=pattern, comment="match ready pattern %04x" % pattern)
 
     def mark(self, end):
@@ -132,31 +151,60 @@ class Case:
     def wait_clear(self):
         self.command(OP_WAIT_READY, count=250, argument=330, comment="wait for the clear sequence", cycles=330)
 
-    def core_reset(self, cycles=6):
+    def core_reset(self, cycles=6, keep_offering=False):
+        """Reset the core. The bench's source withdraws its beat, as a source reset with the block would, unless it is kept."""
         self.model.core_reset()
         self.busy = False
         self.event_slack = 0
-        self.command(OP_CORE_RESET, count=cycles, comment="core reset", cycles=cycles + 300)
+        # The clear sequence that follows refuses every beat
+        self.refusing = bool(self.model.enable)
+        if not keep_offering:
+            self.pending = False
+        elif self.pending:
+            self.model.refuse()
+        self.command(OP_CORE_RESET, count=cycles, argument=KEEP_OFFERING if keep_offering else 0,
+                     comment="core reset", cycles=cycles + 300)
 
     def config_reset(self, cycles=2):
+        """Reset the configuration. The source keeps offering its beats, which the port takes after the reset."""
         self.model.config_reset()
+        self.refusing = False
         self.command(OP_CONFIG_RESET, count=cycles, comment="configuration reset", cycles=2 * cycles + 10)
+
+    def probe(self, reference, offset):
+        """Offer one beat for one cycle alone, offset cycles after the next write's acceptance or core reset release.
+
+        Offset 0 after a release falls in the reset's last cycle.
+        """
+        assert reference in (AFTER_WRITE, AFTER_CORE_RELEASE)
+        assert offset >= (0 if reference == AFTER_CORE_RELEASE else 1)
+        self.command(OP_PROBE, count=offset, argument=reference, data=self.rng.getrandbits(256),
+                     comment="probe beat %d cycles after the next %s" % (offset, ANCHOR_NAMES[reference]))
 
     def end(self):
         self.command(OP_END, count=20000, comment="end", cycles=200)
 
     # Register access
 
-    def write(self, address, value, response=None, order=0, strobe=0xF, locked=False):
+    def write(self, address, value, response=None, order=0, strobe=0xF, locked=False, clear_wait=True):
         was_enabled = self.model.enable
         model_response = self.model.write(address, value, busy=self.busy or locked)
+        if address & 0xFFC == m.CTRL:
+            # A clear of the flag does not hold while beats may still be refused
+            if value & m.COUNTER_CLEAR and self.pending and was_enabled:
+                self.model.stalled = None
+            if value & m.BIST_START and self.model.enable:
+                self.refusing = True
         if response is None:
             response = model_response
         data = (value & m.MASK32) | (strobe << 32) | (response << 36) | (order << 38)
         self.command(OP_WRITE, argument=address, data=data, cycles=12,
                      comment="write %03x %08x" % (address, value & m.MASK32))
         if self.model.enable and not was_enabled:
-            self.wait_clear()
+            if clear_wait:
+                self.wait_clear()
+            else:
+                self.refusing = True
         return response
 
     def read(self, address, low=None, high=None, mask=m.MASK32, response=None, same_as_last=False):
@@ -166,6 +214,8 @@ class Case:
         response = model_response if response is None else response
         if address & 0xFFC == m.EVENT_COUNT:
             high = (high + self.event_slack) & m.MASK32
+        if address & 0xFFC == m.STATUS and self.model.stalled is None:
+            mask &= ~m.STALLED
         data = (low & mask) | ((high & mask) << 32) | (mask << 64) | (response << 96) | (int(same_as_last) << 98)
         self.command(OP_READ, argument=address, data=data, cycles=12, comment="read %03x" % address)
 
@@ -191,6 +241,7 @@ class Case:
                      comment=first % ((read_address, write_address) if read_first else (write_address, read_address)))
 
     def poll(self, address, value, mask, timeout_reads=400, stall_mask=0, cycles=100):
+        self.refusing = False
         data = value | (mask << 64) | (stall_mask << 96)
         self.command(OP_POLL, count=timeout_reads, argument=address, data=data, cycles=cycles,
                      comment="poll %03x for %08x" % (address, value))
@@ -233,11 +284,44 @@ class Case:
         return m.make_beat(key, ts, attr, type_, self.model.lanes(), filler)
 
     def event(self, key, ts, attr=0, type_=TYPE_A, interval=1, flags=0, gap=None, latency=False,
-              optional=False, beat=None):
+              optional=False, beat=None, refused=None):
+        """Release one event. Refused is True or False where the case knows whether the port refuses it."""
         if beat is None:
             beat = self.beat(key, ts, attr, type_)
+        # Events four cycles apart pass a port that no hold or stalled output slows
+        if refused is None:
+            if self.refusing:
+                refused = True
+            elif interval >= 4 and self.ready_pattern == 0xFFFF and not self.model.may_hold:
+                refused = False
+        if refused:
+            self.model.refuse()
+        elif refused is None and self.model.enable and not self.model.stalled:
+            self.model.stalled = None
+        self.pending = True
         index = self.command(OP_EVENT, count=interval, argument=flags, data=beat, cycles=max(interval, 3))
         self.longest_interval = max(self.longest_interval, interval)
+        return self.take((beat, index), gap, latency, optional)
+
+    def hold(self, key, ts, attr=0, type_=TYPE_A, anchor=None):
+        """Release one event that the port will refuse, and return it for take().
+
+        The source offers it until the port takes it. An anchor (reference, offset) starts the offer
+        offset cycles after the next write's acceptance, drive of s_axil_aresetn low or core reset release.
+        """
+        beat = self.beat(key, ts, attr, type_)
+        flags, count, comment = 0, 1, None
+        if anchor is not None:
+            reference, offset = anchor
+            flags, count = ANCHORED | (reference << 8), offset
+            comment = "held beat %d cycles after the next %s" % (offset, ANCHOR_NAMES[reference])
+        self.pending = True
+        index = self.command(OP_EVENT, count=count, argument=flags, data=beat, comment=comment, cycles=3)
+        return beat, index
+
+    def take(self, held, gap=None, latency=False, optional=False):
+        """Give an event to the model at the point where the port accepts it, and return its matches."""
+        beat, index = held
         matches = self.model.event(beat, gap)
         for number, match in enumerate(matches):
             entry_flags = (GROUP_FIRST if number == 0 else 0) | (LATENCY if latency else 0)
@@ -1363,8 +1447,173 @@ def registers():
     case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
     case.read(m.CTRL)
     case.check_counters()
+
+    stall_flag(case)
     case.end()
     return case
+
+
+# Core cycles from a bench reference to the refusals that the flag's tests place. A write's counter
+# clear pulse comes CLEAR_OFFSET cycles after the bench sees the write taken. The bench drives
+# s_axil_aresetn low two cycles before the configuration edge that samples it, so event ready is low
+# from offset 3 on and the core still sees CTRL.ENABLE at offsets 3 and 4.
+CLEAR_OFFSET = 3
+RESET_ENABLED_OFFSETS = (3, 4)
+RESET_DISABLED_OFFSET = 5
+
+
+def stall_traffic(case, keys, ts, count):
+    """Send one event and wait for it, then more at a pace that the port never refuses, and wait for them."""
+    case.event(keys[0], ts, 1, TYPE_NONE, refused=False)
+    case.sync()
+    for number in range(count):
+        case.event(keys[number % len(keys)], ts, 1, TYPE_NONE, interval=4, refused=False)
+    case.sync()
+
+
+def stall_flag(case):
+    """Set, keep and clear STATUS.STALLED from the ports, each read of the flag exact."""
+    keys = [group[0] for group in keys_by_bucket(case.rng, 0xFFFFFFFF, 8, 1)]
+    status_mask = m.BIST_RUN | m.BIST_DONE | m.STALLED | m.BUSY
+    ts = 0x00600000
+    case.ready(0xFFFF)
+
+    case.note("Stall: flowing traffic")
+    case.configure(length=2, window=1000, fields=(0, 2, 8, 20))
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.read(m.STATUS)
+    for number in range(24):
+        ts += 1
+        case.event(keys[number % 4], ts, 1, (TYPE_A, TYPE_B)[number // 4 % 2], interval=4, refused=False)
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+    # Each B makes two matches, which back up through egress and the queues until the port refuses
+    case.note("Stall: output backpressure")
+    case.ready(0x0000)
+    types = [TYPE_A, TYPE_A] + [TYPE_B] * (2 * QUEUE_ENTRIES + 16)
+    for number, type_ in enumerate(types):
+        ts += 1
+        case.event(keys[0], ts, 1, type_, interval=4, refused=True if number == len(types) - 1 else None)
+    case.wait(4 * len(types) + 200)
+    case.busy = True
+    case.read(m.STATUS)
+    case.ready(0xFFFF)
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+    # The probe of the forced pass waits at a node, and the events behind it fill the queues
+    case.note("Stall: purge hold")
+    case.configure(length=2, window=0x50000000, fields=(0, 2, 8, 20))
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.read(m.STATUS)
+    old, near = keys[0], keys[1]
+    matches, far = force_pass(case, old, near, 0x20000000)
+    assert len(matches) == 1
+    for number in range(QUEUE_ENTRIES + 16):
+        case.event(keys[2 + number % 6], (far + 1) & m.MASK32, 1, TYPE_NONE, interval=4,
+                   refused=True if number == QUEUE_ENTRIES + 15 else None)
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+    # The beat waits through the sequence and is then counted
+    case.note("Stall: clear sequence")
+    case.write(m.CTRL, 0)
+    case.wait_idle()
+    case.write(m.CTRL, m.COUNTER_CLEAR)
+    case.read(m.STATUS)
+    case.write(m.CTRL, m.ENABLE, clear_wait=False)
+    ts = 0x00700000
+    held = case.hold(keys[2], ts, 1, TYPE_A)
+    case.model.refuse()
+    case.take(held)
+    case.sync()
+    case.check_counters()
+
+    # The BIST holds the beat, which is discarded after it
+    case.note("Stall: refused while disabled")
+    case.write(m.CTRL, 0)
+    case.wait_idle()
+    case.write(m.CTRL, m.COUNTER_CLEAR)
+    case.write(m.CTRL, m.BIST_START)
+    held = case.hold(keys[3], ts, 1, TYPE_A)
+    case.wait(100)
+    case.read(m.STATUS, low=m.BIST_RUN, high=m.BIST_RUN, mask=status_mask)
+    case.poll(m.STATUS, m.BIST_DONE, m.BIST_DONE, timeout_reads=1500, cycles=4000)
+    assert not case.take(held)
+    case.sync()
+    case.check_counters()
+
+    # Each probe is refused once, in the clear pulse's cycle or in the next, while the BIST holds the port
+    case.note("Stall: refusal meets a clear")
+    case.write(m.CTRL, m.ENABLE)
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.write(m.CTRL, m.ENABLE | m.BIST_START)
+    case.probe(AFTER_WRITE, CLEAR_OFFSET)
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.read(m.STATUS, low=m.BIST_RUN, high=m.BIST_RUN, mask=status_mask)
+    case.probe(AFTER_WRITE, CLEAR_OFFSET + 1)
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.model.refuse()
+    case.read(m.STATUS, low=m.BIST_RUN | m.STALLED, high=m.BIST_RUN | m.STALLED, mask=status_mask)
+    case.poll(m.STATUS, m.BIST_DONE, m.BIST_DONE, timeout_reads=1500, cycles=4000)
+    case.check_counters()
+
+    case.note("Stall: core reset clears it")
+    stall_traffic(case, keys, ts, 4)
+    case.core_reset()
+    case.check_counters()
+
+    # A beat refused in the reset's last cycle meets the clear, and one in the next cycle sets the flag
+    for offset in (0, 1):
+        case.note("Stall: probe %d after core reset" % offset)
+        case.probe(AFTER_CORE_RELEASE, offset)
+        case.core_reset()
+        if offset:
+            case.model.refuse()
+        case.check_counters()
+
+    # The beats wait through the BIST, the reset and the clear sequence after it, and then match
+    case.note("Stall: beats held over a reset")
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.read(m.STATUS)
+    case.write(m.CTRL, m.ENABLE | m.BIST_START)
+    ts = 0x00800000
+    held = [case.hold(keys[4], ts, 1, TYPE_A), case.hold(keys[4], ts + 1, 1, TYPE_B)]
+    case.wait(20)
+    case.model.refuse()
+    case.read(m.STATUS, low=m.BIST_RUN | m.STALLED, high=m.BIST_RUN | m.STALLED, mask=status_mask)
+    case.core_reset(keep_offering=True)
+    assert not case.take(held[0]) and len(case.take(held[1])) == 1
+    case.sync()
+    case.drain()
+    case.check_counters()
+
+    case.note("Stall: config reset keeps it")
+    case.config_reset()
+    case.check_counters()
+    case.write(m.CTRL, m.COUNTER_CLEAR)
+    case.read(m.STATUS)
+
+    # The beat first offered at each offset is taken after the reset, with matching disabled
+    for offset in (RESET_DISABLED_OFFSET,) + RESET_ENABLED_OFFSETS:
+        case.note("Stall: beat %d into config reset" % offset)
+        case.configure(length=2, window=1000, fields=(0, 2, 8, 20))
+        case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+        stall_traffic(case, keys, ts, 4)
+        held = case.hold(keys[5], ts, 1, TYPE_A, anchor=(AFTER_CONFIG_RESET, offset))
+
+        # Record the refusal before the reset disables matching in the model
+        if offset in RESET_ENABLED_OFFSETS:
+            case.model.refuse()
+        case.config_reset()
+        assert not case.take(held)
+        case.sync()
+        case.check_counters()
+        case.write(m.CTRL, m.COUNTER_CLEAR)
 
 
 def patterns():
