@@ -7,7 +7,14 @@ out=${FOUR_STATE_DIR:-build/four_state}
 rtl=${FOUR_STATE_RTL:-rtl}
 bench=${FOUR_STATE_BENCH:-tb/cep_reset_tb.sv}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+expected_id=${FOUR_STATE_ID:-}
 mkdir -p "$out"
+
+# Take the expected ID from make, which reads it from the model
+if [[ ! "$expected_id" =~ ^[0-9a-f]{8}$ ]]; then
+    echo "four-state: FAIL, no expected ID from ${FOUR_STATE_MODEL:-the model} (got '$expected_id')"
+    exit 1
+fi
 
 # Take the clock gate from the kit's cell models, renamed to the flavour that the RTL instantiates,
 # and the revision ties as they stand
@@ -26,12 +33,12 @@ sources=()
 for file in $(python3 scripts/design_files.py files); do
     sources+=("$rtl/${file#rtl/}")
 done
-echo "four-state: simulating ${#sources[@]} files from $rtl with $bench"
+echo "four-state: simulating ${#sources[@]} files from $rtl with $bench, expecting ID $expected_id"
 
 # Run from unknown registers and memories, without timing checks
 status=0
 poppy sim -nospecify --timescale 1ns/1ps +incdir+"$rtl" --top cep_reset_tb \
-    -v "$out/seq_cells.v" -v "$ties" tb/fakeram_256x64_model.v "${sources[@]}" "$bench" \
+    -v "$out/seq_cells.v" -v "$ties" tb/fakeram_256x64_model.v "${sources[@]}" "$bench" +expected_id="$expected_id" \
     > "$out/four_state.log" 2>&1 || status=$?
 grep -E "^(Applying|Resets|Event ready|ID reads|Checked|ERROR)" "$out/four_state.log" || true
 
