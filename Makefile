@@ -17,7 +17,7 @@ DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc $(DESIGN))
 
 include tools/tools.mk
 
-.PHONY: all synth place route final image clock-report eco-corners equiv check-floorplan early bumps ci ci-bench ci-flow ci-eco four-state signoff clean-flow views ir-maps FORCE
+.PHONY: all synth place route final image clock-report eco-corners equiv check-floorplan early bumps ci ci-bench ci-flow ci-metal four-state signoff clean-flow views ir-maps FORCE
 all: final image
 
 # Rewrite a hash file only when the content of its input files or its command changes
@@ -160,7 +160,7 @@ bumps: $(BUILD)/1_5_power_grid.odb
 	cp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # Flow checks for continuous integration
-ci: ci-bench ci-flow ci-eco
+ci: ci-bench ci-flow ci-metal
 
 # Bench, mutants and coverage of the sign-off command on the sources
 ci-bench:
@@ -175,31 +175,30 @@ FOUR_STATE_MODEL ?= $(dir $(patsubst %/,%,$(FOUR_STATE_RTL)))model/cep_model.py
 FOUR_STATE_ID = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % runpy.run_path(sys.argv[1])["ID_VALUE"])' $(FOUR_STATE_MODEL))
 four-state:
 	$(FOUR_STATE_RUN)
-ci-flow: place check-floorplan equiv check-spares early
+ci-flow: place check-floorplan equiv fold-equiv check-spares early
 	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
-# Release 1.2 on the routed 1.1 layout: the bench, mutants and coverage of the patched sources, the
-# metal-only stage, the equivalence proof and the spare and floorplan checks of the changed layout
-# The change's whole sign-off, its netlist runs, views and IR maps are left to make signoff.
-ci-eco: ci-flow eco-sources
-	signoff run signoff/$(TOP)_1_2.toml --only design,bench,mutants,coverage --out $(ECO_DIR)/signoff-ci
-	$(MAKE) --no-print-directory eco-metal eco-equiv eco-check-spares eco-check-floorplan
+# The metal-only stage's trial on the routed layout, and the trial's identifier read from its netlist
+# Its sign-off with the frozen check is left to make signoff.
+ci-metal: ci-flow
+	$(MAKE) --no-print-directory metal-eco METAL_EDITS=$(METAL_TRIAL_EDITS)
+	$(MAKE) --no-print-directory metal-sim METAL_EDITS=$(METAL_TRIAL_EDITS) METAL_SIM_ID=$(METAL_TRIAL_ID)
 
-# Whole sign-off from the sources: the 1.1 layout to GDS, then the 1.2 change on it, each signed off by
-# the sign-off command and the own checks. Each part runs to its end, so that the summary lists every
-# miss; make signoff SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv. The worst
+# Whole sign-off from the sources: the layout to GDS, the sign-off command and every own check, then the
+# metal-only stage's trial on the result. Each part runs to its end, so that the summary lists every
+# miss; make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The worst
 # paths are timed on the sign-off's parasitics.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power check-enables check-bist check-spares \
-    equiv worst-paths views ir-maps
+    equiv fold-equiv netlist-bench worst-paths views ir-maps metal-trial
 signoff: final image
 	@mkdir -p build/signoff
 	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
 	@echo "signoff: whole run, log build/signoff/$(TOP).log"
 	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff/$(TOP).log 2>&1; \
-	    echo "sign-off command, release 1.1: exit $$?, $$(tail -1 build/signoff/$(TOP).log)" >> $(SIGNOFF_SUMMARY)
+	    echo "sign-off command: exit $$?, $$(tail -1 build/signoff/$(TOP).log)" >> $(SIGNOFF_SUMMARY)
 	@for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check, log build/signoff/$$check.log"; \
 	    if $(MAKE) --no-print-directory $$check REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics > build/signoff/$$check.log 2>&1; then \
@@ -208,9 +207,8 @@ signoff: final image
 	        echo "$$check: FAIL, see build/signoff/$$check.log" >> $(SIGNOFF_SUMMARY); \
 	    fi; \
 	done
-	@$(MAKE) --no-print-directory eco-signoff
 	@cat $(SIGNOFF_SUMMARY)
-	@test "$$(grep -c "^sign-off command.*SIGNOFF PASS" $(SIGNOFF_SUMMARY))" -eq 2 && ! grep -q FAIL $(SIGNOFF_SUMMARY)
+	@grep -q "^sign-off command: exit 0, SIGNOFF PASS" $(SIGNOFF_SUMMARY) && ! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -221,4 +219,3 @@ include scripts/checks.mk
 include flow/views.mk
 include scripts/reports.mk
 include flow/metal.mk
-include eco/eco.mk

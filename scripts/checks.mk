@@ -44,6 +44,22 @@ $(CHECK_VERILATOR_BENCH): $(CHECK_CELLS) $(CHECK_LAYOUT).v $(CHECK_BENCH)
 	$(call CHECK_VERILATE,cep_activity_tb,$(CHECK_OUT)/verilator,$(CHECK_NETLIST_SOURCES)) \
 	    > $(CHECK_OUT)/verilator.log 2>&1 || (tail -20 $(CHECK_OUT)/verilator.log; exit 1)
 
+# Runs of the main bench on the netlist in the simulator, registers from zero
+# The registers run reads every register and checks the counters after each stall case.
+NETLIST_BENCH_TESTS := registers
+NETLIST_BENCH_RUN = $(call CHECK_SIM_ZERO,cep_tb,-DNETLIST $(CHECK_CELLS) $(CHECK_LAYOUT).v tb/fakeram_256x64_model.v tb/cep_tb.sv)
+.PHONY: netlist-bench
+netlist-bench: $(CHECK_CELLS)
+	@mkdir -p $(CHECK_OUT)/netlist_bench
+	@for test in $(NETLIST_BENCH_TESTS); do \
+	    log=$(CHECK_OUT)/netlist_bench/$$test.log; \
+	    echo "netlist bench: $$test on $(CHECK_LAYOUT).v, log $$log"; \
+	    $(NETLIST_BENCH_RUN) +test=$$test > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	        grep -m5 "ERROR\|FAIL\|Error" $$log; echo "netlist bench: FAIL, $$test"; exit 1; fi; \
+	done
+	@echo "netlist bench: PASS, $(NETLIST_BENCH_TESTS)"
+
 # March test on the netlist
 check-bist: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS)
 	$(PYTHON) scripts/check_bist.py --netlist $(CHECK_LAYOUT).v --out $(CHECK_OUT)/bist \
