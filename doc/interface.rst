@@ -384,7 +384,7 @@ They are cleared by a core reset and by writing COUNTER_CLEAR.
 
 ID.REVISION is held by tie cells, and a metal-only fix changes it by rewiring them.
 Software tells such a fix from the base release of the same layers by these bits.
-Each later metal-only fix takes a new value.
+Each release takes the next revision value, whether it is made in all layers or in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +400,9 @@ Each later metal-only fix takes a new value.
      - Reads 0
    * - 1.2, metal-only fix of 1.1
      - 0x4345_5003
+     - STALLED
+   * - 1.3, all layers
+     - 0x4345_5004
      - STALLED
 
 Read ID.REVISION before you rely on STATUS.STALLED, because earlier releases read the bit as 0 whatever the port did.
