@@ -40,6 +40,16 @@ def main():
     if leak_count != 1:
         sys.exit(f"sram liberty: expected 1 leakage figure, found {leak_count}")
 
+    # Mark the bank as a macro
+    # The kit's view has no is_macro_cell. Without it the router's timer takes the banks' clock pins for
+    # registers of the tree, so the mean arrival behind the port budgets counts twelve sinks that the
+    # sign-off leaves out, and the reference register moves.
+    if "is_macro_cell" in text:
+        sys.exit("sram liberty: the source already has is_macro_cell")
+    text, macro_count = re.subn(r"(?m)^(\s*)(cell\s*\(\s*\w+\s*\)\s*\{\n)", r"\1\2\1    is_macro_cell : true;\n", text)
+    if macro_count != 1:
+        sys.exit(f"sram liberty: expected 1 cell, found {macro_count}")
+
     with open(args.target, "w") as handle:
         handle.write(text)
     print(f"sram liberty: {count} signal tables cleared, written to {args.target}")
