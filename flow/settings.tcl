@@ -85,7 +85,9 @@ set scan_chain_count 8
 # Clusters stand on a grid of 368 sites by 80 rows whose columns meet the centres of the channels in
 # and between the bank groups. A point on a bank or its keep-out gets no cluster. Each cluster holds
 # the mix below, every input tied low by its own tie cell, and the limit bounds the distance from any
-# logic cell to the nearest spare of each type.
+# logic cell to the nearest spare of each type. Each unit with registers on the free-running core
+# clock needs a spare flop on that clock within the smaller pitch, so the spare flop nearest such a
+# unit takes that clock instead of the nearest flop's.
 set spare_origin {9.008 12.960}
 set spare_pitch {19.872 21.600}
 set spare_mix {inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R buf0 BUFx2_ASAP7_75t_R nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R nor2_1 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R ao32 AO32x1_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R sdf SDFHx1_ASAP7_75t_R icg ICGx1_ASAP7_75t_L}

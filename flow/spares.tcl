@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set box [$inst getBBox]
         lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-            [[$inst findITerm CLK] getNet]]
+            [[$inst findITerm CLK] getNet] [$inst getName]]
     }
 }
 proc nearest_clock {x y} {
@@ -190,6 +190,80 @@ foreach point $points {
 }
 puts [format "spares: %d clusters of %d cells, %.1f um2" $cluster [expr {[llength $spare_mix] / 2 + 1}] \
     [expr {double($spare_area) / $units / $units}]]
+
+# Tell whether a clock net runs every cycle, that is whether no clock gate drives it
+# Buffers and inverters between are passed, so the test holds behind a tree too.
+proc runs_every_cycle {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 1
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
+# Move a spare flop onto the free-running clock beside each unit that runs on it
+# A unit is the first level of a register's name, and the registers at the top level (the clock and
+# reset logic) form one more. The spare flop nearest any of the unit's free-running registers takes
+# that register's clock, so that a metal fix can add a register there which runs every cycle without
+# moving a clock pin between leaves.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_c*_sdf [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend spare_flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+}
+set free_nets [dict create]
+set units_found [dict create]
+foreach flop $flops {
+    lassign $flop flop_x flop_y net name
+    if {![dict exists $free_nets $net]} {
+        dict set free_nets $net [runs_every_cycle $net]
+    }
+    if {![dict get $free_nets $net]} {
+        continue
+    }
+    set unit [expr {[string first . $name] < 0 ? "top" : [lindex [split $name .] 0]}]
+    foreach spare $spare_flops {
+        lassign $spare x y inst
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {![dict exists $units_found $unit] || $distance < [lindex [dict get $units_found $unit] 0]} {
+            dict set units_found $unit [list $distance $inst $net $name]
+        }
+    }
+}
+if {![dict size $units_found]} {
+    error "spares: no register runs on a free-running clock"
+}
+dict for {unit found} $units_found {
+    lassign $found distance inst net name
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "spares: unit %s, %s takes the free-running clock %s of %s, %.1f um away" \
+        $unit [$inst getName] [$net getName] $name [expr {double($distance) / $units}]]
+}
 
 # Fix each revision tie with its partner beside it
 # The wired tie and its net are dont_touch, so that no repair splits or moves the constant. The

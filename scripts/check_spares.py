@@ -12,6 +12,8 @@ import numpy
 from check_floorplan import Check, load_used_spares, read_def, read_settings
 
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+GATES = re.compile(r"^ICG")
+FLOPS = re.compile(r"^(SDF|DFF)")
 
 
 def read_lef_cells(paths):
@@ -155,6 +157,85 @@ def check_view(check, view, pins_by_inst, masters, cells, clusters, tie_kind, us
     print(f"  {len(check.failures) - faults} findings")
 
 
+def runs_every_cycle(net, drivers, pins_by_inst, masters, cells):
+    """Whether a clock net has no clock gate above it, passing the buffers and inverters of the tree."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            return True
+        master = masters.get(driver)
+        if GATES.match(master or ""):
+            return False
+        inputs = [pin for pin, direction in cells.get(master, {}).get("pins", {}).items() if direction == "INPUT"]
+        if len(inputs) != 1:
+            return True
+        net = pins_by_inst.get(driver, {}).get(inputs[0])
+    return False
+
+
+def check_free_running(check, view, pins_by_inst, masters, cells, components, reach, used):
+    """A spare flop on a free-running clock within reach of each unit with registers on such a clock.
+
+    A unit is the first level of a register's name, and registers at the top level form one more.
+    A change only reports what it leaves, as for the spare types.
+    """
+    print(f"check: spare flops on a free-running clock beside each unit, in the {view}")
+    faults = len(check.failures)
+    drivers = {}
+    for inst, pins in pins_by_inst.items():
+        for pin, net in pins.items():
+            if cells.get(masters.get(inst), {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net] = inst
+
+    def centre(name):
+        master, location = components.get(name, (None, None))
+        if location is None or master not in cells:
+            return None
+        width, height = cells[master]["size"]
+        return location[0] + width / 2, location[1] + height / 2
+
+    free = {}
+    units = {}
+    for name, master in masters.items():
+        if not FLOPS.match(master or ""):
+            continue
+        net = pins_by_inst.get(name, {}).get("CLK")
+        if net is None or not runs_every_cycle(net, drivers, pins_by_inst, masters, cells):
+            continue
+        place = centre(name)
+        if place is None:
+            continue
+        if name.startswith("spare_"):
+            if name not in used:
+                free[name] = (place, net)
+        else:
+            unit = name.split(".", 1)[0] if "." in name else "top level"
+            units.setdefault(unit, []).append((name, place))
+    if not check.expect(units, f"{view}: no register runs on a free-running clock"):
+        return
+    print(f"  {len(free)} free spare flops on a free-running clock: {' '.join(sorted(free))}")
+    for unit, registers in sorted(units.items()):
+        best = None
+        for register, (x, y) in registers:
+            for spare, ((spare_x, spare_y), net) in free.items():
+                distance = abs(spare_x - x) + abs(spare_y - y)
+                if best is None or distance < best[0]:
+                    best = (distance, spare, net, register, spare_x - x, spare_y - y)
+        if best is None:
+            check.expect(bool(used), f"{view}: unit {unit} has no spare flop on a free-running clock")
+            continue
+        distance, spare, net, register, offset_x, offset_y = best
+        beyond = "" if distance <= reach else f", beyond {reach:.3f} um"
+        print(f"  {unit}: {len(registers)} registers, nearest {spare} on {net}, {distance:.1f} um "
+              f"({offset_x:+.1f}, {offset_y:+.1f}) from {register}{beyond}")
+        if not used:
+            check.expect(distance <= reach, f"{view}: the nearest spare flop on a free-running clock lies "
+                                            f"{distance:.1f} um from unit {unit}, beyond the cluster spacing of {reach:.3f} um")
+    print(f"  {len(check.failures) - faults} findings")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
@@ -266,6 +347,13 @@ def main():
     netlist_pins = {name: pins for name, (master, pins) in netlist.items()}
     netlist_masters = {name: master for name, (master, pins) in netlist.items()}
     check_view(check, "netlist", netlist_pins, netlist_masters, cells, clusters, tie_kind, used)
+
+    # Find a free-running spare flop beside each unit on the free-running clock, in both views
+    # The reach is the smaller pitch of the grid, the spacing of neighbouring clusters in a row.
+    reach = min(pitch_x, pitch_y)
+    print(f"check: free-running spare flops, at most {reach:.3f} um from each unit on the free-running clock")
+    check_free_running(check, "DEF", def_pins, def_masters, cells, components, reach, used)
+    check_free_running(check, "netlist", netlist_pins, netlist_masters, cells, components, reach, used)
 
     # List the used spares with the nets they drive, and a flop's register and clock
     if used:
