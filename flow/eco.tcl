@@ -54,6 +54,41 @@ if {$setup_worst < $eco_setup_margin} {
 if {$hold_worst < $eco_hold_margin} {
     repair_hold $eco_hold_margin -hold_missed_only
 }
+
+# Upsize the x1 drivers of the scan-enable tree
+# scan_en is a constant in both modes, so no timer here reads the slew of its tree, while the
+# sign-off judges every net. On the first 1.3 layout an INVx1 of the tree drove 11 loads at 322 ps
+# at SS, over the 320 ps limit.
+set db [ord::get_db]
+set tree_nets [list [$block findNet scan_en]]
+set seen [dict create]
+set upsized 0
+while {[llength $tree_nets]} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || ![regexp {^(INV|BUF)x} $master_name]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend tree_nets [$output getNet]
+            }
+        }
+        if {[regexp {^(INV|BUF)x1_(.*)$} $master_name -> kind flavor]} {
+            set stronger [$db findMaster ${kind}x2_$flavor]
+            if {$stronger eq "NULL"} {
+                error "eco: no ${kind}x2_$flavor to replace $master_name"
+            }
+            $inst swapMaster $stronger
+            incr upsized
+        }
+    }
+}
+puts "eco: [dict size $seen] buffers and inverters in the scan-enable tree, $upsized x1 drivers upsized"
 global_connect
 
 # Sort the cells that repair added, resized, moved or wired anew
