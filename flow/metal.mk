@@ -101,10 +101,13 @@ metal-sim: $(CHECK_CELLS)
 	    test $$status -eq 0 && grep -q "^REVISION PASS" $(METAL_SIM_LOG)
 
 # Trial on the revision: bit 0 flipped, signed off, its spares and pairs checked, and read back
-# The unchanged netlist must fail against the new identifier, or the read proves nothing.
+# The unchanged netlist must fail against the new identifier, or the read proves nothing. The
+# identifier is the model's with bit 0 flipped, so it follows each release's revision.
 METAL_TRIAL_EDITS := flow/metal/revision_bit0.edits
-METAL_TRIAL_ID := 43455003
+METAL_TRIAL_ID = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % (runpy.run_path(sys.argv[1])["ID_VALUE"] ^ 1))' model/cep_model.py)
 metal-trial:
+	@test -n "$(METAL_TRIAL_ID)" || { echo "metal trial: FAIL, no identifier from model/cep_model.py"; exit 1; }
+	@echo "metal trial: $(METAL_TRIAL_EDITS) on $(METAL_START), expected identifier $(METAL_TRIAL_ID)"
 	$(MAKE) --no-print-directory metal-signoff METAL_EDITS=$(METAL_TRIAL_EDITS) METAL_START=$(METAL_START)
 	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(METAL_DIR)/$(basename $(notdir $(METAL_TRIAL_EDITS)))/5_2_final
 	$(MAKE) --no-print-directory metal-sim METAL_EDITS=$(METAL_TRIAL_EDITS) METAL_SIM_ID=$(METAL_TRIAL_ID)
