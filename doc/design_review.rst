@@ -6,6 +6,7 @@ Each row gives a failing case that they showed, its severity, the fix that the p
 Rows S1 to S5 come from a second reading of the plan, made after the RTL was started, and row F1 from a probe of the frozen RTL.
 Rows E1 to E5 are findings on the plan of release 1.1, which adds spare cells, a revision field that metal can change and a metal-only change stage.
 Rows G1 to G5 are findings on the plan of release 1.2, the input-stall flag made in metal on the 1.1 layout.
+Rows H1 to H4 are findings on the plan of release 1.3, which folds that flag into the RTL, the model and the testbench on a new base layout.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,23 @@ Rows G1 to G5 are findings on the plan of release 1.2, the input-stall flag made
      - serious
      - The edit list stitches the flag between ``enable_seen`` and ``engine_busy`` on its leaf, with SE on their scan-enable net. The equivalence script, the scan check, the spare check and the floorplan check read ``eco/stalled.spares`` and treat the listed spares as logic, and every other spare stays out.
      - The scan shift through all eight chains on the changed netlist (chain 4 with 1,886 flops) in runs r17 and r18, and the release fault ``stalled_off_chain`` in run r18
+   * - H1
+     - The four-state bench checks ID against a constant (0x4345_5002 in 1.1, patched to 0x4345_5003 in 1.2). Once the testbench is locked, the next layout revision reads another ID, the four-state run fails, and the bench can't be changed.
+     - serious
+     - No testbench names a revision. The main bench reads the expected ID from the case data, which the generator takes from the model, and the four-state bench takes it from ``+expected_id``, which make reads from the model beside the RTL folder. A bench without the plusarg fails.
+     - ``make four-state`` run once with the revision ties and the model's constant moved to 0x5A and ``tb/`` untouched: it read ``4345505a`` and passed
+   * - H2
+     - A source that holds every beat can't place a refusal in one cycle alone: around a counter clear in a BIST run, and at the end of a core reset, the port stays closed for hundreds of cycles, so the held beat is refused again and sets STALLED whatever the clear did. Ported as written, the 1.2 tests fail on correct RTL; dropped, three flag faults caught in 1.2 pass.
+     - serious
+     - The bench keeps a one-cycle probe in those cycles only, as its one stated exception to AXI4-Stream, and holds beats everywhere else.
+     - Release faults ``stalled_clear_loses``, ``stalled_clear_late`` and ``stalled_reset_input`` of the sign-off configuration, each failing the ``registers`` run (runs r20 and r21)
+   * - H3
+     - After 1.3 the locked testbench is 1.3's, so a rebuild of 1.0, 1.1 or 1.2 from its release commit meets a lock whose bench differs, its lock check fails and its ``make signoff`` gives no SIGNOFF PASS.
+     - serious
+     - A rebuild of an older release is compared with the limits of its own time, from a clone outside the project folder, where the lock check does not apply, and the README says so.
+     - Run r19: release 1.2 rebuilt from its release commit in such a clone
+   * - H4
+     - With held beats, a probe is eventually accepted after the BIST, the clear sequence or a configuration reset. With matching enabled the acceptance changes EVENT_COUNT, ``now`` and perhaps a match, which the 1.2 generator gives the model only in one case, so the counters read one event more than the model predicts.
+     - serious
+     - A held beat is an event of the case, which the model takes where the port accepts it. Only the one-cycle probe of H2 is never an event.
+     - The ``registers`` run on the RTL (sign-off ``bench``) and on the routed netlist (``make netlist-bench``), with the counters checked after every stall case, in runs r20 and r21
