@@ -160,6 +160,7 @@ bumps: $(BUILD)/1_5_power_grid.odb
 	cp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # Flow checks for continuous integration
+# The fold-in proof takes 1.2's sources from git history, which a checkout may lack, so make signoff runs it.
 ci: ci-bench ci-flow ci-metal
 
 # Bench, mutants and coverage of the sign-off command on the sources
@@ -175,7 +176,7 @@ FOUR_STATE_MODEL ?= $(dir $(patsubst %/,%,$(FOUR_STATE_RTL)))model/cep_model.py
 FOUR_STATE_ID = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % runpy.run_path(sys.argv[1])["ID_VALUE"])' $(FOUR_STATE_MODEL))
 four-state:
 	$(FOUR_STATE_RUN)
-ci-flow: place check-floorplan equiv fold-equiv check-spares early
+ci-flow: place check-floorplan equiv check-spares early
 	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # The metal-only stage's trial on the routed layout, and the trial's identifier read from its netlist
