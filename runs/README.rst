@@ -218,3 +218,25 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,383 (both)
      - 61,993
      - ``r18_release_1_2.rst``
+   * - r19
+     - d9acaf6 and the 1.2 patch (commit b0b3a71)
+     - rebuild of 1.1 and 1.2 from a clone outside the project folder, against the limits of that commit, SIGNOFF PASS for both
+     - +77.7 (both)
+     - 0
+     - +4.4 (1.1), +3.9 (1.2)
+     - 0
+     - 0
+     - 10,383 (both)
+     - 61,993
+     - ``r19_release_1_2_rebuild.rst``
+   * - r20
+     - 7e88cf6
+     - sign-off of release 1.3, recorded, SIGNOFF PASS
+     - +82.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 10,325
+     - 61,575
+     - ``r20_release_1_3_record.rst``
