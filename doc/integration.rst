@@ -592,14 +592,14 @@ Every spare input is on its cluster's tie net ``spare_cNN_low``, so a fix moves 
 
 The low byte of register ``ID`` (offset 0x000) is the revision.
 Each bit flips when the net of its tie cell ``u_cfg.u_revision<i>.tie.u_tie`` moves to the partner ``u_cfg.u_revision<i>.u_partner`` beside it.
-Release 1.1 reads 0x4345_5002, and release 1.2, which flips revision bit 0 in metal, reads 0x4345_5003.
+Release 1.1 reads 0x4345_5002, release 1.2, which flips revision bit 0 in metal, reads 0x4345_5003, and release 1.3 reads 0x4345_5004 from its own ties.
 
 Edit list
 ~~~~~~~~~
 
 An edit list is a text file in ``flow/metal/`` with one edit a line, applied in order.
 Names are those of the routed database, ``#`` starts a comment, and ``flow/metal/revision_bit0.edits`` is an example.
-The edit list of release 1.2 stands with the rest of that change in ``eco/stalled.edits``.
+The edit list of release 1.2 stands with the rest of that change in ``eco/stalled.edits`` of its release commit ad99f8a.
 
 .. list-table::
    :header-rows: 1
@@ -758,8 +758,9 @@ Test patterns written for 1.1 therefore do not fit 1.2, and the patterns must co
 Making the change
 ~~~~~~~~~~~~~~~~~
 
-The change is kept in ``eco/``: patches to the RTL, model and testbench, the change's design file, its edit list and its list of used spares.
-The targets run in this order, and ``make signoff`` runs them all after release 1.1.
+In the 1.2 release commit ad99f8a the change is kept in ``eco/``: patches to the RTL, model and testbench, the change's design file, its edit list and its list of used spares.
+There the targets run in this order, and ``make signoff`` runs them all after release 1.1.
+Release 1.3 folds the change into the sources, and these targets left the tree with ``eco/``.
 
 .. list-table::
    :header-rows: 1

@@ -338,6 +338,7 @@ Release 1.2: an input-stall flag in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 adds ``STATUS.STALLED`` on the 1.1 base layers, in metal alone.
+Release 1.3 folds the change into the sources, and the files named below (``eco/``) stand in the 1.2 release commit ad99f8a, from which 1.2 is rebuilt.
 The flag is one register on the free-running core clock in the configuration unit, set in every core cycle in which ``s_axis_evt_tvalid`` is high, ``s_axis_evt_tready`` is low and the core copy of ``CTRL.ENABLE`` is high, and cleared by the core reset register or the counter-clear pulse, which win over a set in the same cycle.
 The interface document gives the exact cycles that software can rely on.
 The same change moves revision bit 0 to its ``TIEHI`` partner, so that ``ID`` reads 0x4345_5003.
@@ -398,6 +399,85 @@ The metal stage changes no cell and routes 21 nets again, and the sign-off's ``f
 In run r18 its timing sessions read the wires before the constraints, as the sign-off does, and every register on the two clock leaves keeps at least 19.9 ps of hold at FF (``beat_valid``, 23.7 ps before), the new scan hops 38.8 and 41.0 ps, and the valid's path to the flag 91.6 ps of setup at SS.
 The sign-off of r17 read +77.7 ps of setup at SS, as for 1.1, and +3.9 ps of hold at FF in ``func`` on ``s_axis_evt_tdata[80]``, 0.8 ps less than in 1.1 on an unchanged path, because the event port's reference register, which the budgets take from the tree's mean arrival, moved to one that the fast clock reaches 0.8 ps earlier.
 After the change 51 clusters are whole and 787 of the 795 spares free, and the nearest free ``BUFx2`` lies 30.8 um from one logic cell, beyond the 30 um that the base layout keeps.
+
+Release 1.3: the input-stall flag in all layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the next all-layer revision.
+The STALLED register, its set and clear terms and the ``STATUS`` read stand in ``rtl/cep_cfg.v`` as the 1.2 patch wrote them, on the free-running core clock, and the revision ties read 0x04 (``ID`` 0x4345_5004).
+The model and the case generator take the flag and the new revision, and ``eco/`` leaves the tree.
+The function at every port equals 1.2's, apart from ``ID``.
+The outline, floorplan, clock tree plan, scan plan and locked limits are those of 1.1, and the flow settings too, apart from the spare clocks and the ECO stage's scan-enable drivers below.
+
+Fold-in proof
+^^^^^^^^^^^^^
+
+``make fold-equiv`` takes ``rtl/`` and ``eco/rtl.patch`` from commit ad99f8a, applies the patch, sets the copy's eight revision ties to 1.3's values and proves the copy against 1.3's synthesized netlist with the first job of ``make equiv``.
+The first job of ``make equiv`` proves 1.3's RTL against the same netlist, so the two RTLs agree at every output and macro pin.
+Both decide all 1,155 compare points (171 outputs, 900 macro pins and the register inputs).
+With the flag's clear term taken out of the copy the proof finds no relation within its budget and fails (exit 2 after 1,497 s).
+
+Testbench
+^^^^^^^^^
+
+The main testbench gains the stall cases of 1.2 with a source that keeps to AXI4-Stream.
+An offered beat stays valid, with its data unchanged, until it is accepted, and a held beat is an event of the case that the model takes where the port accepts it (after the clear sequence, a BIST run or a configuration reset).
+The ``registers`` run checks the counters and STALLED after each stall case.
+The one exception is a one-cycle probe, withdrawn after its cycle and never an event, used where a refusal must fall in one chosen cycle: three and four core cycles after a counter-clear write is taken during BIST, and in the last cycle of a core reset and the cycle after it.
+A core reset withdraws an offered beat, as a source that shares the block's reset would.
+The bench takes its case folder from ``+cases=`` (default ``tests/cases/``), and the four-state bench takes the expected ``ID`` from ``+expected_id``, which make reads from the model, so no bench names a revision or a build folder.
+
+Three release faults of the flag each fail the ``registers`` run: ``stalled_clear_loses`` (a set wins over the clear in its cycle), ``stalled_clear_late`` (the clear a cycle late) and ``stalled_reset_input`` (the clear taken from the unregistered core reset).
+The sign-off's mutants are caught 27 of 30 and 15 of 20, with the eight survivors of 1.2, and none drawn in the flag's logic; ten of eleven hand-made variants of the flag fail the bench, and the one left ignores a refusal only in the cycle of the BIST start pulse, which no held beat can reach.
+Coverage reaches 99.5% of the lines and 99.0% of the branches.
+
+Spares
+^^^^^^
+
+Each spare flop takes the clock net of its nearest functional flop after global placement, which near the configuration unit was a gated leaf in 1.1.
+1.3 then gives each unit whose registers run on the free-running core clock the free-running clock on the spare flop nearest those registers, so that a later metal fix can add such a register without moving a clock pin.
+Units are the first level of a register's name, and the top-level registers (the clock and reset logic) count as one.
+Eight spare flops move, and the spare check fails when a unit's nearest free spare flop on a leaf without a clock gate above it lies beyond the cluster pitch of 19.872 um.
+
+.. list-table:: Nearest spare flop on the free-running clock (run r20)
+   :header-rows: 1
+
+   * - Unit
+     - Spare flop
+     - Distance (um)
+   * - Clock and reset logic (top level)
+     - ``spare_c20_sdf``
+     - 8.0
+   * - ``u_cfg``
+     - ``spare_c35_sdf``
+     - 10.4
+   * - ``u_ingress`` (ready register)
+     - ``spare_c36_sdf``
+     - 4.8
+   * - ``u_egress``
+     - ``spare_c22_sdf``
+     - 10.3
+   * - ``u_bist``
+     - ``spare_c33_sdf``
+     - 16.2
+   * - ``u_stats``
+     - ``spare_c22_sdf``
+     - 16.8
+   * - ``u_node1``, ``u_node2``, ``u_node3``
+     - ``spare_c27_sdf``, ``spare_c23_sdf``, ``spare_c23_sdf``
+     - 4.0, 1.8, 5.6
+
+All 795 spares are free, and every type lies within 25.6 um of every logic cell (``INVx2``, the largest), within the 30 um limit.
+
+Layout changes
+^^^^^^^^^^^^^^
+
+The router's timer counted the twelve banks' clock pins as sinks of the tree, because the kit's SRAM view lacks ``is_macro_cell``, so its mean clock arrival, from which the port budgets take their reference register, was taken over 12 sinks more than the sign-off's (14,792 against 14,780 in 1.2).
+The run-time SRAM view now marks the bank as a macro, and both count 14,781 sinks on 1.3 with means 0.01 ps apart.
+
+``scan_en`` is a constant in both modes, so no repair reads the slew of its buffer tree, while the sign-off judges every net.
+The first 1.3 layout had an ``INVx1`` of that tree driving 11 loads at 322 ps at SS, over the 320 ps limit.
+The post-route ECO stage now upsizes every x1 inverter and buffer of the tree (63 of 692), and the sign-off's electrical check passes.
 
 Timing budgets
 --------------
