@@ -3,7 +3,7 @@ Danang-CEP integration notes
 
 These notes tell you how to place ``cep_top`` in a chip and how to read its views.
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
-Every figure below comes from run r14 and from the views and IR maps that ``make signoff`` wrote for it, apart from the trial of run r15 under Metal-only fixes and the section Release 1.2.
+Every figure below comes from run r14 and from the views and IR maps that ``make signoff`` wrote for it, apart from the trial of run r15 under Metal-only fixes and the sections Release 1.2 and Release 1.3.
 Run r14 is the layout of release 1.1 (RTL commit d9acaf6) with its spare cells and revision ties, and it passed the whole sign-off.
 
 Views
@@ -779,6 +779,42 @@ Release 1.3 folds the change into the sources, and these targets left the tree w
      - Runs the patched bench's ``registers`` run on the changed netlist, where it must pass, and on 1.1's, where it must fail
    * - ``make eco-signoff``
      - The sign-off command on ``signoff/cep_top_1_2.toml`` and every own check on the changed layout
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of all layers on the outline, floorplan, pins and pin order of 1.1, with the input-stall flag of 1.2 in its RTL.
+The figures of this section come from run r20 (commit 7e88cf6), whose views ``make views`` and ``make ir-maps`` write into ``build/flow/views/``, as for 1.1.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ``ID`` (0x000)
+     - 0x4345_5003
+     - 0x4345_5004
+   * - ``STATUS`` (0x008) bit 1
+     - STALLED
+     - STALLED, with the same cycles
+
+Every other register, port and timing of the interface is that of 1.2, and a driver written for 1.2 runs unchanged.
+Read ``ID.REVISION`` to tell the releases apart: 0x03 and 0x04 both have STALLED, and 0x01 and 0x02 read its bit as 0.
+
+Views of 1.3
+~~~~~~~~~~~~
+
+The views are a new layout, so the netlists, SPEF, SDC files and timing models replace those of 1.1 and 1.2 whole, while the LEF abstract keeps the 519 pins in their places.
+The GDS is 89.3 MB and each timing model about 1.38 MB.
+The port check passes all 27 ports, with at least 152.6 ps of setup at SS (``m_axis_match_tready``) and 21.5 ps of hold at FF (``s_axil_araddr``).
+The static drop maps read 1.05% on VDD and 0.82% on VSS, where the sign-off reads 0.85% and 0.87%; the two solvers' meshes differ as for 1.1.
+The timing-model sessions list 898 drivers without parasitics, none with a load or a wire.
+
+Scan patterns written for 1.1 or 1.2 do not fit 1.3, since the chains are stitched anew (1,885 or 1,886 flops each, inverting), so the patterns must come from the 1.3 netlist.
 
 What the views leave out
 ------------------------
