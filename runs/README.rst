@@ -240,3 +240,14 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,325
      - 61,575
      - ``r20_release_1_3_record.rst``
+   * - r21
+     - 7e88cf6 (release run at 6177413)
+     - release run of 1.3 from a clean clone, SIGNOFF PASS with 14 release faults, metal trial PASS
+     - +82.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 10,325
+     - 61,575
+     - ``r21_release_1_3.rst``

@@ -8,7 +8,7 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cel
 ![Routed layout of cep_top](doc/images/cep_top_routed.png)
 
 **Status: Release 1.3, signed off.**
-The release run r21 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 6177413, with `build/` an empty link) built release 1.3 from the RTL to GDS and signed it off: RELEASE_VERDICT.
+The release run r21 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 6177413, with `build/` an empty link) built release 1.3 from the RTL to GDS and signed it off: SIGNOFF PASS with all fourteen release faults caught, the lock and record checks passed and nothing open, every own check passed, and the metal trial passed on the result (39 minutes on 15 cores).
 Its figures equal those of the recorded run r20 in `runs/signoff.csv`.
 
 ## Release 1.3
