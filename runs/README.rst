@@ -230,7 +230,7 @@ A record beside this table gives the cause and the fix for each run that changed
      - 61,993
      - ``r19_release_1_2_rebuild.rst``
    * - r20
-     - 7e88cf6
+     - 03b9639 (run at 7e88cf6)
      - sign-off of release 1.3, recorded, SIGNOFF PASS
      - +82.7
      - 0
@@ -241,7 +241,7 @@ A record beside this table gives the cause and the fix for each run that changed
      - 61,575
      - ``r20_release_1_3_record.rst``
    * - r21
-     - 7e88cf6 (release run at 6177413)
+     - 03b9639 (run at 6177413)
      - release run of 1.3 from a clean clone, SIGNOFF PASS with 14 release faults, metal trial PASS
      - +82.7
      - 0
