@@ -20,6 +20,9 @@ include tools/tools.mk
 .PHONY: all synth place route final image clock-report eco-corners equiv check-floorplan early bumps ci ci-bench ci-flow ci-metal four-state signoff clean-flow views ir-maps FORCE
 all: final image
 
+# ID that a model gives, in hex, with the given bits flipped: $(call model_id,model file,mask)
+model_id = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % (runpy.run_path(sys.argv[1])["ID_VALUE"] ^ $(2)))' $(1))
+
 # Rewrite a hash file only when the content of its input files or its command changes
 define hash_inputs
 	@mkdir -p $(dir $@)
@@ -134,8 +137,9 @@ equiv: $(EQUIV_LAYOUT).odb
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
 
-# Release 1.3 against release 1.2, the stall flag made in metal: the RTL equals the patched RTL of 1.2's
-# release commit at every output and register, once the revision ties of both read alike
+# Release 1.3 against release 1.2, the stall flag made in metal: the patched RTL of 1.2's release commit,
+# its revision ties read as today's, equals today's synthesized netlist at every output and macro pin,
+# as make equiv proves today's RTL
 FOLD_DIR := $(BUILD)/fold
 FOLD_RELEASE := ad99f8a
 FOLD_PATCH := eco/rtl.patch
@@ -173,7 +177,7 @@ ci-bench:
 FOUR_STATE_RTL ?= rtl
 FOUR_STATE_BENCH ?= tb/cep_reset_tb.sv
 FOUR_STATE_MODEL ?= $(dir $(patsubst %/,%,$(FOUR_STATE_RTL)))model/cep_model.py
-FOUR_STATE_ID = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % runpy.run_path(sys.argv[1])["ID_VALUE"])' $(FOUR_STATE_MODEL))
+FOUR_STATE_ID = $(call model_id,$(FOUR_STATE_MODEL),0)
 four-state:
 	$(FOUR_STATE_RUN)
 ci-flow: place check-floorplan equiv check-spares early

@@ -104,7 +104,7 @@ metal-sim: $(CHECK_CELLS)
 # The unchanged netlist must fail against the new identifier, or the read proves nothing. The
 # identifier is the model's with bit 0 flipped, so it follows each release's revision.
 METAL_TRIAL_EDITS := flow/metal/revision_bit0.edits
-METAL_TRIAL_ID = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % (runpy.run_path(sys.argv[1])["ID_VALUE"] ^ 1))' model/cep_model.py)
+METAL_TRIAL_ID = $(call model_id,model/cep_model.py,1)
 metal-trial:
 	@test -n "$(METAL_TRIAL_ID)" || { echo "metal trial: FAIL, no identifier from model/cep_model.py"; exit 1; }
 	@echo "metal trial: $(METAL_TRIAL_EDITS) on $(METAL_START), expected identifier $(METAL_TRIAL_ID)"
