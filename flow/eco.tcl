@@ -89,12 +89,16 @@ while {[llength $tree_nets]} {
     }
 }
 puts "eco: [dict size $seen] buffers and inverters in the scan-enable tree, $upsized x1 drivers upsized"
+
+# Recover leakage as the last change to cells
+source flow/recover_leakage.tcl
 global_connect
 
 # Sort the cells that repair added, resized, moved or wired anew
 set repaired [cell_snapshot]
 set added {}
 set resized {}
+set swapped {}
 set moved {}
 set rewired {}
 set touched_nets [dict create]
@@ -108,6 +112,12 @@ dict for {name entry} $repaired {
         continue
     }
     lassign [dict get $original $name] old_master old_pins old_place
+    # A cell of another threshold alone has the same pins, so its wires stay.
+    if {$master ne $old_master && $place eq $old_place && $pins eq $old_pins
+            && [regsub {_ASAP7_75t_S?[LR]$} $master {}] eq [regsub {_ASAP7_75t_S?[LR]$} $old_master {}]} {
+        lappend swapped $name
+        continue
+    }
     if {$master ne $old_master || $place ne $old_place} {
         if {$master ne $old_master} {
             lappend resized $name
@@ -141,7 +151,7 @@ dict for {name entry} $original {
     }
 }
 set changed [concat $added $resized $moved $rewired]
-puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, [llength $rewired] wired anew, $removed removed"
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $swapped] of another threshold, [llength $moved] moved, [llength $rewired] wired anew, $removed removed"
 
 # Legalize the changed cells alone
 # Every other placed cell is locked for the legalizer and set free again after.
@@ -199,8 +209,8 @@ if {$rerouted} {
 }
 set after [scene_slacks]
 set lines {}
-lappend lines [format "cells added %d, resized %d, moved %d, wired anew %d, removed %d; nets routed again %d" \
-    [llength $added] [llength $resized] [llength $moved] [llength $rewired] $removed $rerouted]
+lappend lines [format "cells added %d, resized %d, of another threshold %d, moved %d, wired anew %d, removed %d; nets routed again %d" \
+    [llength $added] [llength $resized] [llength $swapped] [llength $moved] [llength $rewired] $removed $rerouted]
 foreach {scene setup hold} $before {scene_after setup_after hold_after} $after {
     lappend lines [format "%s setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" $scene $setup $setup_after $hold $hold_after]
 }

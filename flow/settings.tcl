@@ -129,12 +129,13 @@ set setup_margin 15
 set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Post-route ECO
-# Setup under 80 ps on the extracted wires is repaired, which holds the routed slack at what earlier
-# layouts reached whatever the placement's draw. The flow's extraction has read setup 8 to 12 ps below
-# sign-off's, and a margin of 40 left the layout with spares at +65 ps in sign-off, under the +74 ps of
-# the layout before them. Hold keeps 5 ps, since sign-off has read hold up to 6 ps below the flow's
-# final report.
-set eco_setup_margin 80
+# Setup under 40 ps on the extracted wires is repaired, and leakage recovery after it keeps every end
+# at that margin or at the worst slack that the routed layout already had. The margin covers the
+# record's window, 2% of the period (18.9 ps), within which a later run of the same release must stay,
+# and a speed grade 2% faster, which starts from the same slack. The flow's extraction reads setup a
+# few picoseconds below sign-off's, which adds to it. Hold keeps 5 ps, since sign-off has read hold up
+# to 6 ps below the flow's final report.
+set eco_setup_margin 40
 set eco_hold_margin 5
 
 # Routing
