@@ -56,5 +56,64 @@ foreach key [lsort [array names arrivals]] {
     puts $line
     puts $report $line
 }
+
+# Count the tree's buffers and inverters under each gate, and on the trunk from the clock select
+# A tree cell belongs to the first cell above it that is neither a buffer nor an inverter.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set tree_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+    }
+    set cell $inst
+    set root "port"
+    while {1} {
+        set input ""
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        set above [expr {$input eq "" ? "" : [net_driver $input]}]
+        if {$above eq ""} {
+            break
+        }
+        if {[regexp {^(BUF|INV)} [[$above getMaster] getName]]} {
+            set cell $above
+            continue
+        }
+        set root [regsub {\.u_(icg|select)$} [$above getName] {}]
+        if {[string match ICG* [[$above getMaster] getName]] && ![string match *.u_icg [$above getName]]} {
+            set root "inferred gates"
+        }
+        break
+    }
+    dict incr tree_cells $root
+}
+set total [tcl::mathop::+ 0 {*}[dict values $tree_cells]]
+set line [format "tree buffers and inverters: %d" $total]
+puts $line
+puts $report $line
+foreach {root count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $tree_cells]] {
+    set line [format "  %4d below %s" $count $root]
+    puts $line
+    puts $report $line
+}
 close $report
 puts "clock report: written to $stage_output.clock.rpt"
