@@ -9,6 +9,11 @@ design = "design.json"
 synth = "build/flow/synth/cep_top.v"
 build = "build/flow"
 
+# Total power at full load, release 1.4's power target
+[[goal]]
+figure = "power_mw"
+max = 26.6
+
 # Release faults of the own checks, each planted in a copy of the project and its build
 
 # Chip-level constraints without the configuration port's multicycle relation
