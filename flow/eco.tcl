@@ -90,8 +90,6 @@ while {[llength $tree_nets]} {
 }
 puts "eco: [dict size $seen] buffers and inverters in the scan-enable tree, $upsized x1 drivers upsized"
 
-# Recover leakage as the last change to cells
-source flow/recover_leakage.tcl
 global_connect
 
 # Sort the cells that repair added, resized, moved or wired anew
@@ -200,13 +198,14 @@ puts "eco: $rerouted nets routed again"
 set antenna_count [check_antennas -report_file $stage_output.antenna.rpt]
 puts "eco: $antenna_count antenna violations"
 
-# Save before extraction, which drops the router's patches
-source flow/save.tcl
-
-# Time the new wires and report the change
+# Time the new wires, and raise thresholds as the last change to cells
 if {$rerouted} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
+source flow/recover_leakage.tcl
+source flow/save.tcl
+
+# Report the change
 set after [scene_slacks]
 set lines {}
 lappend lines [format "cells added %d, resized %d, of another threshold %d, moved %d, wired anew %d, removed %d; nets routed again %d" \

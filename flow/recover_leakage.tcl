@@ -1,11 +1,13 @@
-# Leakage recovery of the post-route ECO
+# Leakage recovery of the post-route ECO, on the extracted wires
 
-# Give spare setup slack to power
-# Repair's own recovery sizes cells down and swaps thresholds, but it ends once the worst end
-# reaches the margin, so most cells with slack keep their threshold.
+# Keep every end at the margin, or at the worst slack that the layout already has
+# Threshold steps keep each cell's pins, so they need no new wires and are timed on the final ones.
 set recovery_floor [expr {min($eco_setup_margin, [worst_slack -max -scene func_slow])}]
 puts [format "recover: setup floor %.1f ps" $recovery_floor]
-repair_timing -recover_power 100 -setup_margin $eco_setup_margin
+set original_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set original_masters [$inst getName] [$inst getMaster]
+}
 
 # Find the data cells whose threshold can rise
 # Clock gates and the drivers of clock nets stay, since a slower clock cell moves the tree's arrivals.
@@ -57,7 +59,6 @@ foreach inst [$block getInsts] {
 
 # Raise thresholds one step at a time, cells with the most slack first
 # Each step is kept only if the paths through the cell still meet the floor.
-set original_masters [dict create]
 set steps 0
 set refused 0
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
@@ -79,31 +80,50 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
             incr refused
             break
         }
-        if {![dict exists $original_masters $name]} {
-            dict set original_masters $name $kept
-        }
         set kept $master
         incr steps
     }
 }
 puts "recover: [llength $candidates] data cells on SLVT or LVT, $steps threshold steps taken, $refused refused"
 
-# Take back the steps on paths that ended under the floor
-# Steps on one path add up, which the check at each cell alone does not see.
+# Take back the changes on paths that ended under the floor
+# Steps on one path add up, and a cell of another threshold loads its driver a little differently,
+# which the check at each cell alone does not see. So every changed cell on such a path, or on the
+# nets that the path takes, gets its master back.
+proc changed_cells {} {
+    set changed [dict create]
+    dict for {name master} $::original_masters {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
 set restored 0
 for {set round 1} {$round <= 20} {incr round} {
     set paths [find_timing_paths -path_delay max -scenes func_slow -slack_max $recovery_floor -group_path_count 1000 -endpoint_path_count 1]
     if {![llength $paths]} {
         break
     }
+    set changed [changed_cells]
     set round_restored 0
     foreach path $paths {
         foreach point [get_property $path points] {
-            set name [get_full_name [get_property [get_property $point pin] instance]]
-            if {[dict exists $original_masters $name]} {
-                [$block findInst $name] swapMaster [dict get $original_masters $name]
-                dict unset original_masters $name
-                incr round_restored
+            set pin [get_property $point pin]
+            set names [list [get_full_name [get_property $pin instance]]]
+            set net [get_property $pin net]
+            if {$net ne ""} {
+                foreach load [get_pins -of_objects $net] {
+                    lappend names [get_full_name [get_property $load instance]]
+                }
+            }
+            foreach name $names {
+                if {[dict exists $changed $name]} {
+                    [$block findInst $name] swapMaster [dict get $original_masters $name]
+                    dict unset changed $name
+                    incr round_restored
+                }
             }
         }
     }
@@ -114,8 +134,8 @@ for {set round 1} {$round <= 20} {incr round} {
     }
 }
 set worst_after [worst_slack -max -scene func_slow]
-puts [format "recover: %d cells keep a higher threshold, %d restored, worst setup %.1f ps" \
-    [dict size $original_masters] $restored $worst_after]
+puts [format "recover: %d cells changed, %d restored, worst setup %.1f ps" \
+    [dict size [changed_cells]] $restored $worst_after]
 if {$worst_after < $recovery_floor - 0.05} {
     error [format "recover: worst setup %.1f ps is under the floor of %.1f ps" $worst_after $recovery_floor]
 }
