@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: checks check-bist check-scan check-power check-enables check-shares check-spares
+.PHONY: checks check-bist check-scan check-power check-enables check-shares check-spares power-breakdown
 
 CHECK_DIR := build/checks
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
@@ -83,6 +83,14 @@ check-power: $(CHECK_CELLS)
 	    --activity-scope $(CHECK_ACTIVITY_SCOPE) --layout-run "$(CHECK_LAYOUT_RUN)" \
 	    --sram-lib $(SRAM_LIB) --spef "$(CHECK_SPEF)" \
 	    --idle-max-pct $(CHECK_IDLE_MAX_PCT) --partial-max-pct $(CHECK_PARTIAL_MAX_PCT)
+
+# Standard-cell power of the same runs by line and unit, with the clock gates' activity
+# It reads the power check's activity and parasitics, and fails unless its lines add up to the check's totals.
+BREAKDOWN_SPEF = $(or $(CHECK_SPEF),$(CHECK_OUT)/power/power.spef)
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/breakdown \
+	    --power-dir $(CHECK_OUT)/power --activity-scope $(CHECK_ACTIVITY_SCOPE) --layout-run "$(CHECK_LAYOUT_RUN)" \
+	    --sram-lib $(SRAM_LIB) --spef $(BREAKDOWN_SPEF) --gate-wrapper $(filter %/cep_clock_gate.v,$(DESIGN_FILES))
 
 # Shift through every chain
 check-scan: $(CHECK_CELLS)
