@@ -75,31 +75,34 @@ def read_saif(path, scope):
         tokens = TOKEN.findall(handle.read())
     position = 0
 
+    def peek(offset=0):
+        if position + offset >= len(tokens):
+            fail(f"{path} ends inside a group")
+        return tokens[position + offset]
+
     def expect(token):
         nonlocal position
-        if position >= len(tokens) or tokens[position] != token:
-            found = tokens[position] if position < len(tokens) else "the end"
-            fail(f"{path}: expected '{token}' at token {position}, found '{found}'")
+        if peek() != token:
+            fail(f"{path}: expected '{token}' at token {position}, found '{peek()}'")
         position += 1
 
     def skip_group():
         nonlocal position
         depth = 0
-        while position < len(tokens):
+        while True:
+            depth += {"(": 1, ")": -1}.get(peek(), 0)
             position += 1
-            depth += {"(": 1, ")": -1}.get(tokens[position - 1], 0)
             if depth == 0:
                 return
-        fail(f"{path}: unbalanced parentheses")
 
     def read_signal():
         nonlocal position
         expect("(")
-        name = unescape(tokens[position])
+        name = unescape(peek())
         position += 1
         values = {}
-        while tokens[position] == "(":
-            key, value, close = tokens[position + 1:position + 4]
+        while peek() == "(":
+            key, value, close = peek(1), peek(2), peek(3)
             if not value.isdigit() or close != ")":
                 fail(f"{path}: signal {name} has the value '{key} {value}'")
             values[key] = int(value)
@@ -116,15 +119,15 @@ def read_saif(path, scope):
         nonlocal position
         expect("(")
         expect("INSTANCE")
-        here = names + [unescape(tokens[position])]
+        here = names + [unescape(peek())]
         position += 1
-        while tokens[position] == "(":
-            keyword = tokens[position + 1]
+        while peek() == "(":
+            keyword = peek(1)
             if keyword == "INSTANCE" and here == scope_path[:len(here)]:
                 read_instance(here)
             elif keyword == "NET" and here[:len(scope_path)] == scope_path and len(here) <= len(scope_path) + 1:
                 position += 2
-                while tokens[position] == "(":
+                while peek() == "(":
                     signal, values = read_signal()
                     if len(here) == len(scope_path):
                         nets[signal] = values
@@ -138,18 +141,20 @@ def read_saif(path, scope):
     duration = None
     expect("(")
     expect("SAIFILE")
-    while position < len(tokens) and tokens[position] == "(":
-        keyword = tokens[position + 1]
+    while peek() == "(":
+        keyword = peek(1)
         if keyword == "DURATION":
-            duration = int(tokens[position + 2])
+            duration = int(peek(2)) if peek(2).isdigit() else fail(f"{path}: duration '{peek(2)}'")
             position += 4
-        elif keyword == "TIMESCALE" and tokens[position + 2:position + 4] != ["1", "ps"]:
-            fail(f"{path}: timescale {' '.join(tokens[position + 2:position + 4])}, the reader takes 1 ps")
+        elif keyword == "TIMESCALE" and [peek(2), peek(3)] != ["1", "ps"]:
+            fail(f"{path}: timescale {peek(2)} {peek(3)}, the reader takes 1 ps")
         elif keyword == "INSTANCE":
             read_instance([])
         else:
             skip_group()
     expect(")")
+    if position != len(tokens):
+        fail(f"{path} goes on after its end")
     if duration is None or not nets or not pins:
         fail(f"{path}: no duration, or nothing under the scope {scope}")
     return duration, nets, pins
