@@ -469,9 +469,9 @@ def main():
         f"and {len(netlist.gates)} are clock gates",
         f"({len(explicit)} explicit, {len(inferred)} inferred, "
         f"{len(netlist.gates) - len(explicit) - len(inferred)} spare). The clock network holds "
-        f"{len(tree.cells) - len(netlist.gates)} more cells, "
-        + ", ".join(f"{count} {master}" for master, count in sorted(other_clock.items()))
-        + " of them neither buffer nor inverter.",
+        f"{len(tree.cells) - len(netlist.gates)} more cells, of which "
+        + (", ".join(f"{count} {master}" for master, count in sorted(other_clock.items())) or "none")
+        + (" is" if sum(other_clock.values()) == 1 else " are") + " neither buffer nor inverter.",
         f"Units come from the name for {found['name']} cells, from the loads for {found['loads']}, and "
         f"{found['no loads']} cells without loads count for the top level.",
     ]
