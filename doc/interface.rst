@@ -295,7 +295,7 @@ A write to a read-only register completes with OKAY and changes nothing.
    * - 0x000
      - ID
      - RO
-     - 0x4345_5003
+     - 0x4345_5005
      - [31:8] block code 0x434550, [7:0] REVISION (see the table of revisions below)
    * - 0x004
      - CTRL
@@ -403,6 +403,9 @@ Each release takes the next revision value, whether it is made in all layers or 
      - STALLED
    * - 1.3, all layers
      - 0x4345_5004
+     - STALLED
+   * - 1.4, all layers, same function as 0x04
+     - 0x4345_5005
      - STALLED
 
 Read ID.REVISION before you rely on STATUS.STALLED, because earlier releases read the bit as 0 whatever the port did.

@@ -24,7 +24,7 @@ NOW = 0x094
 
 # Block code and revision of the ID register
 BLOCK_CODE = 0x434550
-REVISION = 0x04
+REVISION = 0x05
 ID_VALUE = BLOCK_CODE << 8 | REVISION
 
 # Control and status bits

@@ -249,7 +249,7 @@ class RegisterTest(unittest.TestCase):
 
     def test_id(self):
         model = m.Engine()
-        self.assertEqual(model.read(m.ID), (0x43455004, 0x43455004, m.OKAY))
+        self.assertEqual(model.read(m.ID), (0x43455005, 0x43455005, m.OKAY))
 
     def test_stalled_needs_enable(self):
         model = m.Engine()

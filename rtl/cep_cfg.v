@@ -252,7 +252,7 @@ module cep_cfg (
     // A metal-only fix changes the revision by rewiring these ties. A constant would be folded into the read logic by synthesis, which leaves nothing in metal to change.
     wire [7:0] revision;
 
-    cep_revision_bit #(.VALUE(0)) u_revision0 (.value(revision[0]));
+    cep_revision_bit #(.VALUE(1)) u_revision0 (.value(revision[0]));
     cep_revision_bit #(.VALUE(0)) u_revision1 (.value(revision[1]));
     cep_revision_bit #(.VALUE(1)) u_revision2 (.value(revision[2]));
     cep_revision_bit #(.VALUE(0)) u_revision3 (.value(revision[3]));
