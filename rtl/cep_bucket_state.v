@@ -2,6 +2,7 @@
 
 module cep_bucket_state (
     input wire clk,
+    input wire test_enable,
     input wire reset,
     input wire [7:0] read_row,
     output wire [3:0] read_valid,
@@ -19,11 +20,32 @@ module cep_bucket_state (
     input wire [7:0] maint_row
 );
 
-// Rows of {valid, pointer}
+// Rows of {valid, pointer}, gated in 16 groups of 16 by the upper row bits
 wire [5:0] row_state [0:255];
 wire [255:0] row_any;
+wire [15:0] group_clock;
 
+genvar g;
 genvar r;
+
+// Open a group's gate in exactly the cycles that write one of its rows
+// A reset writes no row and stays out of these enables. With a reset term every
+// group would open in a configuration reset and each row would load its clear
+// branch, so any_valid would rise while matching is disabled.
+generate
+    for (g = 0; g < 16; g = g + 1) begin : gen_group
+        wire maint_group = maint_enable && maint_row[7:4] == g;
+        wire issue_group = issue_enable && issue_row[7:4] == g;
+        wire clear_group = clear_enable && clear_row[7:4] == g;
+
+        cep_clock_gate u_group_gate (
+            .clk(clk),
+            .enable(maint_group | issue_group | clear_group),
+            .test_enable(test_enable),
+            .gated_clock(group_clock[g])
+        );
+    end
+endgenerate
 
 generate
     for (r = 0; r < 256; r = r + 1) begin : gen_row
@@ -35,7 +57,7 @@ generate
         wire clear_hit = clear_enable && clear_row == r;
         wire row_enable = maint_hit | issue_hit | clear_hit;
 
-        always @(posedge clk) begin
+        always @(posedge group_clock[r / 16]) begin
             if (row_enable) begin
                 if (maint_hit) begin
                     state <= 6'd0;

@@ -527,6 +527,7 @@ wire [1:0] issue_pointer = state_pointer + group_count[1:0];
 
 cep_bucket_state u_state (
     .clk(state_clock),
+    .test_enable(test_enable),
     .reset(core_reset),
     .read_row(state_row),
     .read_valid(state_valid),
