@@ -6,6 +6,7 @@ module cep_emit_queue #(
 ) (
     input wire clk,
     input wire data_clk,
+    input wire test_enable,
     input wire reset,
     input wire push_possible,
     input wire push,
@@ -42,6 +43,7 @@ wire push_to_store = push & ~load_from_push;
 wire popped = pop & head_valid_q;
 
 // Write store entries and select the oldest
+// Each entry has its own gate below the queue gate, open in the cycles that write it.
 wire [WIDTH-1:0] oldest_part [0:STORE];
 
 assign oldest_part[0] = {WIDTH{1'b0}};
@@ -50,10 +52,17 @@ genvar i;
 
 generate
     for (i = 0; i < STORE; i = i + 1) begin : gen_entry
-        always @(posedge data_clk) begin
-            if (push_possible && write_select[i]) begin
-                store[i] <= push_data;
-            end
+        wire entry_clock;
+
+        cep_clock_gate u_entry_gate (
+            .clk(data_clk),
+            .enable(push_possible & write_select[i]),
+            .test_enable(test_enable),
+            .gated_clock(entry_clock)
+        );
+
+        always @(posedge entry_clock) begin
+            store[i] <= push_data;
         end
 
         assign oldest_part[i + 1] = oldest_part[i] | ({WIDTH{read_select[i]}} & store[i]);

@@ -181,6 +181,7 @@ cep_emit_queue #(
 ) u_queue (
     .clk(clk),
     .data_clk(queue_clock),
+    .test_enable(test_enable),
     .reset(pipe_reset),
     .push_possible(push_possible),
     .push(in_push),
