@@ -69,14 +69,20 @@ generate
     end
 endgenerate
 
-// Load the head
+// Load the head through its own gate
 wire head_load = head_open & (~store_empty | push_possible);
 wire [WIDTH-1:0] head_candidate = store_empty ? push_data : oldest_part[STORE];
+wire head_clock;
 
-always @(posedge data_clk) begin
-    if (head_load) begin
-        head_q <= head_candidate;
-    end
+cep_clock_gate u_head_gate (
+    .clk(data_clk),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gated_clock(head_clock)
+);
+
+always @(posedge head_clock) begin
+    head_q <= head_candidate;
 end
 
 // Update pointers and counts, with the late push selecting the result
