@@ -63,8 +63,11 @@ EQUIV_SCRIPTS = tools/equiv.sh
 FOUR_STATE_RUN = FOUR_STATE_DIR=$(BUILD)/four_state FOUR_STATE_RTL=$(FOUR_STATE_RTL) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) \
     FOUR_STATE_ID="$(FOUR_STATE_ID)" FOUR_STATE_MODEL=$(FOUR_STATE_MODEL) PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
 
-# Equivalence of an earlier release's patched RTL, its revision ties set as today's, with today's synthesized netlist
-FOLD_RUN = FOLD_DIR=$(FOLD_DIR) FOLD_RELEASE=$(FOLD_RELEASE) FOLD_PATCH=$(FOLD_PATCH) FOLD_FILES="$(DESIGN_FILES)" \
-    FOLD_CLOCK_MUX=tools/clock_mux_standin.v EQUIV_TOP=$(TOP) EQUIV_SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+# Equivalence of an earlier release's RTL, its revision ties set as today's, with today's synthesized netlist,
+# and of today's RTL with the same netlist
+RELEASE_EQUIV_RUN = RELEASE_EQUIV_DIR=$(RELEASE_EQUIV_DIR) RELEASE_EQUIV_COMMIT=$(RELEASE_EQUIV_COMMIT) \
+    RELEASE_EQUIV_PATCH=$(RELEASE_EQUIV_PATCH) RELEASE_EQUIV_CLOCK_MUX=tools/clock_mux_standin.v \
+    RELEASE_EQUIV_FILES="$(SYNTH_FILES)" RELEASE_EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
+    EQUIV_TOP=$(TOP) EQUIV_SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v \
     EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_HINTS=$(SYNTH_DIR)/hints EQUIV_LIBS="$(EQUIV_LIBRARIES)" \
-    EQUIV_THREADS=$(EQUIV_THREADS) bash tools/fold.sh
+    EQUIV_THREADS=$(EQUIV_THREADS) bash tools/release_equiv.sh
