@@ -137,15 +137,15 @@ equiv: $(EQUIV_LAYOUT).odb
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
 
-# Release 1.3 against release 1.2, the stall flag made in metal: the patched RTL of 1.2's release commit,
-# its revision ties read as today's, equals today's synthesized netlist at every output and macro pin,
-# as make equiv proves today's RTL
-FOLD_DIR := $(BUILD)/fold
-FOLD_RELEASE := ad99f8a
-FOLD_PATCH := eco/rtl.patch
-.PHONY: fold-equiv
-fold-equiv: $(SYNTH_DIR)/$(TOP).v
-	$(FOLD_RUN)
+# Release 1.4 against release 1.3, whose function it keeps: the RTL of 1.3's release commit, its
+# revision ties read as today's, equals today's synthesized netlist at every output and macro pin, and
+# so does today's RTL. An earlier release that was a patch names it in RELEASE_EQUIV_PATCH.
+RELEASE_EQUIV_DIR := $(BUILD)/release_equiv
+RELEASE_EQUIV_COMMIT := 6177413
+RELEASE_EQUIV_PATCH :=
+.PHONY: release-equiv
+release-equiv: $(SYNTH_DIR)/$(TOP).v
+	$(RELEASE_EQUIV_RUN)
 
 # Floorplan and scan targets of the placed layout, or of the routed one that a metal change gives
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/2_2_scan_stitch.def
@@ -164,7 +164,7 @@ bumps: $(BUILD)/1_5_power_grid.odb
 	cp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # Flow checks for continuous integration
-# The fold-in proof takes 1.2's sources from git history, which a checkout may lack, so make signoff runs it.
+# The release proof takes 1.3's sources from git history, which a checkout may lack, so make signoff runs it.
 ci: ci-bench ci-flow ci-metal
 
 # Bench, mutants and coverage of the sign-off command on the sources
@@ -197,7 +197,7 @@ SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power check-enables check-bist check-spares \
-    equiv fold-equiv netlist-bench worst-paths views ir-maps metal-trial
+    equiv release-equiv netlist-bench worst-paths views ir-maps metal-trial
 signoff: final image
 	@mkdir -p build/signoff
 	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
