@@ -196,13 +196,34 @@ ASAP7's scan flop has only an inverted output, so chains invert.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates sit at two levels.
+Clock gates sit at two levels, and at three in the bucket state and the queue of each node.
 A root gate for each join node and each unit (ingress, egress, configuration, counters, BIST) is placed near the clock root.
-Leaf gates serve each register group (bucket row, queue entry, pipeline register, SRAM bank).
+Each node also has a state gate and a queue gate there, which open a cycle ahead of any bucket-state update and of any push or head load.
+Leaf gates serve each register group (bucket row, pipeline register, SRAM bank), and synthesis infers most of them from the register enables.
 Root-gate enables come from flops that are computed one cycle ahead from the queue and pipeline occupancy, because the root gates see the clock early.
 An arrival at a port can't be predicted, so the port registers (event input register, AXI4-Lite address and data registers) hang on leaf gates off the ungated trunk, enabled in the same cycle by ``valid`` and ``ready``.
-Every enable also includes its domain's registered reset, and the node enables include the clear sequence, BIST and purge requests.
+Every root and leaf enable also includes its domain's registered reset, and the node enables include the clear sequence, BIST and purge requests.
 When the block is idle only the root tree, ``now``, the tick and the purge scheduler run.
+
+Between the state gate and the rows, one gate (``u_state.gen_group[g].u_group_gate``) serves each group of 16 rows, selected by bits 7 to 4 of the row.
+It opens in exactly the cycles in which a row of its group is written: a step of the clear sequence, a group write from the issue stage, or a purge clear from the compare stage.
+Each row keeps its own inferred gate below it.
+A reset writes no row, so no reset term enters a group enable.
+With one, every group would open in a configuration reset, each row would load the clear branch of its update, and ``any_valid`` would rise and wake purge while matching is disabled.
+A state clock edge reaches the 16 group gates, and each group that is written passes it to its 16 row gates, where all 256 row gates took it before.
+With *n* groups and *w* of them written in a cycle, an edge reaches *n* + 256 *w* / *n* gate pins, which is least at *n* = 16 for *w* = 1.
+One group is the usual case, because the purge clear of an event's probe and the group write that follows it fall in one cycle on one row.
+
+Between the queue gate and the store, each of the seven store entries (``u_queue.gen_entry[i].u_entry_gate``) and the head (``u_queue.u_head_gate``) has its own gate.
+An entry's gate opens when a push is possible and the write select points at the entry, and the head's when the head is loaded, so their 304 flops need no enable of their own.
+Every explicit gate takes ``scan_en`` as its test enable, so scan shift opens it.
+An entry is still written in every cycle in which a push is possible, because the push arrives late on the probe path.
+
+A gate sees the clock earlier than the flops that launch its enable, about 160 ps at SS for a group gate, so its enable has less time than their data.
+The store entry enables come straight from registers.
+A group enable is decoded in its own cycle from the row of the update, and its issue term runs beside the bucket-state loop.
+No row is known a cycle ahead of the issue condition, so the group enables are not registered, and their timing is closed at SS with OCV instead.
+On the routed layout of release 1.4 the worst group enable has +184.9 ps of setup slack at SS (node 1, through the clear term), the worst through the issue term +185.7 ps (node 2, from ``write_phase``), the head gates +288.6 ps and the entry gates +401.5 ps, where the worst end of the layout has +80.0 ps.
 
 Floorplan
 ---------
@@ -328,7 +349,7 @@ No logic cell lies more than 22.5 um from the nearest cluster, and the largest d
 Revision
 ~~~~~~~~
 
-The low byte of ``ID`` is the layout revision (0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 1.2).
+The low byte of ``ID`` is the layout revision (0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 1.2, 0x04 in release 1.3 and 0x05 in release 1.4).
 Each of its bits is an instance of ``cep_revision_bit``, which holds one tie cell and is kept through synthesis, since synthesis folds a constant into the read logic and drops a tie cell that drives nothing.
 After global placement an unwired tie cell of the other kind (``u_cfg.u_revision<i>.u_partner``) is placed beside each wired one (``u_cfg.u_revision<i>.tie.u_tie``), and both are fixed, so that any bit can be changed by moving its net from one cell to the other in metal alone.
 The spare check fails on a missing partner or one that does not abut its tie cell in the same row.
@@ -478,6 +499,53 @@ The run-time SRAM view now marks the bank as a macro, and both count 14,781 sink
 ``scan_en`` is a constant in both modes, so no repair reads the slew of its buffer tree, while the sign-off judges every net.
 The first 1.3 layout had an ``INVx1`` of that tree driving 11 loads at 322 ps at SS, over the 320 ps limit.
 The post-route ECO stage now upsizes every x1 inverter and buffer of the tree (63 of 692), and the sign-off's electrical check passes.
+
+Release 1.4: power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is an all-layer revision that cuts power on the function of 1.3.
+Its function equals 1.3's at every port, and ``ID`` reads 0x4345_5005.
+The testbench and the case data of the full-load, partial-load and idle runs are those of 1.3, and only the case data of the ``registers`` run change, with the identifier.
+The RTL adds the row-group gates of the bucket state and the entry and head gates of the queue (section Clock gating), and moves the revision ties to 0x05.
+
+.. list-table:: Cells and clock gates against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Cells from synthesis
+     - 51,004
+     - 51,217
+   * - Inferred clock gates
+     - 2,193
+     - 1,156
+   * - Explicit clock gates
+     - 28
+     - 100
+   * - Cells of the routed layout, without fill
+     - 61,575 (r20)
+     - 63,096
+   * - Clock buffers
+     - 394 (r20)
+     - 799
+   * - Mean insertion and spread of ``clk`` at the flops, routed, SS
+     - 344.4 and 46.6 ps (r20)
+     - 363.4 and 42.9 ps
+
+The inferred gates fall by 1,056 on the queue data (352 a node) and rise by 19 elsewhere, because synthesis now gates the 128 data bits of the output register, which keep their multiplexer too.
+The clock tree holds 405 more buffers than 1.3's.
+The new gates have 470 below them, 376 in the trees of the 24 entry and head gates, which each drive 304 flops, while the trees right under the queue and state gates lose 109.
+
+Release proof
+^^^^^^^^^^^^^
+
+``make release-equiv`` takes ``rtl/`` and ``design.json`` from 1.3's release commit 6177413, sets the copy's eight revision ties to 1.4's values and proves the copy against 1.4's synthesized netlist with the first job of ``make equiv``.
+It then proves 1.4's RTL against the same netlist, so the two RTLs agree at every output and macro pin.
+The first proof decides all 1,155 compare points and the second all 1,371 (171 outputs, 900 macro pins and the register inputs), in 146 s together on 8 threads.
+With the clear term taken out of the group enables the first proof finds no relation between the registers within its budget and fails (exit 2 after 1,431 s).
+The clock gates stand as enables in the proof, so it shows that every register is written in exactly the cycles in which 1.3 writes it, but not that a gate stays closed when none of its registers is written.
+A copy whose group enables carry the core reset passes it, because each row keeps its own gate below the group, and only the clock power shows the difference.
 
 Timing budgets
 --------------
