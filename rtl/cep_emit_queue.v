@@ -33,8 +33,8 @@ reg [WIDTH-1:0] head_q;
 reg [3:0] free_q;
 
 // Route the push to the head or the store
-// The head is loaded whenever a push is possible, and only the entry gates and
-// the counts take the push itself, because it arrives late in the cycle.
+// Entries and the head are written whenever a push is possible, and only the
+// counts take the push itself, because it arrives late in the cycle.
 wire store_empty = stored == 4'd0;
 wire head_open = ~head_valid_q | pop;
 wire load_from_store = head_open & ~store_empty;
@@ -43,7 +43,7 @@ wire push_to_store = push & ~load_from_push;
 wire popped = pop & head_valid_q;
 
 // Write store entries and select the oldest
-// Each entry has its own gate below the queue gate, open only in the cycles of a push.
+// Each entry has its own gate below the queue gate, open in the cycles that write it.
 wire [WIDTH-1:0] oldest_part [0:STORE];
 
 assign oldest_part[0] = {WIDTH{1'b0}};
@@ -56,7 +56,7 @@ generate
 
         cep_clock_gate u_entry_gate (
             .clk(data_clk),
-            .enable(push_possible & push & write_select[i]),
+            .enable(push_possible & write_select[i]),
             .test_enable(test_enable),
             .gated_clock(entry_clock)
         );
