@@ -218,6 +218,7 @@ Between the queue gate and the store, each of the seven store entries (``u_queue
 An entry's gate opens when a push is possible and the write select points at the entry, and the head's when the head is loaded, so their 304 flops need no enable of their own.
 Every explicit gate takes ``scan_en`` as its test enable, so scan shift opens it.
 An entry is still written in every cycle in which a push is possible, because the push arrives late on the probe path.
+With the push in the entry enables as well, the entry gates hold the worst end of the routed layout, +61.9 ps at SS, but the release proof below finds no relation between the registers within its budget, because an entry then keeps its old value where 1.3 takes data that is never read.
 
 A gate sees the clock earlier than the flops that launch its enable, about 160 ps at SS for a group gate, so its enable has less time than their data.
 The store entry enables come straight from registers.
