@@ -7,6 +7,7 @@ Rows S1 to S5 come from a second reading of the plan, made after the RTL was sta
 Rows E1 to E5 are findings on the plan of release 1.1, which adds spare cells, a revision field that metal can change and a metal-only change stage.
 Rows G1 to G5 are findings on the plan of release 1.2, the input-stall flag made in metal on the 1.1 layout.
 Rows H1 to H4 are findings on the plan of release 1.3, which folds that flag into the RTL, the model and the testbench on a new base layout.
+Rows I1 to I5 are findings on the plan of release 1.4, which cuts power on the function of 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,28 @@ Rows H1 to H4 are findings on the plan of release 1.3, which folds that flag int
      - serious
      - A held beat is an event of the case, which the model takes where the port accepts it. Only the one-cycle probe of H2 is never an event.
      - The ``registers`` run on the RTL (sign-off ``bench``) and on the routed netlist (``make netlist-bench``), with the counters checked after every stall case, in runs r20 and r21
+   * - I1
+     - The first plan gave each bucket row and queue entry a new leaf gate and removed their hold multiplexers. Synthesis already infers a gate from each register enable, so in a full-load cycle in which node 2 writes row 17 only that row's and the written entry's gates pass the edge, before and after such a change, and the targets rested on a saving that the netlist already has.
+     - serious
+     - ``make power-breakdown`` splits the standard-cell power of a routed layout into clock buffers, explicit gates, inferred gates, clock wires, register clock pins, register data, logic and leakage, by unit, with the open share of every gate, and every fix names the line that it reduces. On 1.3 it found the queue gates open in every full-load cycle and feeding 352 inferred gates a node, of which 44 pass the edge, and the state gates feeding 256 row gates for half a row written a cycle.
+     - The breakdown of the 1.3 layout and of the 1.4 layout side by side, and a layout run for each fix (run r22)
+   * - I2
+     - The post-route ECO repairs every end below 80 ps of setup and alone may use SLVT. Leakage recovery before it would be undone by the ECO's SLVT, and run in the other order the flow would hold two margins on the same ends.
+     - serious
+     - The ECO repairs setup to one margin of 40 ps, derived in the plan from the record's window and a speed grade, and then raises thresholds on the extracted wires as the last change to cells, keeping every end at that margin. The SLVT count stands beside every leakage figure.
+     - The ECO stage's recovery lines (threshold steps taken and taken back, worst setup after) and the leakage by threshold voltage before and after (run r22)
+   * - I3
+     - A new gating level with a reset term in its enable opens every row gate in a configuration reset, and each row loads the last branch of its update select, so ``any_valid`` rises and purge wakes the nodes while matching is disabled. No port shows it, so the locked bench can't catch it.
+     - lesser
+     - A reset writes no row and stands in no row or group enable; only the clear sequence clears the rows.
+     - ``make release-equiv``: 1.3's release RTL, revision ties set to 1.4's, and 1.4's RTL against 1.4's synthesized netlist, every point decided; a copy without the clear term in the group enables fails it
+   * - I4
+     - 1.3's metal trial read 0x05, which 1.4 takes as its release value, and a trial that flips bit 0, 1 or 2 of 0x05 reads the value of another release.
+     - lesser
+     - Every metal trial flips revision bit 7, which the release sequence never reaches, so 1.4's trial reads 0x85.
+     - The metal trial on the 1.4 layout with its frozen check and the gate-level read of 0x4345_5085 (run r22)
+   * - I5
+     - The worst-path report and the metal stage were to move to the timer that reads the port budgets as the sign-off does, but the ECO's hold repair stayed on the router's timer, which read the event port 1.2 ps above the sign-off in 1.3 and the configuration port about 16 ps below it. With a new clock tree the reference register moves, and the gap is no longer bounded.
+     - lesser
+     - The ECO's hold repair, the worst-path report and the metal stage's timing read hold with OpenROAD's timer from the DEF, one mode a session, as the sign-off does.
+     - The event port's worst hold at FF read by the ECO stage, the worst-path report and the sign-off on the 1.4 layout, within 0.5 ps of one another (run r22)
