@@ -24,7 +24,6 @@ module cep_emit_queue #(
 localparam STORE = DEPTH - 1;
 
 // Store behind the head, with one-hot read and write selects
-reg [WIDTH-1:0] store [0:STORE-1];
 reg [STORE-1:0] read_select;
 reg [STORE-1:0] write_select;
 reg [3:0] stored;
@@ -44,6 +43,8 @@ wire popped = pop & head_valid_q;
 
 // Write store entries and select the oldest
 // Each entry has its own gate below the queue gate, open in the cycles that write it.
+// Each entry is also a register of its own, because an array written on seven
+// clocks is read as a memory, which the mutant prover cannot model.
 wire [WIDTH-1:0] oldest_part [0:STORE];
 
 assign oldest_part[0] = {WIDTH{1'b0}};
@@ -52,6 +53,7 @@ genvar i;
 
 generate
     for (i = 0; i < STORE; i = i + 1) begin : gen_entry
+        reg [WIDTH-1:0] store;
         wire entry_clock;
 
         cep_clock_gate u_entry_gate (
@@ -62,10 +64,10 @@ generate
         );
 
         always @(posedge entry_clock) begin
-            store[i] <= push_data;
+            store <= push_data;
         end
 
-        assign oldest_part[i + 1] = oldest_part[i] | ({WIDTH{read_select[i]}} & store[i]);
+        assign oldest_part[i + 1] = oldest_part[i] | ({WIDTH{read_select[i]}} & store);
     end
 endgenerate
 
