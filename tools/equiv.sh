@@ -98,6 +98,35 @@ gatesyn ref --top "$EQUIV_TOP" "${libraries[@]}" --remove-port scan_out "${inclu
     > "$work/synthesis/ref.log" 2>&1 || { tail -20 "$work/synthesis/ref.log"; exit 1; }
 boxes="$work/synthesis/in/ref.v.boxes"
 
+# Rename registers of the reference that a later RTL renamed, given as OLD=NEW words in which [*] stands
+# for an index. A net renamed alike wherever it stands changes no function, and the names guide the
+# search for a relation between the registers.
+if [ -n "${EQUIV_REF_RENAMES:-}" ]; then
+    python3 - "$work/synthesis/in/ref.v" $EQUIV_REF_RENAMES <<'EOF' || { echo "equiv: FAIL, the reference's registers cannot be renamed"; exit 1; }
+import re
+import sys
+
+file_name = sys.argv[1]
+text = open(file_name).read()
+for rename in sys.argv[2:]:
+    if rename.count("=") != 1:
+        sys.exit(f"equiv: rename {rename} is not OLD=NEW")
+    old, new = rename.split("=")
+    pattern = r"\\((?:[^\s.]+\.)*)" + re.escape(old).replace(r"\[\*\]", r"\[(\d+)\]") + r"(?= )"
+    def renamed(match):
+        return "\\" + match.group(1) + (new.replace("[*]", f"[{match.group(2)}]") if "[*]" in old else new)
+    found = {match.group(0): renamed(match) for match in re.finditer(pattern, text)}
+    if not found:
+        sys.exit(f"equiv: no register of the reference matches {old}")
+    taken = [name for name in found.values() if re.search(re.escape(name) + r"(?= )", text)]
+    if taken:
+        sys.exit(f"equiv: the new name {taken[0]} is taken already")
+    text = re.sub(pattern, renamed, text)
+    print(f"equiv: {len(found)} registers of the reference renamed by {rename}")
+open(file_name, "w").write(text)
+EOF
+fi
+
 # Prove the synthesized netlist against the RTL, guided by the synthesis stages
 # Synthesis gates clocks, which its hints name as enables, and the reference's one x may take any
 # value. Both designs start from the two resets, held over four configuration cycles.

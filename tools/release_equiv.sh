@@ -50,9 +50,11 @@ for dir in $(python3 "$root/scripts/design_files.py" inc "$work/release/design.j
 done
 
 # Prove the release's RTL against today's synthesized netlist, then today's RTL against the same netlist
+# Registers that today's RTL renamed take their new names in the release's reference.
 start=$SECONDS
 echo "release equiv: the release's RTL against today's synthesized netlist"
-EQUIV_DIR=$RELEASE_EQUIV_DIR/release_equiv EQUIV_FILES="$files" EQUIV_INCLUDES="$includes" EQUIV_JOBS=synthesis bash tools/equiv.sh
+EQUIV_DIR=$RELEASE_EQUIV_DIR/release_equiv EQUIV_FILES="$files" EQUIV_INCLUDES="$includes" EQUIV_JOBS=synthesis \
+    EQUIV_REF_RENAMES="${RELEASE_EQUIV_RENAMES:-}" bash tools/equiv.sh
 echo "release equiv: today's RTL against the same netlist"
 EQUIV_DIR=$RELEASE_EQUIV_DIR/today_equiv EQUIV_FILES="$RELEASE_EQUIV_FILES" EQUIV_INCLUDES="$RELEASE_EQUIV_INCLUDES" EQUIV_JOBS=synthesis bash tools/equiv.sh
 echo "release equiv: both proofs took $((SECONDS - start)) s"
