@@ -143,6 +143,8 @@ equiv: $(EQUIV_LAYOUT).odb
 RELEASE_EQUIV_DIR := $(BUILD)/release_equiv
 RELEASE_EQUIV_COMMIT := 6177413
 RELEASE_EQUIV_PATCH :=
+# Each queue store entry of 1.3's array is a register of its own in 1.4.
+RELEASE_EQUIV_RENAMES := u_queue.store[*]=u_queue.gen_entry[*].store
 .PHONY: release-equiv
 release-equiv: $(SYNTH_DIR)/$(TOP).v
 	$(RELEASE_EQUIV_RUN)
