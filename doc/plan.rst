@@ -216,6 +216,7 @@ One group is the usual case, because the purge clear of an event's probe and the
 
 Between the queue gate and the store, each of the seven store entries (``u_queue.gen_entry[i].u_entry_gate``) and the head (``u_queue.u_head_gate``) has its own gate.
 An entry's gate opens when a push is possible and the write select points at the entry, and the head's when the head is loaded, so their 304 flops need no enable of their own.
+Each entry is a register of its own, since an array written on seven clocks is read as a memory by the sign-off's mutant proofs, which then prove no mutant equivalent.
 Every explicit gate takes ``scan_en`` as its test enable, so scan shift opens it.
 An entry is still written in every cycle in which a push is possible, because the push arrives late on the probe path.
 With the push in the entry enables as well, the entry gates hold the worst end of the routed layout, +61.9 ps at SS, but the release proof below finds no relation between the registers within its budget, because an entry then keeps its old value where 1.3 takes data that is never read.
@@ -224,7 +225,7 @@ A gate sees the clock earlier than the flops that launch its enable, about 160 p
 The store entry enables come straight from registers.
 A group enable is decoded in its own cycle from the row of the update, and its issue term runs beside the bucket-state loop.
 No row is known a cycle ahead of the issue condition, so the group enables are not registered, and their timing is closed at SS with OCV instead.
-On the routed layout of release 1.4 the worst group enable has +184.9 ps of setup slack at SS (node 1, through the clear term), the worst through the issue term +185.7 ps (node 2, from ``write_phase``), the head gates +288.6 ps and the entry gates +401.5 ps, where the worst end of the layout has +80.0 ps.
+On the routed layout of release 1.4 the worst group enable has +173.8 ps of setup slack at SS (node 1, from ``stage_row`` through the clear term), and its paths through the issue term from ``write_phase`` and the queue head at least +251.5 ps. The head gates have at least +312.7 ps and the entry gates +429.6 ps, where the worst end of the layout has +78.5 ps.
 
 Floorplan
 ---------
@@ -526,27 +527,39 @@ The RTL adds the row-group gates of the bucket state and the entry and head gate
      - 100
    * - Cells of the routed layout, without fill
      - 61,575 (r20)
-     - 63,096
+     - 62,531
    * - Clock buffers
      - 394 (r20)
-     - 799
+     - 742
    * - Mean insertion and spread of ``clk`` at the flops, routed, SS
      - 344.4 and 46.6 ps (r20)
-     - 363.4 and 42.9 ps
+     - 359.0 and 45.0 ps
 
 The inferred gates fall by 1,056 on the queue data (352 a node) and rise by 19 elsewhere, because synthesis now gates the 128 data bits of the output register, which keep their multiplexer too.
-The clock tree holds 405 more buffers than 1.3's.
-The new gates have 470 below them, 376 in the trees of the 24 entry and head gates, which each drive 304 flops, while the trees right under the queue and state gates lose 109.
+The clock tree holds 348 more buffers than 1.3's.
+The new gates have 494 below them, 439 in the trees of the 24 entry and head gates, which each drive 304 flops, while the trees right under the queue and state gates lose 116.
 
 Release proof
 ^^^^^^^^^^^^^
 
 ``make release-equiv`` takes ``rtl/`` and ``design.json`` from 1.3's release commit 6177413, sets the copy's eight revision ties to 1.4's values and proves the copy against 1.4's synthesized netlist with the first job of ``make equiv``.
 It then proves 1.4's RTL against the same netlist, so the two RTLs agree at every output and macro pin.
-The first proof decides all 1,155 compare points and the second all 1,371 (171 outputs, 900 macro pins and the register inputs), in 146 s together on 8 threads.
+Each store entry of a queue is a register of its own in 1.4 (``u_queue.gen_entry[i].store``), where 1.3 held the entries in one array (``u_queue.store[i]``).
+The proof gives the entries of 1.3's reference the new names (``RELEASE_EQUIV_RENAMES``), because with the names apart it finds no relation between the registers within its budget (exit 2 after 1,417 s).
+The first proof decides all 1,155 compare points and the second all 1,371 (171 outputs, 900 macro pins and the register inputs), in 122 s together on 8 threads.
 With the clear term taken out of the group enables the first proof finds no relation between the registers within its budget and fails (exit 2 after 1,431 s).
 The clock gates stand as enables in the proof, so it shows that every register is written in exactly the cycles in which 1.3 writes it, but not that a gate stays closed when none of its registers is written.
 A copy whose group enables carry the core reset passes it, because each row keeps its own gate below the group, and only the clock power shows the difference.
+
+Mutants
+^^^^^^^
+
+The testbench is locked, so it gains no test for the new gates.
+The sign-off's mutants are caught 26 of 30 and 15 of 20, against bars of 26 and 14, where 1.3 reached 27 and 15 on another draw, and four mutants are proved equivalent in each.
+One survivor lies in logic that 1.4 changed: in node 2 the decode of row 169 compares the purge row with 233 (bit 6 of the constant inverted), so the row misses its own purge clears and takes those of row 233.
+Row 233 lies in group 14 and row 169 in group 10, whose gate opens only when group 10 is written, so a clear of row 233 reaches row 169 only in a cycle that also writes group 10.
+Neither that nor a missed clear of row 169 shows at a port in any run of the bench.
+The other survivors are those of 1.3.
 
 Timing budgets
 --------------
