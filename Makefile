@@ -10,6 +10,10 @@ SHIFT_SDC := constraints/$(TOP)_shift.sdc
 SRAM_LIB := $(BUILD)/fakeram_256x64.lib
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+# OpenROAD's timer reads the port budgets as the sign-off does. Its report sessions go two at a time,
+# each on four threads.
+TIMER := openroad -exit -no_init
+TIMER_SESSIONS := 2
 
 DESIGN ?= design.json
 DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py files $(DESIGN))

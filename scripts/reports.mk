@@ -9,21 +9,23 @@ REPORT_PATH_COUNT ?= 10
 # Parasitics are extracted from the layout unless a folder of SS.spef and FF.spef is given.
 REPORT_SPEF_DIR ?=
 
-# Worst setup paths at the slow corner and worst hold paths at the fast one, one corner a session
+# Worst setup paths at the slow corner and worst hold paths at the fast one, one mode at one corner a
+# session, two sessions at a time
 WORST_PATHS = $(REPORT_DIR)/worst_paths.rpt
-WORST_PATH_CORNERS := slow fast
+WORST_PATH_RUNS := $(addprefix $(REPORT_DIR)/worst_paths_,$(addsuffix .rpt,func_slow func_fast shift_fast))
 worst-paths: $(REPORT_LAYOUT).odb $(SRAM_LIB)
 	@mkdir -p $(REPORT_DIR)
-	for corner in $(WORST_PATH_CORNERS); do \
-	    echo "worst paths: $(REPORT_LAYOUT).odb at the $$corner corner, log $(REPORT_DIR)/worst_paths_$$corner.log"; \
-	    STAGE_CORNER=$$corner STAGE_INPUT=$(REPORT_LAYOUT).odb STAGE_OUTPUT=$(REPORT_DIR)/worst_paths_$$corner \
-	        SRAM_LIB=$(SRAM_LIB) WORST_PATHS_COUNT=$(REPORT_PATH_COUNT) WORST_PATHS_SPEF_DIR=$(REPORT_SPEF_DIR) \
-	        $(PNR_REPORT_LIKE_SIGNOFF) scripts/worst_paths.tcl > $(REPORT_DIR)/worst_paths_$$corner.log 2>&1 \
-	        || { tail -20 $(REPORT_DIR)/worst_paths_$$corner.log; rm -f $(WORST_PATHS); exit 1; }; \
-	    grep "^worst paths:" $(REPORT_DIR)/worst_paths_$$corner.log; \
-	done
-	{ echo "# Written by scripts/worst_paths.tcl from $(REPORT_LAYOUT).odb. Times in ps. Launch and capture are the"; \
-	    echo "# clock arrivals after the edge at the clk pin at the launching and capturing registers, or at the"; \
+	@rm -f $(WORST_PATHS) $(WORST_PATH_RUNS)
+	$(MAKE) --no-print-directory -j $(TIMER_SESSIONS) $(WORST_PATH_RUNS)
+	{ echo "# Written by scripts/worst_paths.tcl from $(REPORT_LAYOUT).def. Times in ps. Launch and capture are the"; \
+	    echo "# clock arrivals after the edge at the clock pin at the launching and capturing registers, or at the"; \
 	    echo "# register that a port's delay refers to."; \
-	    echo; cat $(foreach corner,$(WORST_PATH_CORNERS),$(REPORT_DIR)/worst_paths_$(corner).rpt); } > $(WORST_PATHS)
+	    echo; cat $(WORST_PATH_RUNS); } > $(WORST_PATHS)
 	@cat $(WORST_PATHS)
+$(WORST_PATH_RUNS): $(REPORT_DIR)/worst_paths_%.rpt:
+	@scene=$*; echo "worst paths: $(REPORT_LAYOUT).def in mode $${scene%_*} at the $${scene#*_} corner, log $(REPORT_DIR)/worst_paths_$*.log"; \
+	    STAGE_MODE=$${scene%_*} STAGE_CORNER=$${scene#*_} STAGE_INPUT=$(REPORT_LAYOUT).def STAGE_OUTPUT=$(REPORT_DIR)/worst_paths_$* \
+	        SRAM_LIB=$(SRAM_LIB) WORST_PATHS_COUNT=$(REPORT_PATH_COUNT) WORST_PATHS_SPEF_DIR=$(REPORT_SPEF_DIR) \
+	        $(TIMER) scripts/worst_paths.tcl > $(REPORT_DIR)/worst_paths_$*.log 2>&1 \
+	        || { tail -20 $(REPORT_DIR)/worst_paths_$*.log; rm -f $@; exit 1; }; \
+	    grep "^worst paths:" $(REPORT_DIR)/worst_paths_$*.log
