@@ -73,6 +73,7 @@ STAGE_SCRIPT_4_3_eco := flow/eco.tcl
 STAGE_SCRIPT_5_1_fill := flow/fill.tcl
 STAGE_SCRIPT_5_2_final := flow/final.tcl
 STAGE_EXTRA_2_1_place_global := flow/spares.tcl
+STAGE_EXTRA_4_3_eco := flow/hold_ends.tcl flow/load_def.tcl
 STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # Give each stage its hash and its database

@@ -132,10 +132,18 @@ set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # Setup under 80 ps on the extracted wires is repaired, which holds the routed slack at what earlier
 # layouts reached whatever the placement's draw. The flow's extraction has read setup 8 to 12 ps below
 # sign-off's, and a margin of 40 left the layout with spares at +65 ps in sign-off, under the +74 ps of
-# the layout before them. Hold keeps 5 ps, since sign-off has read hold up to 6 ps below the flow's
-# final report.
+# the layout before them.
 set eco_setup_margin 80
+# Hold keeps 5 ps as OpenROAD's timer reads it on the routed DEF, one mode at one corner a session, with
+# the port budgets counted as the sign-off counts them. Two sessions run at a time, each on four threads.
+# An end under the margin gets delay cells in front of it, at most three, sized by the router's timer to
+# its shortfall and a guard of 0.3 ps, and the layout is timed again, in at most three rounds.
 set eco_hold_margin 5
+set timer_sessions 2
+set eco_hold_rounds 3
+set eco_hold_chain 3
+set eco_hold_guard 0.3
+set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set signal_layers M2-M7
