@@ -10,6 +10,10 @@ SHIFT_SDC := constraints/$(TOP)_shift.sdc
 SRAM_LIB := $(BUILD)/fakeram_256x64.lib
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+# OpenROAD's timer reads the port budgets as the sign-off does. Its report sessions go two at a time,
+# each on four threads.
+TIMER := openroad -exit -no_init
+TIMER_SESSIONS := 2
 
 DESIGN ?= design.json
 DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py files $(DESIGN))
@@ -69,7 +73,7 @@ STAGE_SCRIPT_4_3_eco := flow/eco.tcl
 STAGE_SCRIPT_5_1_fill := flow/fill.tcl
 STAGE_SCRIPT_5_2_final := flow/final.tcl
 STAGE_EXTRA_2_1_place_global := flow/spares.tcl
-STAGE_EXTRA_4_3_eco := flow/recover_leakage.tcl
+STAGE_EXTRA_4_3_eco := flow/recover_leakage.tcl flow/hold_ends.tcl flow/load_def.tcl
 STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # Give each stage its hash and its database

@@ -139,10 +139,18 @@ set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # at that margin or at the worst slack that the routed layout already had. The margin covers the
 # record's window, 2% of the period (18.9 ps), within which a later run of the same release must stay,
 # and a speed grade 2% faster, which starts from the same slack. The flow's extraction reads setup a
-# few picoseconds below sign-off's, which adds to it. Hold keeps 5 ps, since sign-off has read hold up
-# to 6 ps below the flow's final report.
+# few picoseconds below sign-off's, which adds to it.
 set eco_setup_margin 40
+# Hold keeps 5 ps as OpenROAD's timer reads it on the routed DEF, one mode at one corner a session, with
+# the port budgets counted as the sign-off counts them. Two sessions run at a time, each on four threads.
+# An end under the margin gets delay cells in front of it, at most three, sized by the router's timer to
+# its shortfall and a guard of 0.3 ps, and the layout is timed again, in at most three rounds.
 set eco_hold_margin 5
+set timer_sessions 2
+set eco_hold_rounds 3
+set eco_hold_chain 3
+set eco_hold_guard 0.3
+set eco_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set signal_layers M2-M7
