@@ -556,10 +556,12 @@ Mutants
 
 The testbench is locked, so it gains no test for the new gates.
 The sign-off's mutants are caught 26 of 30 and 15 of 20, against bars of 26 and 14, where 1.3 reached 27 and 15 on another draw, and four mutants are proved equivalent in each.
-One survivor lies in logic that 1.4 changed: in node 2 the decode of row 169 compares the purge row with 233 (bit 6 of the constant inverted), so the row misses its own purge clears and takes those of row 233.
+Three survivors lie in the rows of the bucket state, whose clock 1.4 changed.
+In node 2 the decode of row 169 compares the purge row with 233 (bit 6 of the constant inverted), so the row misses its own purge clears and takes those of row 233.
 Row 233 lies in group 14 and row 169 in group 10, whose gate opens only when group 10 is written, so a clear of row 233 reaches row 169 only in a cycle that also writes group 10.
 Neither that nor a missed clear of row 169 shows at a port in any run of the bench.
-The other survivors are those of 1.3.
+In rows 161 of node 2 and 143 of node 3 the clear-sequence compare is inverted, so the row is cleared at the other rows of its group instead of at its own, and the sequence still ends with every row clear while nothing else writes a row.
+The other survivors change no port either: the BIST start pulse's second cycle (90 and 102), the write phase and the wide-window decode of a node, the purge scan row, and node 3's partial mask, which stays 0 because node 3 probes only at LENGTH 4.
 
 Timing budgets
 --------------
