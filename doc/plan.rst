@@ -561,7 +561,9 @@ In node 2 the decode of row 169 compares the purge row with 233 (bit 6 of the co
 Row 233 lies in group 14 and row 169 in group 10, whose gate opens only when group 10 is written, so a clear of row 233 reaches row 169 only in a cycle that also writes group 10.
 Neither that nor a missed clear of row 169 shows at a port in any run of the bench.
 In rows 161 of node 2 and 143 of node 3 the clear-sequence compare is inverted, so the row is cleared at the other rows of its group instead of at its own, and the sequence still ends with every row clear while nothing else writes a row.
-The other survivors change no port either: the BIST start pulse's second cycle (90 and 102), the write phase and the wide-window decode of a node, the purge scan row, and node 3's partial mask, which stays 0 because node 3 probes only at LENGTH 4.
+The BIST start survivors (90 and 102) add the start in the request's second core cycle, where the start already drives the same two terms, and node 3's partial mask (97) stays 0 whatever its enable, because node 3 probes only at LENGTH 4.
+These were traced to the ports and run against the real RTL over every run of the bench, with no difference at any output.
+The survivors in a node's write phase, its wide-window decode and the purge scan row (24, 27 and 30) were not traced.
 
 Timing budgets
 --------------
