@@ -55,20 +55,23 @@ $(METAL_OUT)/$(TOP).gds: $(METAL_OUT)/5_2_final.odb flow/merge_gds.py
 	    || { tail -20 $(METAL_LOG)/gds.log; rm -f $@; exit 1; }
 	@grep "^gds:" $(METAL_LOG)/gds.log
 
-# Slack before and after the change, each corner in a session of its own
-$(METAL_OUT)/timing.rpt: $(METAL_OUT)/5_2_final.odb flow/metal_timing.tcl flow/load_wired.tcl flow/metal_eco.py
-	for corner in $(METAL_CORNERS); do \
-	    for layout in before:$(METAL_START) after:$(METAL_OUT)/5_2_final; do \
-	        name=$${layout%%:*}.$$corner; \
-	        echo "metal timing: $${layout#*:}.odb at the $$corner corner, log $(METAL_LOG)/$$name.log"; \
-	        STAGE_CORNER=$$corner STAGE_INPUT=$${layout#*:}.odb STAGE_OUTPUT=$(METAL_OUT)/$$name SRAM_LIB=$(METAL_SRAM_LIB) \
-	            METAL_NETS=$(METAL_OUT)/metal_edit.nets $(PNR_REPORT) flow/metal_timing.tcl > $(METAL_LOG)/$$name.log 2>&1 \
-	            || { tail -5 $(METAL_LOG)/$$name.log; exit 1; }; \
-	    done; \
-	done
-	$(PYTHON) flow/metal_eco.py slack --before $(foreach corner,$(METAL_CORNERS),$(METAL_OUT)/before.$(corner).rpt) \
-	    --after $(foreach corner,$(METAL_CORNERS),$(METAL_OUT)/after.$(corner).rpt) --report $@.new
+# Slack before and after the change, one mode at one corner a session
+# Each run is named by its layout and scene, and the runs go two at a time.
+METAL_SCENES := $(foreach mode,func shift,$(foreach corner,$(METAL_CORNERS),$(mode)_$(corner)))
+METAL_TIMING_RUNS := $(foreach layout,before after,$(addprefix $(METAL_OUT)/$(layout).,$(addsuffix .rpt,$(METAL_SCENES))))
+$(METAL_OUT)/timing.rpt: $(METAL_OUT)/5_2_final.odb flow/metal_timing.tcl flow/load_def.tcl flow/metal_eco.py
+	@rm -f $(METAL_TIMING_RUNS)
+	$(MAKE) --no-print-directory -j $(TIMER_SESSIONS) $(METAL_TIMING_RUNS)
+	$(PYTHON) flow/metal_eco.py slack --before $(filter $(METAL_OUT)/before.%,$(METAL_TIMING_RUNS)) \
+	    --after $(filter $(METAL_OUT)/after.%,$(METAL_TIMING_RUNS)) --report $@.new
 	mv $@.new $@
+$(METAL_TIMING_RUNS): $(METAL_OUT)/%.rpt: | $(METAL_OUT)/5_2_final.odb
+	@run=$*; scene=$${run#*.}; layout=$(METAL_OUT)/5_2_final; \
+	    if [ "$${run%%.*}" = before ]; then layout=$(METAL_START); fi; \
+	    echo "metal timing: $$layout.def in mode $${scene%_*} at the $${scene#*_} corner, log $(METAL_LOG)/$*.log"; \
+	    STAGE_MODE=$${scene%_*} STAGE_CORNER=$${scene#*_} STAGE_INPUT=$$layout.def STAGE_OUTPUT=$(METAL_OUT)/$* \
+	        SRAM_LIB=$(METAL_SRAM_LIB) METAL_NETS=$(METAL_OUT)/metal_edit.nets $(TIMER) flow/metal_timing.tcl \
+	        > $(METAL_LOG)/$*.log 2>&1 || { tail -5 $(METAL_LOG)/$*.log; exit 1; }
 
 # Whole stage, with its summary
 metal-eco: $(METAL_OUT)/$(TOP).gds $(METAL_OUT)/timing.rpt
