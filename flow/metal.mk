@@ -103,11 +103,12 @@ metal-sim: $(CHECK_CELLS)
 	    grep "^ID reads\|^ERROR\|^REVISION" $(METAL_SIM_LOG); \
 	    test $$status -eq 0 && grep -q "^REVISION PASS" $(METAL_SIM_LOG)
 
-# Trial on the revision: bit 0 flipped, signed off, its spares and pairs checked, and read back
+# Trial on the revision: bit 7 flipped, signed off, its spares and pairs checked, and read back
 # The unchanged netlist must fail against the new identifier, or the read proves nothing. The
-# identifier is the model's with bit 0 flipped, so it follows each release's revision.
-METAL_TRIAL_EDITS := flow/metal/revision_bit0.edits
-METAL_TRIAL_ID = $(call model_id,model/cep_model.py,1)
+# identifier is the model's with bit 7 flipped, so it follows each release's revision and is never
+# one that a release takes, since the revisions count up from 0x01 and stay below 0x80.
+METAL_TRIAL_EDITS := flow/metal/revision_bit7.edits
+METAL_TRIAL_ID = $(call model_id,model/cep_model.py,0x80)
 metal-trial:
 	@test -n "$(METAL_TRIAL_ID)" || { echo "metal trial: FAIL, no identifier from model/cep_model.py"; exit 1; }
 	@echo "metal trial: $(METAL_TRIAL_EDITS) on $(METAL_START), expected identifier $(METAL_TRIAL_ID)"
