@@ -48,8 +48,6 @@ PNR_METAL_ROUTE = $(subst --no-guess,--no-guess $(PNR_ALLOW) --allow GRT-0300 --
 
 # Reports on a saved stage, which judge nothing
 PNR_REPORT = laypnr -exit
-# The worst-path report, with the timer set as the sign-off's
-PNR_REPORT_LIKE_SIGNOFF = REPORT_TIMER=tools/timer_like_signoff.tcl laypnr -exit
 
 # Equivalence of the routed netlist with the RTL, through the synthesized netlist
 # Layout repair may take SLVT cells, so their view joins the synthesis libraries.
