@@ -10,17 +10,19 @@ foreach inst [$block getInsts] {
 }
 
 # Find the data cells whose threshold can rise
-# Clock gates and the drivers of clock nets stay, since a slower clock cell moves the tree's arrivals.
+# Every cell on a clock net stays, flops and clock gates among them. A slower clock cell moves the
+# tree's arrivals, and a flop of another threshold loads its clock leaf differently. With flops taken
+# in, an end fell 3 ps under the floor with no changed cell on its path or on the nets of its cells.
 set db [ord::get_db]
 set vt_steps [dict create SL L L R]
 set clock_cells [dict create]
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {^(ICG|DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
         dict set clock_cells [$inst getName] 1
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
             dict set clock_cells [$inst getName] 1
         }
     }
@@ -87,9 +89,9 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
 puts "recover: [llength $candidates] data cells on SLVT or LVT, $steps threshold steps taken, $refused refused"
 
 # Take back the changes on paths that ended under the floor
-# Steps on one path add up, and a cell of another threshold loads its driver a little differently,
-# which the check at each cell alone does not see. So every changed cell on such a path, or on the
-# nets that the path takes, gets its master back.
+# Steps on one path add up, and a cell of another threshold loads its driver and drives its loads a
+# little differently, which the check at each cell alone does not see. So every changed cell on such
+# a path, or on any net of the path's cells, side inputs included, gets its master back.
 proc changed_cells {} {
     set changed [dict create]
     dict for {name master} $::original_masters {
@@ -110,12 +112,19 @@ for {set round 1} {$round <= 20} {incr round} {
     set round_restored 0
     foreach path $paths {
         foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set names [list [get_full_name [get_property $pin instance]]]
-            set net [get_property $pin net]
-            if {$net ne ""} {
-                foreach load [get_pins -of_objects $net] {
-                    lappend names [get_full_name [get_property $load instance]]
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin is_port]} {
+                continue
+            }
+            set cell [get_property $point_pin instance]
+            set names [list [get_full_name $cell]]
+            foreach pin [get_pins -of_objects $cell] {
+                set net [get_property $pin net]
+                if {$net eq ""} {
+                    continue
+                }
+                foreach other [get_pins -of_objects $net] {
+                    lappend names [get_full_name [get_property $other instance]]
                 }
             }
             foreach name $names {
