@@ -203,7 +203,7 @@ ci-metal: ci-flow
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power check-enables check-bist check-spares \
+SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power power-breakdown check-enables check-bist check-spares \
     equiv release-equiv netlist-bench worst-paths views ir-maps metal-trial
 signoff: final image
 	@mkdir -p build/signoff

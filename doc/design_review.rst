@@ -187,7 +187,7 @@ Rows I1 to I5 are findings on the plan of release 1.4, which cuts power on the f
      - A new gating level with a reset term in its enable opens every row gate in a configuration reset, and each row loads the last branch of its update select, so ``any_valid`` rises and purge wakes the nodes while matching is disabled. No port shows it, so the locked bench can't catch it.
      - lesser
      - A reset writes no row and stands in no row or group enable; only the clear sequence clears the rows.
-     - ``make release-equiv``: 1.3's release RTL, revision ties set to 1.4's, and 1.4's RTL against 1.4's synthesized netlist, every point decided; a copy without the clear term in the group enables fails it
+     - ``make release-equiv``: 1.3's release RTL, revision ties set to 1.4's, and 1.4's RTL against 1.4's synthesized netlist, every point decided; a copy without the clear term in the group enables fails it. The proof shows that every register is written in exactly 1.3's cycles, but a group gate that opens too often passes it, since each row keeps its own gate below the group; the breakdown's open share of the group gates (``make power-breakdown``) is the check of that
    * - I4
      - 1.3's metal trial read 0x05, which 1.4 takes as its release value, and a trial that flips bit 0, 1 or 2 of 0x05 reads the value of another release.
      - lesser
