@@ -733,7 +733,11 @@ def main():
         out.append("steps the one-hot write select, which toggles two of its flops.")
         out.append(f"{'queue':16s} {'entries':>7s} {'writes':>7s} {'pushes':>7s} {'without a push':>15s} "
                    f"{'bits written per cycle':>23s}")
-        queues = sorted({flop.split(".u_queue.")[0] for flop in netlist.flops if ".u_queue.store[" in flop})
+        # An entry is an array row (store[i][bit]) up to 1.3 and a register of its own
+        # (gen_entry[i].store[bit]) from 1.4.
+        entry_pattern = r"(?:store\[(\d+)\]|gen_entry\[(\d+)\]\.store)\[\d+\]"
+        queues = sorted({flop.split(".u_queue.")[0] for flop in netlist.flops
+                         if re.search(r"\.u_queue\." + entry_pattern, flop.replace("\\", ""))})
         if not queues:
             fail("no queue store entries found")
         for node in queues:
@@ -741,10 +745,11 @@ def main():
             entry_gates = collections.defaultdict(set)
             entry_bits = collections.Counter()
             for flop in netlist.flops:
-                match = re.match(re.escape(prefix) + r"store\[(\d+)\]\[\d+\]", flop)
+                match = re.match(re.escape(prefix) + entry_pattern, flop.replace("\\", ""))
                 if match:
-                    entry_gates[int(match.group(1))].add(tree.parent_gate[flop])
-                    entry_bits[int(match.group(1))] += 1
+                    entry = int(match.group(1) or match.group(2))
+                    entry_gates[entry].add(tree.parent_gate[flop])
+                    entry_bits[entry] += 1
             selects = [flop for flop in netlist.flops if flop.startswith(prefix + "write_select[")]
             if not selects:
                 fail(f"{node} has store entries and no write select")
@@ -753,7 +758,7 @@ def main():
             for entry, entry_gate_set in entry_gates.items():
                 counts = {rises[gate] for gate in entry_gate_set}
                 if len(counts) != 1:
-                    fail(f"the gates of {prefix}store[{entry}] open in different counts of cycles: {sorted(counts)}")
+                    fail(f"the gates of store entry {entry} of {prefix} open in different counts of cycles: {sorted(counts)}")
                 writes += counts.pop()
                 bits += entry_bits[entry] * rises[next(iter(entry_gate_set))]
             pushes = sum(changes[flop] for flop in selects) / 2.0
