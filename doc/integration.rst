@@ -592,13 +592,14 @@ Every spare input is on its cluster's tie net ``spare_cNN_low``, so a fix moves 
 
 The low byte of register ``ID`` (offset 0x000) is the revision.
 Each bit flips when the net of its tie cell ``u_cfg.u_revision<i>.tie.u_tie`` moves to the partner ``u_cfg.u_revision<i>.u_partner`` beside it.
-Release 1.1 reads 0x4345_5002, release 1.2, which flips revision bit 0 in metal, reads 0x4345_5003, and release 1.3 reads 0x4345_5004 from its own ties.
+Release 1.1 reads 0x4345_5002, release 1.2, which flips revision bit 0 in metal, reads 0x4345_5003, release 1.3 reads 0x4345_5004 and release 1.4 reads 0x4345_5005 from their own ties.
+The revisions count up from 0x01 and stay below 0x80, so a trial change flips bit 7, which no release reaches, and reads a value that no release takes (0x4345_5085 on 1.4).
 
 Edit list
 ~~~~~~~~~
 
 An edit list is a text file in ``flow/metal/`` with one edit a line, applied in order.
-Names are those of the routed database, ``#`` starts a comment, and ``flow/metal/revision_bit0.edits`` is an example.
+Names are those of the routed database, ``#`` starts a comment, and ``flow/metal/revision_bit7.edits``, the trial's list, is an example.
 The edit list of release 1.2 stands with the rest of that change in ``eco/stalled.edits`` of its release commit ad99f8a.
 
 .. list-table::
@@ -629,7 +630,8 @@ The router cannot move special wiring, so no neighbour or clock trunk is redrawn
 The new wiring of the touched nets is then spliced into the edited DEF, and the database and netlist are written from it.
 
 The stage stops unless the result matches its start in every cell and place, every pin, the supply wiring and the wiring of every untouched net.
-It then times the start and the result at each corner, in a session of its own, and fails on any negative slack, because a metal change can add no hold cell and hold has only 5 ps at the fast corner.
+It then times the start and the result from their DEF, on their extracted wires, in each mode at each corner, one session each and two sessions at a time.
+The stage fails on any negative slack, because a metal change can add no hold cell and the post-route ECO leaves hold only 5 ps at the fast corner.
 
 .. list-table:: Files in ``build/metal/NAME/``
    :header-rows: 1
@@ -657,7 +659,8 @@ Give the start as ``METAL_START`` to this target too, so that the ``frozen`` che
 
 ``make metal-sim METAL_EDITS=flow/metal/NAME.edits METAL_SIM_ID=HEX`` reads ``ID`` from the changed netlist in a gate-level simulation and passes only when it reads ``HEX``.
 ``make check-spares CHECK_LAYOUT=build/metal/NAME/5_2_final`` checks the spares and the revision pairs of the changed layout, where each bit must be driven by exactly one cell of its pair, and prints the revision that the wired cells give.
-``make metal-trial`` runs the whole trial on ``revision_bit0.edits``: the stage, the sign-off, the spare check, the read of 0x4345_5003, and a read of the unchanged netlist, which must fail against that value.
+``make metal-trial`` runs the whole trial on ``revision_bit7.edits``.
+It runs the stage, the sign-off, the spare check, the read of the model's ``ID`` with bit 7 flipped (0x4345_5085 on 1.4), and a read of the unchanged netlist, which must fail against that value.
 
 Trial of run r15
 ~~~~~~~~~~~~~~~~
