@@ -3,8 +3,10 @@ Danang-CEP integration notes
 
 These notes tell you how to place ``cep_top`` in a chip and how to read its views.
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
-Every figure below comes from run r14 and from the views and IR maps that ``make signoff`` wrote for it, apart from the trial of run r15 under Metal-only fixes and the sections Release 1.2 and Release 1.3.
-Run r14 is the layout of release 1.1 (RTL commit d9acaf6) with its spare cells and revision ties, and it passed the whole sign-off.
+They describe release 1.4, whose ``ID`` reads 0x4345_5005.
+Every figure in the body comes from run r22, the ``make signoff`` of that layout.
+Run r22 is the sign-off of the release 1.4 layout (commit b2e87e4) with its spare cells and revision ties.
+The sections Release 1.2, Release 1.3 and Release 1.4 tell you what changed from one release to the next, with the figures of the runs that signed off each.
 
 Views
 -----
@@ -18,61 +20,42 @@ To write the views of another layout, give ``VIEW_LAYOUT`` its database path wit
 
    * - File
      - Content
-     - Size on r14
    * - ``cep_top.gds``
      - Layout with the kit's cells merged in, the flow's own GDS
-     - 88.7 MB
    * - ``cep_top.lef``
-     - Abstract with 519 pins and a blockage over the whole die on M1 to M9
-     - 91 kB
+     - Abstract with the layout's 519 pins and a blockage over the whole die on M1 to M9
    * - ``cep_top_slow.lib``
      - Timing model at SS, 0.63 V, 100 C
-     - 1.38 MB
    * - ``cep_top_typical.lib``
      - Timing model at TT, 0.70 V, 25 C
-     - 1.40 MB
    * - ``cep_top_fast.lib``
      - Timing model at FF, 0.77 V, 0 C
-     - 1.39 MB
    * - ``cep_top_slow_func.sdc``, ``cep_top_typical_func.sdc``, ``cep_top_fast_func.sdc``
      - The functional constraints without the input drivers, as each timing model was written from them
-     - 3 kB each
    * - ``cep_top_slow.arrivals``, ``cep_top_typical.arrivals``, ``cep_top_fast.arrivals``
      - Mean arrival of ``clk`` and ``cfg_clk`` at the registers, measured in the session of each timing model
-     - 24 bytes each
    * - ``cep_top_slow.unannotated.tsv``, ``cep_top_typical.unannotated.tsv``, ``cep_top_fast.unannotated.tsv``
      - Every driver that the timing model's session found without parasitics, with its cell, net, loads and wire
-     - 37 kB each
    * - ``cep_top.v``
      - Routed netlist without taps, fillers and decaps
-     - 8.0 MB
    * - ``cep_top.pg.v``
      - Routed netlist of every cell, with supply pins, for LVS and power-aware simulation
-     - 15.3 MB
    * - ``cep_top.spef``
      - Extracted parasitics of every routed net, with couplings
-     - 79.9 MB
    * - ``cep_top.func.sdc``, ``cep_top.shift.sdc``
      - Constraints of the two modes as read on the layout
-     - 241 kB and 254 kB
    * - ``cep_top_pins.csv``
      - Pin order, a copy of which stands in ``doc/cep_top_pins.csv``
-     - 26 kB
    * - ``cep_top.chip.sdc``
      - Constraints of the block's ports at a chip top
-     - 5 kB
    * - ``ports/ports.tsv``
      - Setup slack at SS and hold slack at FF of every port bit under those constraints
-     - 25 kB
    * - ``ir/cep_top.ir.tsv``
      - Worst and mean drop of each rail, with the power that made it
-     - 195 bytes
    * - ``ir/cep_top.VDD.voltage.csv``, ``ir/cep_top.VSS.voltage.csv``
      - Voltage at the supply pin of every instance
-     - 7.2 MB each
    * - ``ir/ir_VDD.png``, ``ir/ir_VSS.png``
-     - Maps of the drop, copies of which stand in ``doc/images``
-     - 35 kB and 36 kB
+     - Maps of the drop
 
 The timing models describe mode ``func``.
 The SDC files were written by the router after it read the committed constraints on the layout.
@@ -82,22 +65,6 @@ Both netlists hold the 795 spare cells (``spare_cNN_*``) and the eight revision 
 
 A driver whose net has neither a load nor a wire gets no parasitics, and each timing model's session lists such drivers in its ``unannotated.tsv``.
 The session stops when any listed driver has a load or a wire.
-On r14 each corner lists the same 879 drivers, none with a load or a wire:
-
-.. list-table:: Drivers without parasitics in each timing model's session on r14
-   :header-rows: 1
-
-   * - Drivers
-     - Count
-   * - ``FAx1`` carry outputs (``CON``) that synthesis leaves open
-     - 127
-   * - ``FAx1`` sum outputs (``SN``) that synthesis leaves open
-     - 2
-   * - Spare cell outputs
-     - 742
-   * - Revision partner outputs
-     - 8
-
 Clocks and resets
 -----------------
 
@@ -126,29 +93,26 @@ Clocks and resets
      - Scan shift clock, selected at the clock root while ``test_mode`` is 1
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
-The next table gives the arrival of ``clk`` inside the block on r14.
+The next table gives the arrival of ``clk`` inside the block on r22.
 The arrivals at the flops and SRAMs come from ``make clock-report``, which times the tree with the constraints' ``BUFx2_ASAP7_75t_L`` driver at the ``clk`` pin and the 5% late derate.
 The flop figures include the 53 spare flops, whose clock pins are on the tree.
-The timing models carry the tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, given here for a sharp rising edge at the pin.
+The timing models carry the tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for a sharp rising edge at the pin.
 
-.. list-table:: Arrival of ``clk`` after the pin on r14
+.. list-table:: Arrival of ``clk`` after the pin on r22
    :header-rows: 1
 
    * - Corner
      - Mean at the flops (ps)
      - Spread at the flops (ps)
      - Mean at the SRAMs (ps)
-     - Clock tree arcs of the model (ps)
    * - SS
-     - 346.9
-     - 43.4
-     - 350.5
-     - 283.1 to 337.4
+     - 397.6
+     - 63.9
+     - 420.6
    * - FF
-     - 207.0
-     - 21.9
-     - 205.7
-     - 171.1 to 199.8
+     - 233.8
+     - 40.0
+     - 233.5
 
 Both resets are synchronous and active low, and each is registered at its pin.
 ``rst_n`` acts on ``clk`` and must last at least four core cycles.
@@ -218,9 +182,7 @@ Outputs see a load of 10 fF and inputs a ``BUFx2_ASAP7_75t_L`` driver.
 
 In mode ``shift`` every port has 2 ns outside on ``test_clk``, late, and 0 early.
 
-On r14 the layout meets these budgets with at least 111.1 ps of setup slack at SS and 21.3 ps of hold slack at FF, as the port check below shows for each interface.
-
-r14's outputs hold no table of the times at the pins that the timing models allow (the latest and earliest time at which each input may change, and the times between which each output changes), so these notes give none for r14.
+r22's outputs hold no table of the times at the pins that the timing models allow (the latest and earliest time at which each input may change, and the times between which each output changes), so these notes give none.
 You can read those times from the models' setup, hold and clock-to-output arcs, or work from the port check's slacks.
 
 Using the timing models
@@ -229,10 +191,10 @@ Using the timing models
 Read the model of each corner in its own scene, with the block's clock uncertainty and the 5% early and late derates of the project's constraints set at your level.
 The model holds no uncertainty, and its output arcs hold no derate, while its setup and hold checks already hold the block's derates and the SRAM's wider one.
 Read so, the models give the block's own timing with its corner loaded alone.
-r14's outputs hold no comparison of the models with the router's timing of the whole netlist, so how closely the r14 models follow it is unchecked.
+r22's outputs hold no comparison of the models with the router's timing of the whole netlist, so how closely the models follow it is unchecked.
 
 Give the block's inputs your own drivers, since the models were written without the constraints' driving cells.
-How far a ``BUFx2_ASAP7_75t_L`` on every input moves the slack from what the bare model gives was not measured on r14.
+How far a ``BUFx2_ASAP7_75t_L`` on every input moves the slack from what the bare model gives was not measured on r22.
 
 A Liberty cell can't hold a clock that is made inside it, so the models relate the AXI4-Lite ports to ``clk``.
 Their hold checks are right, but their setup checks allow one core cycle where the block's registers take two.
@@ -247,8 +209,8 @@ The port check then reads the slow and the fast model into a top that holds the 
 ``make views`` stops when a port misses, and ``make check-ports`` repeats the check on the views as they stand.
 
 The constraints define ``clk`` at 943 ps and propagate it, because the models add their clock tree arcs only to a propagated clock.
-Without that, the models leave the block's insertion delay out, so the inputs read too little setup slack and the outputs too much setup slack at SS and too little hold slack at FF, each by about the tree's delay in the models (283.1 to 337.4 ps at SS and 171.1 to 199.8 ps at FF on r14).
-r14's outputs hold no port check with an ideal clock, so these errors were not measured on r14.
+Without that, the models leave the block's insertion delay out, so the inputs read too little setup slack and the outputs too much setup slack at SS and too little hold slack at FF, each by about the tree's delay in the models.
+r22's outputs hold no port check with an ideal clock, so these errors were not measured.
 Your 530 MHz clock appears as the virtual clock ``cfg_clk`` of 1886 ps, whose rising edges fall on every second rising edge of ``clk``.
 Uncertainty, loads, drivers and derates are those of the project's constraints, with no driver on the clock port.
 
@@ -256,20 +218,8 @@ Each budget counts from the mean arrival of its clock at the block's registers, 
 An input's delay at the pin is therefore its budget plus that arrival, and an output's is its budget less the arrival.
 The late delays take the slow corner's arrival and the early delays the fast corner's, so the constraints serve setup at the slow corner and hold at the fast one.
 
-.. list-table:: Mean clock arrival at the registers on r14
-   :header-rows: 1
-
-   * - Clock
-     - SS (ps)
-     - FF (ps)
-   * - ``clk``
-     - 306.4
-     - 185.1
-   * - ``cfg_clk``
-     - 305.4
-     - 182.4
-
-These arrivals count from a sharp edge at the pin, with no input driver, so they differ from the clock report's above.
+The ``arrivals`` files of the slow and the fast model hold these arrivals for each layout.
+They count from a sharp edge at the pin, with no input driver, so they differ from the clock report's above.
 
 Configuration port relation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,74 +261,18 @@ The budget part describes a top whose ports are the block's own, like the check'
 Port check results
 ~~~~~~~~~~~~~~~~~~
 
-The port check of r14, run by ``make signoff`` through ``make views``, gave the following worst slack for each interface, with the bit that sets it.
+``make signoff`` runs the port check through ``make views`` and prints the worst slack of each interface, with the bit that sets it.
 Every bit's slack is in ``ports/ports.tsv``.
-
-.. list-table:: Port check on r14
-   :header-rows: 1
-
-   * - Ports
-     - Setup at SS (ps)
-     - Worst bit, setup
-     - Hold at FF (ps)
-     - Worst bit, hold
-   * - ``s_axis_evt_tdata``, ``s_axis_evt_tvalid``
-     - 145.4
-     - ``s_axis_evt_tvalid``
-     - 24.0
-     - ``s_axis_evt_tdata[80]``
-   * - ``s_axis_evt_tready``
-     - 266.4
-     - ``s_axis_evt_tready``
-     - 73.5
-     - ``s_axis_evt_tready``
-   * - ``m_axis_match_tdata``, ``m_axis_match_tvalid``
-     - 164.0
-     - ``m_axis_match_tvalid``
-     - 39.6
-     - ``m_axis_match_tdata[32]``
-   * - ``m_axis_match_tready``
-     - 111.1
-     - ``m_axis_match_tready``
-     - 27.1
-     - ``m_axis_match_tready``
-   * - ``s_axil_*`` inputs, ``s_axil_aresetn`` included
-     - 554.4
-     - ``s_axil_awvalid``
-     - 21.3
-     - ``s_axil_wdata[27]``
-   * - ``s_axil_*`` outputs
-     - 713.2
-     - ``s_axil_rresp[1]``
-     - 40.6
-     - ``s_axil_awready``
-   * - ``rst_n``, ``cfg_phase``
-     - 199.1
-     - ``rst_n``
-     - 29.4
-     - ``cfg_phase``
-   * - ``scan_in``
-     - 223.0
-     - ``scan_in[0]``
-     - 27.0
-     - ``scan_in[5]``
-   * - ``scan_out``
-     - 188.1
-     - ``scan_out[6]``
-     - 40.7
-     - ``scan_out[4]``
-
-The check ends in ``ports: PASS, 27 ports meet their budgets at the slow corner for setup and the fast one for hold``, and 505 port bits carry a timed path at both corners.
+The check passes only when all 27 ports meet their budgets at the slow corner for setup and the fast one for hold.
 ``clk``, ``test_clk``, ``test_mode``, ``scan_en``, ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wstrb`` have no arcs and are listed as held.
 Every other port bit must have a timed path at both corners, and the constraints must read without a warning, or the check fails.
-The figures are the router's, and no second timer was run on the r14 views.
+The check's slacks are the router's, and no second timer was run on the r22 views.
 
 Without the four exceptions, every timed AXI4-Lite port loses one core cycle of setup, and the check must fail.
-The release fault ``ports_no_relation`` makes that run, but sign-off r14 did not run the release faults, so r14's outputs hold no result of it.
-The worst bit of every timed AXI4-Lite port has less than 943 ps of setup slack on r14 (765.3 ps at most, at ``s_axil_awready``), so by that reckoning each of the 17 timed AXI4-Lite ports would miss without the exceptions.
+The release fault ``ports_no_relation`` makes that run, but sign-off r22 did not run the release faults, so r22's outputs hold no result of it.
 
 The block's own constraints count an input's late delay from the late arrival of a reference register, which holds the 5% derate, where these count from the mean.
-The router therefore reads less setup slack on the inputs under the block's own constraints than the check does, and r14's outputs hold no figure for the difference.
+The router therefore reads less setup slack on the inputs under the block's own constraints than the check does, and r22's outputs hold no figure for the difference.
 The check covers setup at SS and hold at FF alone, and the typical model is not read.
 
 Pin order
@@ -386,7 +280,7 @@ Pin order
 
 ``doc/cep_top_pins.csv`` lists the 517 signal pins with their name, direction, side, layer and the centre of the pin shape in um.
 It was generated from the routed DEF by ``python3 scripts/pin_order.py --def build/flow/5_2_final.def --out doc/cep_top_pins.csv``, and CSV has no comment line to say so in the file.
-The committed copy is the same, byte for byte, as the one that ``make views`` wrote for r14, so the pin order is that of release 1.0.
+Every pin of the committed copy has the layer and centre that r22's routed DEF gives it, so the pin order is that of release 1.0.
 The rows run clockwise round the die, west to east along the north edge and south to north along the west edge, and the east and south edges hold no pins.
 
 .. list-table::
@@ -486,51 +380,31 @@ IR drop
 ``make ir-maps`` solves the static drop of each rail at the slow corner, with the 0.63 V supply of the corner's Liberty, the M8 and M9 resistances that the flow gives those layers, and the extracted parasitics.
 The activity is that of the bench's full-load run over its steady window (990.9 to 4006.6 ns), simulated on the routed netlist, and the SRAMs draw the specification's access energy.
 The sign-off command solves the same rails over the same window from its own simulation of the full-load run.
-The next table gives both for r14, each worst point with its instance and the centre of its supply pin.
+The next table gives the sign-off's figures for r22, each worst point with its instance and the centre of its supply pin.
 
-.. list-table:: Static drop at the slow corner on r14
+.. list-table:: Static drop at the slow corner on r22
    :header-rows: 1
 
    * - Rail
      - Analysis
      - Worst drop
      - Share of 0.63 V
-     - Mean drop
      - Worst point, instance at x, y (um)
    * - ``VDD``
-     - ``make ir-maps``
-     - 5.99 mV
-     - 0.951%
-     - 1.39 mV
-     - ``_052153_`` at 179.226, 87.210
-   * - ``VDD``
-     - Sign-off r14
-     - 5.6 mV
-     - 0.889%
-     - not reported
-     - ``_052153_`` at 179.226, 87.21
+     - Sign-off r22
+     - 4.74 mV
+     - 0.752%
+     - ``clkbuf_leaf_0__015951_`` at 137.106, 83.43
    * - ``VSS``
-     - ``make ir-maps``
-     - 5.82 mV
-     - 0.924%
-     - 1.45 mV
-     - ``clkbuf_3_0__f_u_clock_mux_clk_out`` at 37.206, 88.020
-   * - ``VSS``
-     - Sign-off r14
-     - 5.79 mV
-     - 0.919%
-     - not reported
-     - ``_053419_`` at 37.044, 88.02
+     - Sign-off r22
+     - 7.2 mV
+     - 1.144%
+     - ``_067184_`` at 57.024, 55.62
 
 The maps' worst points are the lowest ``VDD`` and the highest ``VSS`` voltage in ``ir/cep_top.VDD.voltage.csv`` and ``ir/cep_top.VSS.voltage.csv``.
-On ``VDD`` two row-end cells and a filler beside ``_052153_`` read the same voltage, and the table names the logic cell.
 The specification's limit is 2.4% at full-load power.
-The maps rest on 28.745 mW, 14.774 mW of it in the SRAMs, and sign-off r14 on 28.55 mW, 14.77 mW of it in the SRAMs, over the same window.
+Sign-off r22 rests on 25.58 mW, 14.77 mW of it in the SRAMs.
 The SRAM figures rest on the specification's access energy, so they are estimates, and so is every power and IR figure here.
-The maps read more than sign-off on both rails, by about 0.4 mV on ``VDD`` and 0.03 mV on ``VSS``, and the cause of that difference has not been traced.
-
-Both analyses put the worst ``VDD`` point at the same cell, an ``OR2x2`` in node 1's channel beside the north end of its west bank column.
-The worst ``VSS`` point lies in node 3's channel beside the north end of its east bank column, where the maps name a ``BUFx12f`` clock buffer and sign-off the ``INVx4`` beside it.
 
 .. image:: images/ir_VDD.png
    :alt: Static drop on VDD of the r14 layout
@@ -538,6 +412,7 @@ The worst ``VSS`` point lies in node 3's channel beside the north end of its eas
 .. image:: images/ir_VSS.png
    :alt: Static drop on VSS of the r14 layout
 
+The pictures above are the maps of release 1.1 (run r14), and the maps of the current views stand in ``ir/ir_VDD.png`` and ``ir/ir_VSS.png``.
 The grey boxes are the SRAMs and the white squares the feed points.
 
 Scan and test
@@ -568,18 +443,18 @@ Scan and test
      - Timed on ``test_clk``
 
 The kit's scan flop has only an inverted output, so a chain inverts its data when it holds an odd number of flops.
-The chains hold 15,083 flops, and the 53 spare flops stand outside them.
+The chains hold 15,084 flops, and the 53 spare flops stand outside them.
 
-.. list-table:: Scan chains of r14
+.. list-table:: Scan chains of r22
    :header-rows: 1
 
    * - Chains
      - Flops
      - Data at ``scan_out``
-   * - 0, 1, 3, 4, 6
+   * - 0, 2, 4, 6
      - 1,885
      - Inverted
-   * - 2, 5, 7
+   * - 1, 3, 5, 7
      - 1,886
      - As shifted in
 
@@ -665,7 +540,8 @@ It runs the stage, the sign-off, the spare check, the read of the model's ``ID``
 Trial of run r15
 ~~~~~~~~~~~~~~~~
 
-Run r15 took the layout of release 1.1 (run r14) and moved net ``_043319_`` of revision bit 0 from its TIELO cell to its TIEHI partner.
+Run r15 tried the stage on the layout of release 1.1 (run r14), with the edit list of revision bit 0 that the bit-7 list has since replaced.
+It moved net ``_043319_`` of revision bit 0 from its TIELO cell to its TIEHI partner.
 The comparison found all 141,837 cells unchanged, one net routed again and 57,902 nets unchanged, and the slack did not change at either corner.
 
 .. list-table:: Worst slack in ps of run r15, before and after the change
@@ -814,10 +690,66 @@ Views of 1.3
 The views are a new layout, so the netlists, SPEF, SDC files and timing models replace those of 1.1 and 1.2 whole, while the LEF abstract keeps the 519 pins in their places.
 The GDS is 89.3 MB and each timing model about 1.38 MB.
 The port check passes all 27 ports, with at least 152.6 ps of setup at SS (``m_axis_match_tready``) and 21.5 ps of hold at FF (``s_axil_araddr``).
-The static drop maps read 1.05% on VDD and 0.82% on VSS, where the sign-off reads 0.85% and 0.87%; the two solvers' meshes differ as for 1.1.
+The static drop maps read 1.05% on VDD and 0.82% on VSS, where the sign-off reads 0.85% and 0.87%.
 The timing-model sessions list 898 drivers without parasitics, none with a load or a wire.
 
 Scan patterns written for 1.1 or 1.2 do not fit 1.3, since the chains are stitched anew (1,885 or 1,886 flops each, inverting), so the patterns must come from the 1.3 netlist.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of all layers on the outline, floorplan, pins and pin order of 1.1, with the function of 1.3 at every port.
+It lowers power with clock gates on the row groups of the bucket state and on the queue entries, a clock tree of RVT buffers, and leakage recovery in the post-route ECO, whose hold repair now runs on OpenROAD's timer.
+The body of these notes describes its views, from run r22.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.3
+     - Release 1.4
+   * - ``ID`` (0x000)
+     - 0x4345_5004
+     - 0x4345_5005
+   * - ``STATUS`` (0x008) bit 1
+     - STALLED
+     - STALLED, with the same cycles
+
+Every other register, port and timing of the interface is that of 1.3, and a driver written for 1.3 runs unchanged.
+``ID.REVISION`` is the only way that software can tell the two releases apart.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The ports, their budgets and the pin order are those of 1.3, and the layout's 519 pins stand where 1.3's stood.
+The netlists, SPEF, SDC files and timing models are new and replace those of 1.3 whole.
+The next table gives the figures that moved.
+
+.. list-table:: Figures of 1.3 (run r20) and 1.4 (run r22)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Mean arrival and spread of ``clk`` at the flops, SS
+     - 344.4 and 46.6 ps
+     - 397.6 and 63.9 ps
+   * - Worst static drop in sign-off, ``VDD`` and ``VSS``
+     - 0.85% and 0.87%
+     - 0.75% and 1.14%
+   * - Total power at SS, full load, in sign-off
+     - 27.96 mW
+     - 25.58 mW
+   * - GDS
+     - 89.3 MB
+     - 90.2 MB
+
+The tree now passes the new gates and is built of RVT buffers, and the clock reaches the flops later.
+
+Scan patterns written for an earlier release do not fit 1.4, since the chains are stitched anew, so the patterns must come from the 1.4 netlist.
 
 What the views leave out
 ------------------------
