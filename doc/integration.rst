@@ -724,7 +724,7 @@ Every other register, port and timing of the interface is that of 1.3, and a dri
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
 
-The ports, their budgets and the pin order are those of 1.3, and the layout's 519 pins stand where 1.3's stood.
+The ports, their budgets and the pin order are those of 1.3, and the layout's 517 signal pins stand where 1.3's stood.
 The netlists, SPEF, SDC files and timing models are new and replace those of 1.3 whole.
 The next table gives the figures that moved.
 
