@@ -251,3 +251,14 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,325
      - 61,575
      - ``r21_release_1_3.rst``
+   * - r22
+     - 76011c9 (run at b2e87e4)
+     - sign-off of release 1.4, recorded, SIGNOFF PASS; own spare check FAIL
+     - +41.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,347
+     - 63,237
+     - ``r22_release_1_4_record.rst``
