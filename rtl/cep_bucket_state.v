@@ -29,9 +29,9 @@ genvar g;
 genvar r;
 
 // Open a group's gate in exactly the cycles that write one of its rows
-// A reset writes no row and stays out of these enables. With a reset term every
-// group would open in a configuration reset and each row would load its clear
-// branch, so any_valid would rise while matching is disabled.
+// A reset writes no row and stays out of these and the row enables. In a row
+// enable it would load every row with its clear branch, so any_valid would rise
+// while matching is disabled.
 generate
     for (g = 0; g < 16; g = g + 1) begin : gen_group
         wire maint_group = maint_enable && maint_row[7:4] == g;
