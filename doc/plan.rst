@@ -208,8 +208,9 @@ When the block is idle only the root tree, ``now``, the tick and the purge sched
 Between the state gate and the rows, one gate (``u_state.gen_group[g].u_group_gate``) serves each group of 16 rows, selected by bits 7 to 4 of the row.
 It opens in exactly the cycles in which a row of its group is written: a step of the clear sequence, a group write from the issue stage, or a purge clear from the compare stage.
 Each row keeps its own inferred gate below it.
-A reset writes no row, so no reset term enters a group enable.
-With one, every group would open in a configuration reset, each row would load the clear branch of its update, and ``any_valid`` would rise and wake purge while matching is disabled.
+A reset writes no row, so no reset term enters a group or row enable.
+In a row enable it would load every row with the clear branch of its update in a reset, so ``any_valid`` would rise and wake purge while matching is disabled.
+In a group enable alone it would open every group gate in a reset for nothing.
 A state clock edge reaches the 16 group gates, and each group that is written passes it to its 16 row gates, where all 256 row gates took it before.
 With *n* groups and *w* of them written in a cycle, an edge reaches *n* + 256 *w* / *n* gate pins, which is least at *n* = 16 for *w* = 1.
 One group is the usual case, because the purge clear of an event's probe and the group write that follows it fall in one cycle on one row.
@@ -547,8 +548,8 @@ It then proves 1.4's RTL against the same netlist, so the two RTLs agree at ever
 Each store entry of a queue is a register of its own in 1.4 (``u_queue.gen_entry[i].store``), where 1.3 held the entries in one array (``u_queue.store[i]``).
 The proof gives the entries of 1.3's reference the new names (``RELEASE_EQUIV_RENAMES``), because with the names apart it finds no relation between the registers within its budget (exit 2 after 1,417 s).
 The first proof decides all 1,155 compare points and the second all 1,371 (171 outputs, 900 macro pins and the register inputs), in 122 s together on 8 threads.
-With the clear term taken out of the group enables the first proof finds no relation between the registers within its budget and fails (exit 2 after 1,431 s).
-The clock gates stand as enables in the proof, so it shows that every register is written in exactly the cycles in which 1.3 writes it, but not that a gate stays closed when none of its registers is written.
+With the clear term taken out of the group enables the first proof finds no relation between the registers within its budget and fails (exit 2 after 1,480 s).
+The proof compares the outputs and macro pins with the clock gates standing as enables, so it does not show that a gate stays closed when none of its registers is written.
 A copy whose group enables carry the core reset passes it, because each row keeps its own gate below the group, and only the clock power shows the difference.
 
 Mutants
