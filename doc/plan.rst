@@ -226,7 +226,7 @@ A gate sees the clock earlier than the flops that launch its enable, about 160 p
 The store entry enables come straight from registers.
 A group enable is decoded in its own cycle from the row of the update, and its issue term runs beside the bucket-state loop.
 No row is known a cycle ahead of the issue condition, so the group enables are not registered, and their timing is closed at SS with OCV instead.
-On the routed layout of release 1.4 the worst group enable has +173.8 ps of setup slack at SS (node 1, from ``stage_row`` through the clear term), and its paths through the issue term from ``write_phase`` and the queue head at least +251.5 ps. The head gates have at least +312.7 ps and the entry gates +429.6 ps, where the worst end of the layout has +78.5 ps.
+On a trial layout of the 1.4 RTL with 1.3's flow settings (an ECO setup margin of 80 ps) the worst group enable had +173.8 ps of setup slack at SS (node 1, from ``stage_row`` through the clear term), its paths through the issue term from ``write_phase`` and the queue head at least +251.5 ps, the head gates at least +312.7 ps and the entry gates +429.6 ps, where the worst end of that layout had +78.5 ps. On the layout of run r22 every end, these enables among them, has at least the sign-off's +41.9 ps.
 
 Floorplan
 ---------
@@ -517,9 +517,9 @@ The RTL adds the row-group gates of the bucket state and the entry and head gate
    * - Figure
      - 1.3
      - 1.4
-   * - Cells from synthesis
-     - 51,004
-     - 51,217
+   * - Cells from synthesis, as the sign-off counts them
+     - 50,992 (r20)
+     - 51,205 (r22)
    * - Inferred clock gates
      - 2,193
      - 1,156
@@ -528,17 +528,17 @@ The RTL adds the row-group gates of the bucket state and the entry and head gate
      - 100
    * - Cells of the routed layout, without fill
      - 61,575 (r20)
-     - 62,531
+     - 63,237 (r22)
    * - Clock buffers
      - 394 (r20)
-     - 742
+     - 891 (r22)
    * - Mean insertion and spread of ``clk`` at the flops, routed, SS
      - 344.4 and 46.6 ps (r20)
-     - 359.0 and 45.0 ps
+     - 397.6 and 63.9 ps (r22)
 
 The inferred gates fall by 1,056 on the queue data (352 a node) and rise by 19 elsewhere, because synthesis now gates the 128 data bits of the output register, which keep their multiplexer too.
-The clock tree holds 348 more buffers than 1.3's.
-The new gates have 494 below them, 439 in the trees of the 24 entry and head gates, which each drive 304 flops, while the trees right under the queue and state gates lose 116.
+The clock tree holds 497 more buffers than 1.3's (r22).
+The new gates have 585 below them, 532 in the trees of the 24 entry and head gates, which each drive 304 flops, while the trees right under the queue and state gates hold 24 where 1.3's held 140.
 
 Release proof
 ^^^^^^^^^^^^^
@@ -565,6 +565,171 @@ In rows 161 of node 2 and 143 of node 3 the clear-sequence compare is inverted, 
 The BIST start survivors (90 and 102) add the start in the request's second core cycle, where the start already drives the same two terms, and node 3's partial mask (97) stays 0 whatever its enable, because node 3 probes only at LENGTH 4.
 These were traced to the ports and run against the real RTL over every run of the bench, with no difference at any output.
 The survivors in a node's write phase, its wide-window decode and the purge scan row (24, 27 and 30) were not traced.
+
+Power breakdown
+^^^^^^^^^^^^^^^
+
+``make power-breakdown`` splits the standard-cell power of a routed layout, for the full-load, partial-load and idle runs, into the lines below, each by unit, and gives leakage by threshold voltage with the cell count of each.
+It reads the activity that ``make check-power`` writes and the same parasitics, and its lines add up to the power check's totals within 0.1%, or it fails.
+Line 1d takes the share of each clock net's switching power that its wire capacitance carries, and line 2 is the flops' internal power read again with every pin but the clock quiet.
+For every explicit gate, and for the inferred gates grouped by register, it gives the share of cycles in which the gate is open and the share of its flops that change when it is.
+
+.. list-table:: Standard-cell power at full load by line, mW at SS
+   :header-rows: 1
+
+   * - Line
+     - 1.3 (r20 netlist)
+     - 1.4 (r22)
+   * - 1a clock buffers and inverters
+     - 3.265
+     - 2.116
+   * - 1b explicit clock gates
+     - 0.051
+     - 0.081
+   * - 1c inferred clock gates
+     - 1.536
+     - 0.615
+   * - 1d clock wires
+     - 0.726
+     - 0.690
+   * - 2 register clock pins
+     - 2.342
+     - 2.345
+   * - 3 register data
+     - 1.476
+     - 1.503
+   * - 4 logic
+     - 3.608
+     - 3.495
+   * - 5 leakage
+     - 0.390 (2,075 SLVT cells)
+     - 0.271 (1,171 SLVT cells)
+   * - Total
+     - 13.393
+     - 11.115
+
+On 1.3 the queue gate of each node is open in every full-load cycle and feeds 352 inferred gates, of which 44 pass the edge, and the trees under the three queue gates are the three largest places of the design (0.45 to 0.54 mW each in line 1a).
+The state gate of each node is open in half the cycles and feeds 256 row gates for half a row written a cycle.
+The ungated trunk takes 0.48 mW in every run, a third of idle power.
+The 2,075 SLVT cells hold 40% of the leakage at 75 to 84 nW a cell, against 16 nW for LVT and 2.4 nW for RVT.
+Every store write in the three power windows is thrown away: an entry is written in each cycle in which a push is possible, 1,599 times a node at full load, and no push goes to the store, because each goes straight to the head.
+
+Fixes and their shares
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each fix names the line of the breakdown that it reduces.
+The shares come from trial layouts of the flow at the commits named in run r22, measured by ``make check-power`` at SS.
+
+.. list-table:: Standard-cell power at full load after each fix, mW
+   :header-rows: 1
+
+   * - Step
+     - Lines
+     - Full load
+     - Leakage
+     - SLVT cells
+   * - 1.3 netlist and flow
+     -
+     - 13.393
+     - 0.390
+     - 2,075
+   * - Setup margin of 40 ps and threshold recovery in the ECO
+     - 5, 4
+     - 13.154
+     - 0.271
+     - 936
+   * - Row-group, entry and head gates
+     - 1a, 1c, 1d
+     - 11.081
+     - 0.303
+     - 1,124
+   * - Clock gates sized on RVT, tree of RVT buffers
+     - 5, 1a
+     - 11.215
+     - 0.260
+     - 1,186
+   * - Release 1.4 (r22)
+     -
+     - 11.115
+     - 0.271
+     - 1,171
+
+The gates cut the clock lines by about 2.1 mW and leave the rest as it was.
+They add clock cells, 799 tree buffers against 394, most of them below the entry and head gates, so leakage rose again until the gates and the tree moved to RVT.
+The tree builder sizes every gate by its load and had put 992 of the inferred gates on LVT, and most tree cells now stand below gates that are closed in most cycles, so their leakage outweighs their switching.
+That step adds 0.13 mW at full load and saves 0.04 mW of leakage in every run, which the leakage target needs.
+
+Two candidates were left out.
+Writing a store entry only in cycles with a push would save the entry trees' switching, but the release proof then finds no relation between the registers (section Clock gating).
+Repair's own power recovery sizes cells down only until the worst end reaches its margin, and the new wires of the 1,836 cells that it sized down at 40 ps took setup to 27.9 ps, so the ECO raises thresholds alone.
+
+Setup margin and leakage recovery
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO repairs setup to one margin, 40 ps at SS, and no step after it repairs setup.
+The sign-off's record check lets a slack move by 2% of the period, 18.9 ps, between the recorded run and a later run of the same release, and a speed grade 2% faster starts from the same slack and needs another 18.9 ps.
+Their sum, 37.8 ps, rounds up to 40 ps, and the flow's extraction, which reads setup a few picoseconds below the sign-off's, adds to it.
+After the setup repair is routed, the ECO raises data cells one threshold step at a time (SLVT to LVT, LVT to RVT) on the extracted wires, cells with the most slack first, and keeps a step only while every path through the cell keeps the margin.
+A path that still ends under the margin takes back every change on its cells and on the nets of its cells.
+Flops and every cell on a clock net keep their threshold, because a flop of another threshold loads its clock leaf differently.
+Threshold steps keep the cells' pins, so they need no new wires.
+The hold cells that the ECO adds after this are RVT delay cells that take no end below the setup margin.
+In r22 the recovery took 7,791 steps and took back 277, and the layout holds 1,171 SLVT cells (2.0% of its cells, at most 28%).
+
+Clock tree
+^^^^^^^^^^
+
+The tree follows the gate structure.
+The root gates of each node and unit, with the state and queue gates, stand in a row at the clock's entry on the west edge, so the trunk from ``clk`` to them is short and every gated subtree starts at the root.
+The row-group, entry and head gates are placed by the placer beside the rows and entries that they clock, and the tree builder builds each gated subtree below its gate, balanced against the rest.
+The subtrees below the entry, head and row-group gates hold most of the tree's cells and are open in few cycles, so the tree is built of RVT buffers below an LVT root buffer, and every clock gate is sized on RVT.
+
+.. list-table:: Tree of ``clk`` at SS, routed
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (r20)
+     - 1.4 (r22)
+   * - Buffers and inverters
+     - 394
+     - 891
+   * - Mean insertion at the flops
+     - 344.4 ps
+     - 397.6 ps
+   * - Spread at the flops
+     - 46.6 ps
+     - 63.9 ps
+
+The tree has more buffers, a longer insertion and a wider spread than 1.3's, because RVT buffers are slower and each of the 24 entry and head gates drives a tree of 304 flops.
+The spread costs hold cells at the fast corner, where the ECO added seven delay cells (r22).
+Its power at full load is still lower, since most of its cells switch only when an entry or a row group is written.
+
+Hold on the sign-off's timer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO's hold repair, the worst-path report and the metal stage's timing read hold with OpenROAD's timer on the layout's DEF, one mode at one corner a session.
+The router's timer counts the port budgets from another reference register than the sign-off's and gives no clock reconvergence credit on a path from a port with a reference pin, which read the event port 1.2 ps above the sign-off in 1.3 and the configuration port about 16 ps below it.
+In shift mode OpenROAD's timer passes no rising edge through a clock gate whose test enable is held at 1, so the sessions mark those enables as don't-care after the mode's case analysis.
+On the 1.4 layout of r22 the ECO stage and the sign-off read the same hold at FF:
+
+.. list-table:: Hold at FF in ``func``, ps (r22)
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage
+     - Sign-off
+   * - Event port
+     - +17.593
+     - +17.593
+   * - Configuration port
+     - +36.321
+     - +36.321
+   * - Worst end
+     - +5.070
+     - +5.070
+
+The worst-path report did not run on the r22 layout.
+On a trial layout of the 1.3 netlist with this flow, the ECO stage, the worst-path report (on the sign-off's parasitics and on its own extraction) and the sign-off's slack check all read +6.433 ps on the event port, +21.749 ps on the configuration port and +5.101 ps at the worst end at FF, where the router's timer had read the event port 0.6 to 1.2 ps above the sign-off.
 
 Timing budgets
 --------------
@@ -594,8 +759,11 @@ The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow c
      - 958 ps inside
 
 Hold is repaired before routing with a margin of -1 ps, so that ends which already meet hold take no cells.
-The post-route ECO stage then times the routed layout on its extracted wires at both corners and repairs every end with less than 5 ps of hold slack or 80 ps of setup slack.
-In run r14 the ECO raised setup at the slow corner from +52.9 to +79.5 ps and mended a fast-corner hold miss of -1.2 ps, with 29 added and 103 resized cells, and sign-off read +77.7 ps of setup at the slow corner and +4.4 ps of hold at the fast one (r11: +74.4 and +5.0 ps).
+The post-route ECO stage then times the routed layout on its extracted wires and repairs every end with less than 40 ps of setup slack at the slow corner.
+It raises the threshold of data cells where their paths keep that margin (section Release 1.4, Setup margin and leakage recovery), and then mends every end with less than 5 ps of hold slack with delay cells that take no end below the setup margin.
+Hold is read there by OpenROAD's timer on the routed DEF, one mode at one corner a session, which counts the port budgets from the same reference register as the sign-off and credits clock reconvergence on paths from the ports.
+The margin of 5 ps is therefore the sign-off's.
+Up to release 1.3 the ECO repaired setup to 80 ps and hold on the router's timer (run r14: setup at the slow corner from +52.9 to +79.5 ps, sign-off +77.7 ps of setup and +4.4 ps of hold).
 
 Power
 -----

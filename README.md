@@ -8,7 +8,7 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cel
 ![Routed layout of cep_top](doc/images/cep_top_routed.png)
 
 **Status: Release 1.4, recorded, not yet released.**
-The record run r22 (`make signoff SIGNOFF_FLAGS=--record` at commit b2e87e4) built release 1.4 from the RTL to GDS, and the sign-off command gave SIGNOFF PASS with the power goal met. Of the own checks, the spare check failed (below), and the checks after it had not ended when this README was written; run r22's record lists them.
+The record run r22 (`make signoff SIGNOFF_FLAGS=--record` at commit b2e87e4) built release 1.4 from the RTL to GDS, and the sign-off command gave SIGNOFF PASS with the power goal met. Of the own checks, the spare check failed (below), the four-state run, clock report, ECO corners, floorplan, shares, scan, power, breakdown, enables, BIST, both equivalence proofs and the netlist bench passed, and the worst-path report, views, IR maps and metal trial did not run (run r22's record says why).
 The release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) has not been made for 1.4, so 1.4 is not signed off as a release.
 Release 1.3 is signed off by its release run r21 (commit 6177413).
 
@@ -98,8 +98,9 @@ The clock tree of `clk` has 891 buffers and a mean insertion delay of 397.6 ps a
 
 | Link | Proof | Points | Run |
 |---|---|---|---|
-| 1.3's release RTL to 1.4's synthesized netlist | `make release-equiv`, first proof | 1,155 of 1,155 compare points, none open | before r22, at commit 06d38ec; the renamed store entries at 3f950f8 |
-| RTL to synthesized netlist | `make release-equiv`, second proof, and `make equiv`, first job | 1,371 of 1,371 compare points, none open | as above |
+| 1.3's release RTL to 1.4's synthesized netlist | `make release-equiv`, first proof | 1,155 of 1,155 compare points, none open | r22 |
+| RTL to synthesized netlist | `make release-equiv`, second proof, and `make equiv`, first job | 1,371 of 1,371 compare points, none open | r22 |
+| Synthesized to routed netlist | `make equiv`, second job | 35,007 of 35,007 compare points, none open; 106 registers unpaired, exactly the 53 spare flops and 53 spare clock gates | r22 |
 | Synthesized to routed netlist | sign-off `equiv` check | 15,096 of 15,096 register next states, 171 outputs, 900 macro inputs | r22 |
 | RTL to routed netlist | sign-off `rtl` check | 171 of 171 outputs and 14,950 of 15,096 register next states proved; 146 left to 64 random runs of 20,000 cycles with no difference | r22 |
 
@@ -108,7 +109,7 @@ The points that the `rtl` check leaves to random runs (150 in 1.1, 137 in 1.3, 1
 
 ### Metal-only change
 
-From 1.4 on, the metal-only stage's trial flips revision bit 7, which no release reaches, so 1.4's trial reads 0x4345_5085 where the release reads 0x4345_5005 (`make metal-trial`, review row I4). The stage times hold and setup before and after with OpenROAD's timer, one mode at one corner a session. The trial on 1.4's layout is the last step of `make signoff`; its result in r22 is in the run's record.
+From 1.4 on, the metal-only stage's trial flips revision bit 7, which no release reaches, so 1.4's trial reads 0x4345_5085 where the release reads 0x4345_5005 (`make metal-trial`, review row I4). The stage times hold and setup before and after with OpenROAD's timer, one mode at one corner a session. The trial on 1.4's layout is the last step of `make signoff` and did not run in r22; on a 1.3 layout the bit-7 trial read 0x4345_5084, and the unchanged netlist failed the read.
 On 1.3's layout (r20) the trial moved revision bit 0, routed one net again, left every cell, pin, supply wire and untouched net unchanged, and `signoff/cep_top_metal.toml` passed its frozen check.
 Release 1.2 was the first real metal-only change (runs r17 and r18): 21 nets routed again on the 1.1 layout; a picture stands in `doc/images/cep_top_1_2_change.png`.
 
@@ -123,7 +124,7 @@ Still open:
 
 - Release 1.4 has no release run from a clean clone yet, so it is recorded (r22) but not signed off as a release.
 - The spare check fails on 1.4's layout (r22): the nearest spare flop on the free-running clock lies 28.9 um from the one free-running register of `u_egress` (`push_possible`), beyond the cluster pitch of 19.872 um. At global placement it lay 20.2 um away, since the nearest cluster on the grid can lie up to about 20.7 um away measured along both axes, and placement moved the register further. The spare placement has to give such a unit a closer spare flop, or the check's reach has to be derived from the grid; neither is done.
-- The own checks of r22 after the spare check (the equivalence proofs, the netlist bench, the worst-path report, the views, the IR maps and the metal trial) had not ended when this README was written; the record of r22 says which ended and how.
+- The worst-path report, the views, the IR maps and the metal trial did not run on 1.4's layout in r22, so the hand-off views of 1.4 and the bit-7 trial on it are still to be made.
 - The clock tree has more buffers (891 against 394), a longer insertion (397.6 against 344.4 ps) and a wider spread (63.9 against 46.6 ps) than 1.3's, because it is built of RVT buffers and each entry and head gate drives a tree of 304 flops. Its power is lower, but the tree builder still balances every gated subtree against the rest.
 - A queue store entry is still written in every cycle in which a push is possible, and no push went to the store in any power window; gating the write with the push closed timing but left the release proof without a relation between the registers.
 - The release proof shows that every register is written in exactly 1.3's cycles, not that a gate stays closed when none of its registers is written; the breakdown's open share of each gate is the only check of that.
