@@ -436,7 +436,7 @@ The outline, floorplan, clock tree plan, scan plan and locked limits are those o
 Fold-in proof
 ^^^^^^^^^^^^^
 
-``make fold-equiv`` takes ``rtl/`` and ``eco/rtl.patch`` from commit ad99f8a, applies the patch, sets the copy's eight revision ties to 1.3's values and proves the copy against 1.3's synthesized netlist with the first job of ``make equiv``.
+In release 1.3, ``make fold-equiv`` (since replaced by ``make release-equiv``) took ``rtl/`` and ``eco/rtl.patch`` from commit ad99f8a, applied the patch, set the copy's eight revision ties to 1.3's values and proved the copy against 1.3's synthesized netlist with the first job of ``make equiv``.
 The first job of ``make equiv`` proves 1.3's RTL against the same netlist, so the two RTLs agree at every output and macro pin.
 Both decide all 1,155 compare points (171 outputs, 900 macro pins and the register inputs).
 With the flag's clear term taken out of the copy the proof finds no relation within its budget and fails (exit 2 after 1,497 s).
