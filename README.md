@@ -142,6 +142,7 @@ Still open:
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, then the flow to the routed layout, the floorplan check of the placed layout, the equivalence proof from the RTL to the routed netlist, the spare check and the early sign-off on the placed DEF.
+The spare check fails on 1.4's layout (below), so `make ci` prints that miss and goes on, while `make signoff` counts it as a failure.
 It then runs the metal-only trial's stage on the routed layout and reads the trial's `ID` from its netlist; the trial's sign-off, the release proof, the netlist runs, the power breakdown, views and IR maps are left to `make signoff`.
 The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time: in a trial on the 1.3 netlist the ECO stage took about 29 minutes and `make ci-metal` 29 minutes in all.
 
