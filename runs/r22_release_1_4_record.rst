@@ -26,7 +26,8 @@ The own checks that followed, and how they ended:
 
 The run did not reach its last four checks (the worst-path report, the views, the IR maps and the metal trial).
 While it ran, a change of a comment in ``rtl/cep_bucket_state.v`` was merged into the checkout, so the worst-path step found the synthesis inputs changed and began to rebuild the flow, and the run was stopped there.
-The sign-off's inputs hold the DEF that it judged (sha256 029d359e...), so a later run can tell whether a rebuild gives the same layout.
+The sign-off's inputs hold the DEF that it judged (sha256 029d359e...).
+The flow rebuilt afterwards from the commit with the changed comment gave a byte-identical ``5_2_final.def``, and the early sign-off on its placed DEF (``make early``) passed its five checks.
 
 Power targets
 -------------
