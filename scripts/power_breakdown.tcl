@@ -167,20 +167,11 @@ proc write_activity {file_name pins} {
 set totals [open $out_dir/totals.tsv w]
 puts $totals "run\tinternal_w\tswitching_w\tleakage_w\ttotal_w\ttimer_sequential_w\ttimer_combinational_w\ttimer_clock_w\tannotated_pct"
 foreach {run activity} $::env(CHECK_ACTIVITY) {
-    puts "breakdown: reading the activity of $run"
-    read_saif -scope $::env(CHECK_ACTIVITY_SCOPE) $activity
-    set annotated_pct [annotated_percent]
-    if {$annotated_pct eq ""} {
-        puts "breakdown: FAIL, the activity annotation of $run cannot be read"
-        exit 1
-    }
+    set annotated_pct [read_run_activity breakdown $run $activity]
 
     # Take the standard-cell total as the power check does, the design less macros and pads
     set power [sta::design_power $scene]
-    set row $run
-    foreach index {0 1 2 3} {
-        lappend row [expr {[lindex $power $index] - [lindex $power [expr {16 + $index}]] - [lindex $power [expr {20 + $index}]]}]
-    }
+    set row [concat $run [standard_cell_power $power]]
     foreach index {7 11 15} {
         lappend row [lindex $power $index]
     }

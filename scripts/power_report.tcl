@@ -34,26 +34,12 @@ puts "power: parasitics $parasitics"
 report_parasitic_annotation
 
 # Report each run's activity
-# design_power gives internal, switching, leakage and total for the groups total, sequential,
-# combinational, clock, macro and pad, so standard cells are the total less macros and pads.
 set handle [open $report_file w]
 puts $handle "run\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\tmacro_mw\tannotated_pct"
 foreach {run activity} $::env(CHECK_ACTIVITY) {
-    puts "power: reading the activity of $run"
-    read_saif -scope $::env(CHECK_ACTIVITY_SCOPE) $activity
-    set annotated_pct [annotated_percent]
-    if {$annotated_pct eq ""} {
-        puts "power: FAIL, the activity annotation of $run cannot be read"
-        exit 1
-    }
+    set annotated_pct [read_run_activity power $run $activity]
     set power [sta::design_power [sta::cmd_scene]]
-    set cells {}
-    foreach index {0 1 2 3} {
-        set total [lindex $power $index]
-        set macro [lindex $power [expr {16 + $index}]]
-        set pad [lindex $power [expr {20 + $index}]]
-        lappend cells [expr {1000.0 * ($total - $macro - $pad)}]
-    }
+    set cells [lmap value [standard_cell_power $power] {expr {1000.0 * $value}}]
     set macro_mw [expr {1000.0 * [lindex $power 19]}]
     puts $handle [join [concat $run [lmap value $cells {format %.4f $value}] [format %.4f $macro_mw] [format %.1f $annotated_pct]] "\t"]
     puts [format "power: %s standard cells %.3f mW, macros %.3f mW, %.1f%% of pins annotated" \

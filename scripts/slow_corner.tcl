@@ -29,3 +29,26 @@ proc annotated_percent {} {
     }
     return [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
 }
+
+# Read a run's activity and return the share of pins that it annotates, or stop the session
+proc read_run_activity {label run activity} {
+    puts "$label: reading the activity of $run"
+    read_saif -scope $::env(CHECK_ACTIVITY_SCOPE) $activity
+    set annotated_pct [annotated_percent]
+    if {$annotated_pct eq ""} {
+        puts "$label: FAIL, the activity annotation of $run cannot be read"
+        exit 1
+    }
+    return $annotated_pct
+}
+
+# Return internal, switching, leakage and total power of the standard cells, in watts
+# design_power gives those four for the groups total, sequential, combinational, clock, macro and
+# pad, so standard cells are the total less macros and pads.
+proc standard_cell_power {power} {
+    set cells {}
+    foreach index {0 1 2 3} {
+        lappend cells [expr {[lindex $power $index] - [lindex $power [expr {16 + $index}]] - [lindex $power [expr {20 + $index}]]}]
+    }
+    return $cells
+}
