@@ -187,10 +187,7 @@ FOUR_STATE_MODEL ?= $(dir $(patsubst %/,%,$(FOUR_STATE_RTL)))model/cep_model.py
 FOUR_STATE_ID = $(call model_id,$(FOUR_STATE_MODEL),0)
 four-state:
 	$(FOUR_STATE_RUN)
-# The spare check fails on the 1.4 layout (u_egress, run r22), which the README lists as open, so CI runs
-# it and prints the miss without stopping; make signoff counts it as a failure.
-ci-flow: place check-floorplan equiv early
-	$(MAKE) --no-print-directory check-spares || echo "ci: check-spares FAIL, listed as open in the README (u_egress, run r22)"
+ci-flow: place check-floorplan equiv early check-spares
 	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # The metal-only stage's trial on the routed layout, and the trial's identifier read from its netlist

@@ -89,12 +89,13 @@ set scan_chain_count 8
 # and between the bank groups. A point on a bank or its keep-out gets no cluster. Each cluster holds
 # the mix below, every input tied low by its own tie cell, and the limit bounds the distance from any
 # logic cell to the nearest spare of each type. Each unit with registers on the free-running core
-# clock needs a spare flop on that clock within the smaller pitch, so the spare flop nearest such a
-# unit takes that clock instead of the nearest flop's.
+# clock needs a spare flop on that clock within the smaller pitch, so each such unit gets a flop of
+# its own, with its own tie, fixed beside its free-running registers and named spare_f_<unit>_sdf.
 set spare_origin {9.008 12.960}
 set spare_pitch {19.872 21.600}
 set spare_mix {inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R buf0 BUFx2_ASAP7_75t_R nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R nor2_1 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R ao32 AO32x1_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R sdf SDFHx1_ASAP7_75t_R icg ICGx1_ASAP7_75t_L}
 set spare_tie {tie TIELOx1_ASAP7_75t_R}
+set spare_unit_flop {sdf SDFHx1_ASAP7_75t_R}
 set spare_distance_limit 30.0
 # Each revision tie gets an unwired partner of the opposite kind beside it, named
 # u_cfg.u_revision<i>.u_partner. The pattern also takes the generate block that synthesis keeps in the

@@ -222,47 +222,77 @@ proc runs_every_cycle {net} {
     return 0
 }
 
-# Move a spare flop onto the free-running clock beside each unit that runs on it
+# Give each unit that runs on the free-running clock a spare flop of its own at its registers
 # A unit is the first level of a register's name, and the registers at the top level (the clock and
-# reset logic) form one more. The spare flop nearest any of the unit's free-running registers takes
-# that register's clock, so that a metal fix can add a register there which runs every cycle without
-# moving a clock pin between leaves.
-set spare_flops {}
-foreach inst [$block getInsts] {
-    if {[string match spare_c*_sdf [$inst getName]]} {
-        set box [$inst getBBox]
-        lappend spare_flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
-    }
+# reset logic) form one more. The flop, with a tie of its own for its inputs, stands fixed beside the
+# unit's free-running register nearest the centre of them all, on that register's clock, so that a
+# metal fix can add a register there which runs every cycle without moving a clock pin between
+# leaves. A grid point can lie a cluster pitch from such a register before legalization moves it.
+lassign $spare_unit_flop unit_kind unit_master_name
+set unit_master [$db findMaster $unit_master_name]
+if {$unit_master eq "NULL"} {
+    error "spares: no master $unit_master_name"
 }
 set free_nets [dict create]
-set units_found [dict create]
+set unit_registers [dict create]
 foreach flop $flops {
     lassign $flop flop_x flop_y net name
     if {![dict exists $free_nets $net]} {
         dict set free_nets $net [runs_every_cycle $net]
     }
-    if {![dict get $free_nets $net]} {
-        continue
-    }
-    set unit [expr {[string first . $name] < 0 ? "top" : [lindex [split $name .] 0]}]
-    foreach spare $spare_flops {
-        lassign $spare x y inst
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {![dict exists $units_found $unit] || $distance < [lindex [dict get $units_found $unit] 0]} {
-            dict set units_found $unit [list $distance $inst $net $name]
-        }
+    if {[dict get $free_nets $net]} {
+        set unit [expr {[string first . $name] < 0 ? "top" : [lindex [split $name .] 0]}]
+        dict lappend unit_registers $unit $flop
     }
 }
-if {![dict size $units_found]} {
+if {![dict size $unit_registers]} {
     error "spares: no register runs on a free-running clock"
 }
-dict for {unit found} $units_found {
-    lassign $found distance inst net name
-    set iterm [$inst findITerm CLK]
-    $iterm disconnect
-    $iterm connect $net
-    puts [format "spares: unit %s, %s takes the free-running clock %s of %s, %.1f um away" \
-        $unit [$inst getName] [$net getName] $name [expr {double($distance) / $units}]]
+dict for {unit registers} $unit_registers {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $registers {
+        set sum_x [expr {$sum_x + [lindex $flop 0]}]
+        set sum_y [expr {$sum_y + [lindex $flop 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    set best ""
+    foreach flop $registers {
+        set distance [expr {abs([lindex $flop 0] - $centre_x) + abs([lindex $flop 1] - $centre_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $flop]
+        }
+    }
+    lassign [lindex $best 1] flop_x flop_y net name
+    set prefix spare_f_$unit
+    set width [expr {[$tie_master getWidth] + [$unit_master getWidth]}]
+    set span [free_span $flop_x $flop_y $width]
+    if {$span eq ""} {
+        error "spares: no free span for $prefix beside $name"
+    }
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_$tie_kind]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    [$tie findITerm L] connect $low
+    set inst [odb::dbInst_create $block $unit_master ${prefix}_$unit_kind]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[$mterm getName] eq "CLK"} {
+            $iterm connect $net
+        } else {
+            $iterm connect $low
+        }
+    }
+    $tie setDoNotTouch 1
+    $low setDoNotTouch 1
+    place_side_by_side [list $tie $inst] {*}$span
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $flop_x) + abs(([$box yMin] + [$box yMax]) / 2 - $flop_y)}]
+    puts [format "spares: unit %s, %d free-running registers, %s on %s beside %s, %.1f um away" $unit \
+        [llength $registers] [$inst getName] [$net getName] $name [expr {double($distance) / $units}]]
 }
 
 # Fix each revision tie with its partner beside it

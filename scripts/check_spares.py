@@ -175,11 +175,11 @@ def runs_every_cycle(net, drivers, pins_by_inst, masters, cells):
     return False
 
 
-def check_free_running(check, view, pins_by_inst, masters, cells, components, reach, used):
-    """A spare flop on a free-running clock within reach of each unit with registers on such a clock.
+def check_free_running(check, view, pins_by_inst, masters, cells, components, reach, used, unit_spares, unit_kind):
+    """A spare flop of its own on a free-running clock within reach of each unit with registers on such a clock.
 
-    A unit is the first level of a register's name, and registers at the top level form one more.
-    A change only reports what it leaves, as for the spare types.
+    A unit is the first level of a register's name, and registers at the top level form one more,
+    whose own spare is named for 'top'. A change only reports what it leaves, as for the spare types.
     """
     print(f"check: spare flops on a free-running clock beside each unit, in the {view}")
     faults = len(check.failures)
@@ -216,22 +216,29 @@ def check_free_running(check, view, pins_by_inst, masters, cells, components, re
     if not check.expect(units, f"{view}: no register runs on a free-running clock"):
         return
     print(f"  {len(free)} free spare flops on a free-running clock: {' '.join(sorted(free))}")
+    strangers = sorted(set(unit_spares) - {"top" if unit == "top level" else unit for unit in units})
+    check.expect(not strangers, f"{view}: spare flops of their own for {', '.join(strangers)}, "
+                                f"which have no register on a free-running clock")
     for unit, registers in sorted(units.items()):
+        own = unit_spares.get("top" if unit == "top level" else unit, {}).get(unit_kind, ("", ""))[0]
         best = None
         for register, (x, y) in registers:
             for spare, ((spare_x, spare_y), net) in free.items():
+                if spare != own:
+                    continue
                 distance = abs(spare_x - x) + abs(spare_y - y)
                 if best is None or distance < best[0]:
                     best = (distance, spare, net, register, spare_x - x, spare_y - y)
         if best is None:
-            check.expect(bool(used), f"{view}: unit {unit} has no spare flop on a free-running clock")
+            check.expect(bool(used), f"{view}: unit {unit} has no spare flop of its own on a free-running clock"
+                                     f"{' (' + own + ' is on a gated clock or missing)' if own else ''}")
             continue
         distance, spare, net, register, offset_x, offset_y = best
         beyond = "" if distance <= reach else f", beyond {reach:.3f} um"
-        print(f"  {unit}: {len(registers)} registers, nearest {spare} on {net}, {distance:.1f} um "
+        print(f"  {unit}: {len(registers)} registers, own {spare} on {net}, {distance:.1f} um "
               f"({offset_x:+.1f}, {offset_y:+.1f}) from {register}{beyond}")
         if not used:
-            check.expect(distance <= reach, f"{view}: the nearest spare flop on a free-running clock lies "
+            check.expect(distance <= reach, f"{view}: the unit's own spare flop {spare} lies "
                                             f"{distance:.1f} um from unit {unit}, beyond the cluster spacing of {reach:.3f} um")
     print(f"  {len(check.failures) - faults} findings")
 
@@ -280,10 +287,17 @@ def main():
     # Gather the spares by cluster
     print("check: clusters against the grid")
     clusters = {}
+    unit_spares = {}
+    unit_kind, unit_master = settings["spare_unit_flop"].split()
+    unit_kinds = {unit_kind: unit_master, tie_kind: tie_master}
     strays = []
     for name, (master, location) in components.items():
         found = re.match(r"^spare_c(\d{2})_(\w+)$", name)
+        own = re.match(r"^spare_f_(\w+)_([a-z]+)$", name)
         if not name.startswith("spare_"):
+            continue
+        if own and own.group(2) in unit_kinds:
+            unit_spares.setdefault(own.group(1), {})[own.group(2)] = (name, master)
             continue
         if not found or found.group(2) not in kinds:
             strays.append(name)
@@ -328,6 +342,21 @@ def main():
               f"{offset:.2f} um from grid point ({grid_x:.3f}, {grid_y:.3f}), {len(names)} cells: "
               + " ".join(sorted(names)))
     print(f"  {len(clusters)} of {len(points)} clusters, {spare_count} cells, {spare_area:.1f} um2")
+
+    # Each unit's own spare flop and its tie, fixed
+    print("check: spare flops of the units on the free-running clock")
+    for unit, names in sorted(unit_spares.items()):
+        for kind, master in unit_kinds.items():
+            if check.expect(kind in names, f"unit spares of {unit} lack their {kind}"):
+                name = names[kind][0]
+                check.expect(names[kind][1] == master, f"{name} is a {names[kind][1]}, expected {master}")
+                check.expect(status.get(name) == "FIXED", f"{name} is {status.get(name)}, not FIXED")
+                check.expect(name in netlist, f"{name} is missing from the netlist")
+                width, height = cells[names[kind][1]]["size"]
+                spare_area += width * height
+        print(f"  {unit}: " + " ".join(f"{name} at ({components[name][1][0]:.3f}, {components[name][1][1]:.3f})"
+                                       for name, master in sorted(names.values())))
+    print(f"  {len(unit_spares)} units with a spare flop of their own")
     if used:
         touched = {index: [kind for kind, (name, master) in names.items() if name in used]
                    for index, names in clusters.items()}
@@ -343,17 +372,19 @@ def main():
     def_pins = connections_from_def(design)
     def_members = net_members(def_pins)
     def_masters = {name: master for name, (master, location) in components.items()}
-    check_view(check, "DEF", def_pins, def_masters, cells, clusters, tie_kind, used)
+    groups = dict(clusters)
+    groups.update({f"unit {unit}": names for unit, names in unit_spares.items()})
+    check_view(check, "DEF", def_pins, def_masters, cells, groups, tie_kind, used)
     netlist_pins = {name: pins for name, (master, pins) in netlist.items()}
     netlist_masters = {name: master for name, (master, pins) in netlist.items()}
-    check_view(check, "netlist", netlist_pins, netlist_masters, cells, clusters, tie_kind, used)
+    check_view(check, "netlist", netlist_pins, netlist_masters, cells, groups, tie_kind, used)
 
     # Find a free-running spare flop beside each unit on the free-running clock, in both views
     # The reach is the smaller pitch of the grid, the spacing of neighbouring clusters in a row.
     reach = min(pitch_x, pitch_y)
     print(f"check: free-running spare flops, at most {reach:.3f} um from each unit on the free-running clock")
-    check_free_running(check, "DEF", def_pins, def_masters, cells, components, reach, used)
-    check_free_running(check, "netlist", netlist_pins, netlist_masters, cells, components, reach, used)
+    check_free_running(check, "DEF", def_pins, def_masters, cells, components, reach, used, unit_spares, unit_kind)
+    check_free_running(check, "netlist", netlist_pins, netlist_masters, cells, components, reach, used, unit_spares, unit_kind)
 
     # List the used spares with the nets they drive, and a flop's register and clock
     if used:

@@ -124,6 +124,15 @@ says = "cluster 17 is missing"
 needs = ["build/flow/5_2_final.def", "build/flow/5_2_final.v"]
 release = true
 
+# Spare flop of u_egress moved out of the unit's reach in the routed layout
+[[fault]]
+name = "spares_unit_far"
+build = "python3 tests/faults/spares_unit_far.py"
+command = "make check-spares"
+says = "spare_f_u_egress_sdf lies"
+needs = ["build/flow/5_2_final.def", "build/flow/5_2_final.v"]
+release = true
+
 # Spare flop stitched into a scan chain of the routed netlist
 [[fault]]
 name = "scan_spare"
