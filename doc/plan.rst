@@ -731,6 +731,47 @@ On the 1.4 layout of r22 the ECO stage and the sign-off read the same hold at FF
 The worst-path report did not run on the r22 layout.
 On a trial layout of the 1.3 netlist with this flow, the ECO stage, the worst-path report (on the sign-off's parasitics and on its own extraction) and the sign-off's slack check all read +6.433 ps on the event port, +21.749 ps on the configuration port and +5.101 ps at the worst end at FF, where the router's timer had read the event port 0.6 to 1.2 ps above the sign-off.
 
+Spare flops of the units
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal fix that adds a register to a unit that runs on the free-running clock needs a spare flop on that clock within the spare check's reach, the smaller grid pitch of 19.872 um.
+Up to r22 the spare stage gave each such unit the cluster flop nearest to its free-running registers, which can lie about 20.7 um away before legalization moves the registers, and on r22 the flop of ``u_egress`` lay 28.9 um from ``push_possible``.
+From release 1.4 on, the spare stage gives each of the nine units with registers on the free-running clock (the top level, ``u_bist``, ``u_cfg``, ``u_egress``, ``u_ingress``, the three nodes and ``u_stats``) a flop of its own, ``spare_f_<unit>_sdf`` (``SDFHx1_ASAP7_75t_R``), with its own tie cell ``spare_f_<unit>_tie``.
+The pair stands in the free row span nearest to the unit's free-running register that lies closest to the centre of all of them, right after global placement, on that register's clock net, and is fixed, so that legalization, repair and the ECO leave it where it is.
+The cluster flops keep the clock of the nearest functional flop, as every other cluster cell keeps its place.
+``make check-spares`` reads each unit's own flop: fixed, tied low by its own tie, on a free-running clock, and within the reach of the unit's nearest free-running register, in the DEF and in the netlist; a unit without its own flop, or a flop of its own for a unit with no free-running register, fails the check.
+The reach stays at 19.872 um.
+
+Clock tree plan
+^^^^^^^^^^^^^^^
+
+The plan builds the tree from the gate structure of section Clock gating, and was written before its first attempt.
+
+Where the gates sit.
+The root gates (every ``u_root_gate``, the queue and state gates of each node, the ingress time gate and the configuration gate) keep their row at the clock's entry on the west edge, so the ungated trunk from ``clk`` through the clock select to them is a few microns long, and a closed root gate also stops the long wires to its unit, which matters in partial load and idle.
+The entry, head and row-group gates move to the centre of their loads before the tree is built, and legalization puts them on the nearest free sites.
+Global placement leaves them by their enable logic: the entry and head gates stood 14 to 49 um from the centre of their 304 flops and the row-group gates 7 to 23 um from their 16 row gates (r22, before the tree), so each subtree reached its far flops through more levels than its near ones.
+The bank gates each clock one SRAM pin and stay by their enable logic; the inferred gates already stand within a few microns of their five to seven flops.
+
+Buffer choice and clustering.
+On the trunk and below the root gates, which run in every cycle that their unit runs (r22: the node root and queue gates open in all cycles of the full-load window), the tree's cells take LVT, the fast flavor of the same cells, after the tree is built, and the builder then evens out the tree once.
+These levels set the insertion of every flop, and they hold a few hundred of the tree's cells, so the leakage that LVT adds is about 15 nW a cell.
+Below the entry, head, row-group and bank gates and the inferred gates, which open in at most half the cycles of full load, the cells stay RVT, and the leaves aim at a slew of 55 ps at SS in place of the 37.5 ps that the builder takes from the libraries, so that a leaf drives more flops.
+At typical that slew is about 40 ps, against the sign-off's clock slew limit of 60 ps (26.3 ps in r22).
+
+Skew.
+Within a node every gated subtree shares paths with the others (entry flops to the head register and the compare stage, the push data from the root-gated pipeline into the entries, the row flops to the state read), and the port budgets count from the mean arrival, with the sign-off holding port registers within 30 ps of it.
+No path gains from skew on purpose, so the tree is balanced to one insertion, as the builder does by itself, and the ECO keeps its margins of 40 ps for setup and 5 ps for hold.
+What the plan drops is the padding that the builder adds to short branches to match a long gated subtree: with each leaf gate at its centre and the upper levels fast, the longest branch is shorter, and so is the padding.
+
+Attempts.
+Each attempt is judged on the routed layout before the ECO, with the power check and its breakdown at SS, and the tree report:
+attempt 1 moves the leaf gates alone;
+attempt 2 adds the relaxed leaf slew;
+attempt 3 adds the fast upper levels.
+The plan expects about 650 buffers, a mean insertion at SS of about 340 ps, a spread of at most 60 ps, and lines 1a and 1d together below r22's 2.806 mW at full load and 1.249 mW at partial load.
+The goal is lines 1a plus 1d below r22's at full and partial load, with a mean insertion at SS of at most 1.3's 344.4 ps, and setup and hold closed by the ECO at its present margins.
+
 Timing budgets
 --------------
 
