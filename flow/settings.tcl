@@ -111,14 +111,15 @@ set revision_masters {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
-# The entry, head and row-group gates move to the centre of their loads before the tree is built.
-set clock_leaf_gate_patterns {*.u_entry_gate.* *.u_head_gate.* *.u_group_gate.*}
-# Leaves aim at 55 ps at SS, about 40 ps at typical against the sign-off's 60 ps, so that a leaf
-# drives more flops below the gates that open in few cycles.
-set clock_tree_options {-max_slew 55}
-# The cells on the ungated trunk and below the root gates, which run whenever their unit runs, take
-# LVT after the tree is built, and the builder then evens out the tree.
-set clock_fast_flavor L
+# Gates moved to the centre of their loads before the tree is built; none, since the moved gates'
+# shorter subtrees were padded back to the longest branch (183 more buffers, attempt 1).
+set clock_leaf_gate_patterns {}
+# Leaves aim at 70 ps at SS, about 49 ps at typical against the sign-off's 60 ps, so that a leaf
+# drives more flops: 628 buffers in place of 891 (attempt 5).
+set clock_tree_options {-max_slew 70}
+# Flavor for the tree cells on the ungated trunk and below the root gates, none to keep the list's;
+# LVT there spread the arrivals to 96.5 ps, which the builder could not even out (attempt 3).
+set clock_fast_flavor ""
 set clock_repair_options {}
 
 # Port buffers
