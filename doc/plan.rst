@@ -772,6 +772,64 @@ attempt 3 adds the fast upper levels.
 The plan expects about 650 buffers, a mean insertion at SS of about 340 ps, a spread of at most 60 ps, and lines 1a and 1d together below r22's 2.806 mW at full load and 1.249 mW at partial load.
 The goal is lines 1a plus 1d below r22's at full and partial load, with a mean insertion at SS of at most 1.3's 344.4 ps, and setup and hold closed by the ECO at its present margins.
 
+Clock tree attempts
+^^^^^^^^^^^^^^^^^^^
+
+Each attempt ran the flow to the routed layout before the ECO, on the spare stage above, with eight threads.
+Power is ``make check-power`` and ``make power-breakdown`` on that layout at SS; buffers, insertion and spread are ``make clock-report``'s at the placement stage after repair, on estimated wires, which read about 30 ps above the routed ones (r22: 427.1 against 397.6 ps).
+Attempts 4 and 5 were added after the readings of the first three.
+
+.. list-table:: Attempts on the routed layout before the ECO, SS
+   :header-rows: 1
+
+   * - Tree
+     - Buffers
+     - Mean and spread at the flops
+     - 1a + 1d, full load
+     - 1a + 1d, partial load
+   * - r22's (builder's stock settings)
+     - 891
+     - 427.1 and 40.6 ps
+     - 2.804 mW
+     - 1.249 mW
+   * - 1: leaf gates at the centre of their loads
+     - 1,074
+     - 432.6 and 32.4 ps
+     - 2.975 mW
+     - 1.281 mW
+   * - 2: as 1, leaves at 55 ps
+     - 917
+     - 424.6 and 30.8 ps
+     - 2.681 mW
+     - 1.158 mW
+   * - 3: as 2, upper levels on LVT
+     - 917
+     - 409.8 and 96.5 ps
+     - 2.755 mW
+     - 1.205 mW
+   * - 4: leaves at 55 ps, gates left
+     - 889
+     - 420.5 and 37.5 ps
+     - 2.614 mW
+     - 1.119 mW
+   * - 5: leaves at 70 ps, gates left
+     - 628
+     - 426.1 and 35.7 ps
+     - 2.548 mW
+     - 1.094 mW
+
+Attempt 1 read the cause the plan had missed: moving a leaf gate to its centre shortens its own subtree, and the builder then pads it back to the longest branch, which does not run through those subtrees alone, so it added 183 buffers.
+Attempt 3's LVT cells sped up every branch by a different share, most of all the padded branches of the trunk, and the builder's round of evening out made slack worse and was undone, which left 96.5 ps of spread.
+The relaxed leaf slew was the one step that paid, and it pays more without the moved gates, since the padding stays as it was.
+Line 2, the flops' clock pins, rises with the slower edge by 0.02 mW at full load (2.368 against 2.345 mW), less than a tenth of what the tree saves.
+Attempt 5 is the tree of release 1.4: 70 ps at SS is about 49 ps at typical, against the sign-off's clock slew limit of 60 ps.
+
+No attempt reaches a mean insertion of 344.4 ps.
+In attempt 2 the longest branch runs from ``clk`` through the root buffer and the select (38 ps at the select's input) to the queue gates at the clock entry (105 ps at their clock pins), along a 120 um wire from there to the node's entry and head gates (252 ps at the head gate of ``u_node2``), and through a subtree that spans the node's whole column to the entry flops, about 425 ps on estimated wires.
+Every other branch is padded to it: the root gates' clock pins, a few microns from the select, see 105 to 299 ps.
+The entry subtrees span the column because an entry's 304 flops lie beside the matching bits of the other entries, where the data paths want them, 43 to 79 um wide and 131 to 143 um tall.
+A shorter tree needs the queue gates moved to their nodes, which puts those long wires on the ungated trunk in idle and partial load, where the ratios had 3.2 and 2.8 points left in r22, or the entries grouped, which lengthens the data paths; neither is tried in 1.4.
+
 Timing budgets
 --------------
 
