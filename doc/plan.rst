@@ -679,30 +679,56 @@ In r22 the recovery took 7,791 steps and took back 277, and the layout holds 1,1
 Clock tree
 ^^^^^^^^^^
 
-The tree follows the gate structure.
+The tree follows the gate structure and the plan below (section Clock tree plan, with its attempts).
 The root gates of each node and unit, with the state and queue gates, stand in a row at the clock's entry on the west edge, so the trunk from ``clk`` to them is short and every gated subtree starts at the root.
 The row-group, entry and head gates are placed by the placer beside the rows and entries that they clock, and the tree builder builds each gated subtree below its gate, balanced against the rest.
-The subtrees below the entry, head and row-group gates hold most of the tree's cells and are open in few cycles, so the tree is built of RVT buffers below an LVT root buffer, and every clock gate is sized on RVT.
+The tree is built of RVT buffers below an LVT root buffer, and every clock gate is sized on RVT, since most tree cells stand below gates that are closed in most cycles.
+Its leaves aim at a slew of 70 ps at SS, where r22's took the builder's 37.5 ps, so that each leaf drives more flops.
 
 .. list-table:: Tree of ``clk`` at SS, routed
    :header-rows: 1
 
    * - Figure
      - 1.3 (r20)
-     - 1.4 (r22)
+     - r22
+     - 1.4 (r23)
    * - Buffers and inverters
      - 394
      - 891
+     - 628
+   * - Of which on the ungated trunk
+     - 82
+     - 93
+     - 53
    * - Mean insertion at the flops
      - 344.4 ps
      - 397.6 ps
+     - 399.9 ps
    * - Spread at the flops
      - 46.6 ps
      - 63.9 ps
+     - 55.9 ps
+   * - Delay cells added by the ECO's hold repair
+     - not recorded
+     - 7
+     - 111
+   * - Lines 1a to 1d, full load
+     - 5.578 mW
+     - 3.502 mW
+     - 3.223 mW
+   * - Lines 1a to 1d, partial load
+     - 1.806 mW
+     - 1.497 mW
+     - 1.335 mW
+   * - Lines 1a to 1d, idle
+     - 0.700 mW
+     - 0.709 mW
+     - 0.558 mW
 
-The tree has more buffers, a longer insertion and a wider spread than 1.3's, because RVT buffers are slower and each of the 24 entry and head gates drives a tree of 304 flops.
-The spread costs hold cells at the fast corner, where the ECO added seven delay cells (r22).
-Its power at full load is still lower, since most of its cells switch only when an entry or a row group is written.
+The 1.3 figures of the lines come from the 1.3 netlist rebuilt from commit ccef014, whose tree equals r20's (394 buffers, 344.4 and 46.6 ps).
+Below the gates the tree of 1.4 has 575 cells where r22's had 798, and the trunk 53 where it had 93; lines 1a and 1d, which the goal names, come to 2.549 mW at full load, 1.094 mW at partial load and 0.516 mW at idle, against 2.806, 1.249 and 0.666 mW in r22.
+The goal's insertion is missed: the mean stays at 399.9 ps against 1.3's 344.4 ps, because the longest branch runs from the queue gates at the clock entry along a 120 um wire to the entry and head gates and through subtrees that span each node's column, and every other branch is padded to it (section Clock tree attempts).
+The new tree costs hold cells: the ECO added 111 delay cells at 111 ends, where r22 took 7, 109 of them for ends short at FF in ``func`` (39 on the event port's input registers in ``u_ingress``, 47 in the nodes, 17 in ``u_egress``), and its second round found no end left; its threshold recovery held setup at 40.0 ps.
 
 Hold on the sign-off's timer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
