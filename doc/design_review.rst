@@ -192,9 +192,9 @@ Rows I1 to I5 are findings on the plan of release 1.4, which cuts power on the f
      - 1.3's metal trial read 0x05, which 1.4 takes as its release value, and a trial that flips bit 0, 1 or 2 of 0x05 reads the value of another release.
      - lesser
      - Every metal trial flips revision bit 7, which the release sequence never reaches, so 1.4's trial reads 0x85.
-     - The metal trial on the 1.4 layout with its frozen check and the gate-level read of 0x4345_5085, which had not ended when run r22 stopped; on a 1.3 layout the bit-7 trial read 0x4345_5084 and the unchanged netlist failed the read
+     - The metal trial on the 1.4 layout in runs r23 and r24: its sign-off with the frozen check passes, one net is routed again with every cell unchanged, the gate-level read gives 0x4345_5085, and the unchanged netlist fails that read; on a 1.3 layout the bit-7 trial read 0x4345_5084
    * - I5
      - The worst-path report and the metal stage were to move to the timer that reads the port budgets as the sign-off does, but the ECO's hold repair stayed on the router's timer, which read the event port 1.2 ps above the sign-off in 1.3 and the configuration port about 16 ps below it. With a new clock tree the reference register moves, and the gap is no longer bounded.
      - lesser
      - The ECO's hold repair, the worst-path report and the metal stage's timing read hold with OpenROAD's timer from the DEF, one mode a session, as the sign-off does.
-     - The event port's worst hold at FF read by the ECO stage and the sign-off on the 1.4 layout, +17.593 ps in both (run r22); the worst-path report agreed to 0.001 ps with both on a 1.3 layout of this flow, and did not run on r22
+     - The event port's worst hold at FF read by the ECO stage and the sign-off on the 1.4 layout, +17.593 ps in both (run r22) and +7.372 ps in both on the layout with the planned clock tree (run r23), where the worst-path report reads +7.4 ps, to its one decimal; on a 1.3 layout of this flow the report agreed to 0.001 ps with both

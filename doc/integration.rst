@@ -4,8 +4,7 @@ Danang-CEP integration notes
 These notes tell you how to place ``cep_top`` in a chip and how to read its views.
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
 They describe release 1.4, whose ``ID`` reads 0x4345_5005.
-Every figure in the body comes from run r22, the ``make signoff`` of that layout.
-Run r22 is the sign-off of the release 1.4 layout (commit b2e87e4) with its spare cells and revision ties.
+Every figure in the body comes from run r23, the record sign-off of the release 1.4 layout (commit 8ae32ae) with its spare cells and revision ties, and the release run r24 built the same layout from a clean clone (its routed DEF equal byte for byte).
 The sections Release 1.2, Release 1.3 and Release 1.4 tell you what changed from one release to the next, with the figures of the runs that signed off each.
 
 Views
@@ -61,7 +60,7 @@ The timing models describe mode ``func``.
 The SDC files were written by the router after it read the committed constraints on the layout.
 The committed files measure the port budgets from the clock tree's mean arrival, and the written ones name the register that stands for that arrival in each ``set_input_delay`` and ``set_output_delay`` (``-reference_pin``), so you can read them without the script that the committed files source.
 The netlist copies and the SPEF name the layout's own instances, and the SPEF holds the one model of the kit's extraction rules, which serves every corner.
-Both netlists hold the 795 spare cells (``spare_cNN_*``) and the eight revision partners (``u_cfg.u_revision<i>.u_partner``), which are described under Metal-only fixes.
+Both netlists hold the 795 spare cells of the clusters (``spare_cNN_*``), the nine spare flops of the units on the free-running clock with their ties (``spare_f_<unit>_*``) and the eight revision partners (``u_cfg.u_revision<i>.u_partner``), which are described under Metal-only fixes.
 
 A driver whose net has neither a load nor a wire gets no parasitics, and each timing model's session lists such drivers in its ``unannotated.tsv``.
 The session stops when any listed driver has a load or a wire.
@@ -93,12 +92,12 @@ Clocks and resets
      - Scan shift clock, selected at the clock root while ``test_mode`` is 1
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
-The next table gives the arrival of ``clk`` inside the block on r22.
+The next table gives the arrival of ``clk`` inside the block on r23.
 The arrivals at the flops and SRAMs come from ``make clock-report``, which times the tree with the constraints' ``BUFx2_ASAP7_75t_L`` driver at the ``clk`` pin and the 5% late derate.
-The flop figures include the 53 spare flops, whose clock pins are on the tree.
+The flop figures include the 62 spare flops, whose clock pins are on the tree.
 The timing models carry the tree as their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for a sharp rising edge at the pin.
 
-.. list-table:: Arrival of ``clk`` after the pin on r22
+.. list-table:: Arrival of ``clk`` after the pin on r23
    :header-rows: 1
 
    * - Corner
@@ -106,13 +105,13 @@ The timing models carry the tree as their ``min_clock_tree_path`` and ``max_cloc
      - Spread at the flops (ps)
      - Mean at the SRAMs (ps)
    * - SS
-     - 397.6
-     - 63.9
-     - 420.6
+     - 399.9
+     - 55.9
+     - 394.6
    * - FF
-     - 233.8
-     - 40.0
-     - 233.5
+     - 227.4
+     - 30.0
+     - 215.2
 
 Both resets are synchronous and active low, and each is registered at its pin.
 ``rst_n`` acts on ``clk`` and must last at least four core cycles.
@@ -182,7 +181,7 @@ Outputs see a load of 10 fF and inputs a ``BUFx2_ASAP7_75t_L`` driver.
 
 In mode ``shift`` every port has 2 ns outside on ``test_clk``, late, and 0 early.
 
-r22's outputs hold no table of the times at the pins that the timing models allow (the latest and earliest time at which each input may change, and the times between which each output changes), so these notes give none.
+r23's outputs hold no table of the times at the pins that the timing models allow (the latest and earliest time at which each input may change, and the times between which each output changes), so these notes give none.
 You can read those times from the models' setup, hold and clock-to-output arcs, or work from the port check's slacks.
 
 Using the timing models
@@ -191,10 +190,10 @@ Using the timing models
 Read the model of each corner in its own scene, with the block's clock uncertainty and the 5% early and late derates of the project's constraints set at your level.
 The model holds no uncertainty, and its output arcs hold no derate, while its setup and hold checks already hold the block's derates and the SRAM's wider one.
 Read so, the models give the block's own timing with its corner loaded alone.
-r22's outputs hold no comparison of the models with the router's timing of the whole netlist, so how closely the models follow it is unchecked.
+r23's outputs hold no comparison of the models with the router's timing of the whole netlist, so how closely the models follow it is unchecked.
 
 Give the block's inputs your own drivers, since the models were written without the constraints' driving cells.
-How far a ``BUFx2_ASAP7_75t_L`` on every input moves the slack from what the bare model gives was not measured on r22.
+How far a ``BUFx2_ASAP7_75t_L`` on every input moves the slack from what the bare model gives was not measured on r23.
 
 A Liberty cell can't hold a clock that is made inside it, so the models relate the AXI4-Lite ports to ``clk``.
 Their hold checks are right, but their setup checks allow one core cycle where the block's registers take two.
@@ -210,7 +209,7 @@ The port check then reads the slow and the fast model into a top that holds the 
 
 The constraints define ``clk`` at 943 ps and propagate it, because the models add their clock tree arcs only to a propagated clock.
 Without that, the models leave the block's insertion delay out, so the inputs read too little setup slack and the outputs too much setup slack at SS and too little hold slack at FF, each by about the tree's delay in the models.
-r22's outputs hold no port check with an ideal clock, so these errors were not measured.
+r23's outputs hold no port check with an ideal clock, so these errors were not measured.
 Your 530 MHz clock appears as the virtual clock ``cfg_clk`` of 1886 ps, whose rising edges fall on every second rising edge of ``clk``.
 Uncertainty, loads, drivers and derates are those of the project's constraints, with no driver on the clock port.
 
@@ -266,13 +265,13 @@ Every bit's slack is in ``ports/ports.tsv``.
 The check passes only when all 27 ports meet their budgets at the slow corner for setup and the fast one for hold.
 ``clk``, ``test_clk``, ``test_mode``, ``scan_en``, ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wstrb`` have no arcs and are listed as held.
 Every other port bit must have a timed path at both corners, and the constraints must read without a warning, or the check fails.
-The check's slacks are the router's, and no second timer was run on the r22 views.
+The check's slacks are the router's, and no second timer was run on the r23 views.
 
 Without the four exceptions, every timed AXI4-Lite port loses one core cycle of setup, and the check must fail.
-The release fault ``ports_no_relation`` makes that run, but sign-off r22 did not run the release faults, so r22's outputs hold no result of it.
+The release fault ``ports_no_relation`` makes that run, and in the release run r24 the check failed on it with ``ports: FAIL``, as it must.
 
 The block's own constraints count an input's late delay from the late arrival of a reference register, which holds the 5% derate, where these count from the mean.
-The router therefore reads less setup slack on the inputs under the block's own constraints than the check does, and r22's outputs hold no figure for the difference.
+The router therefore reads less setup slack on the inputs under the block's own constraints than the check does, and r23's outputs hold no figure for the difference.
 The check covers setup at SS and hold at FF alone, and the typical model is not read.
 
 Pin order
@@ -280,7 +279,7 @@ Pin order
 
 ``doc/cep_top_pins.csv`` lists the 517 signal pins with their name, direction, side, layer and the centre of the pin shape in um.
 It was generated from the routed DEF by ``python3 scripts/pin_order.py --def build/flow/5_2_final.def --out doc/cep_top_pins.csv``, and CSV has no comment line to say so in the file.
-Every pin of the committed copy has the layer and centre that r22's routed DEF gives it, so the pin order is that of release 1.0.
+Every pin of the committed copy has the layer and centre that r23's routed DEF gives it, so the pin order is that of release 1.0.
 The rows run clockwise round the die, west to east along the north edge and south to north along the west edge, and the east and south edges hold no pins.
 
 .. list-table::
@@ -380,9 +379,9 @@ IR drop
 ``make ir-maps`` solves the static drop of each rail at the slow corner, with the 0.63 V supply of the corner's Liberty, the M8 and M9 resistances that the flow gives those layers, and the extracted parasitics.
 The activity is that of the bench's full-load run over its steady window (990.9 to 4006.6 ns), simulated on the routed netlist, and the SRAMs draw the specification's access energy.
 The sign-off command solves the same rails over the same window from its own simulation of the full-load run.
-The next table gives the sign-off's figures for r22, each worst point with its instance and the centre of its supply pin.
+The next table gives the sign-off's figures for r23, each worst point with its instance and the centre of its supply pin.
 
-.. list-table:: Static drop at the slow corner on r22
+.. list-table:: Static drop at the slow corner on r23
    :header-rows: 1
 
    * - Rail
@@ -391,19 +390,19 @@ The next table gives the sign-off's figures for r22, each worst point with its i
      - Share of 0.63 V
      - Worst point, instance at x, y (um)
    * - ``VDD``
-     - Sign-off r22
-     - 4.74 mV
-     - 0.752%
-     - ``clkbuf_leaf_0__015951_`` at 137.106, 83.43
+     - Sign-off r23
+     - 7.32 mV
+     - 1.162%
+     - ``clkbuf_0__015920_`` at 137.106, 78.57
    * - ``VSS``
-     - Sign-off r22
-     - 7.2 mV
-     - 1.144%
-     - ``_067184_`` at 57.024, 55.62
+     - Sign-off r23
+     - 6.0 mV
+     - 0.952%
+     - ``clkbuf_2_0__f__015860_`` at 57.618, 84.78
 
 The maps' worst points are the lowest ``VDD`` and the highest ``VSS`` voltage in ``ir/cep_top.VDD.voltage.csv`` and ``ir/cep_top.VSS.voltage.csv``.
 The specification's limit is 2.4% at full-load power.
-Sign-off r22 rests on 25.58 mW, 14.77 mW of it in the SRAMs.
+Sign-off r23 rests on 25.28 mW, 14.77 mW of it in the SRAMs.
 The SRAM figures rest on the specification's access energy, so they are estimates, and so is every power and IR figure here.
 
 .. image:: images/ir_VDD.png
@@ -443,9 +442,9 @@ Scan and test
      - Timed on ``test_clk``
 
 The kit's scan flop has only an inverted output, so a chain inverts its data when it holds an odd number of flops.
-The chains hold 15,084 flops, and the 53 spare flops stand outside them.
+The chains hold 15,084 flops, and the 62 spare flops stand outside them.
 
-.. list-table:: Scan chains of r22
+.. list-table:: Scan chains of r23
    :header-rows: 1
 
    * - Chains
@@ -699,8 +698,9 @@ Release 1.4
 -----------
 
 Release 1.4 is a new layout of all layers on the outline, floorplan, pins and pin order of 1.1, with the function of 1.3 at every port.
-It lowers power with clock gates on the row groups of the bucket state and on the queue entries, a clock tree of RVT buffers, and leakage recovery in the post-route ECO, whose hold repair now runs on OpenROAD's timer.
-The body of these notes describes its views, from run r22.
+It lowers power with clock gates on the row groups of the bucket state and on the queue entries, a clock tree of RVT buffers whose leaves aim at 70 ps at SS, and leakage recovery in the post-route ECO, whose hold repair now runs on OpenROAD's timer.
+Each unit on the free-running clock has a spare flop of its own beside its free-running registers.
+The body of these notes describes its views, from run r23.
 
 What software sees
 ~~~~~~~~~~~~~~~~~~
@@ -728,7 +728,7 @@ The ports, their budgets and the pin order are those of 1.3, and the layout's 51
 The netlists, SPEF, SDC files and timing models are new and replace those of 1.3 whole.
 The next table gives the figures that moved.
 
-.. list-table:: Figures of 1.3 (run r20) and 1.4 (run r22)
+.. list-table:: Figures of 1.3 (run r20) and 1.4 (run r23)
    :header-rows: 1
 
    * - Figure
@@ -736,18 +736,25 @@ The next table gives the figures that moved.
      - 1.4
    * - Mean arrival and spread of ``clk`` at the flops, SS
      - 344.4 and 46.6 ps
-     - 397.6 and 63.9 ps
+     - 399.9 and 55.9 ps
    * - Worst static drop in sign-off, ``VDD`` and ``VSS``
      - 0.85% and 0.87%
-     - 0.75% and 1.14%
+     - 1.16% and 0.95%
    * - Total power at SS, full load, in sign-off
      - 27.96 mW
-     - 25.58 mW
+     - 25.28 mW
    * - GDS
      - 89.3 MB
-     - 90.2 MB
+     - 90.6 MB
 
-The tree now passes the new gates and is built of RVT buffers, and the clock reaches the flops later.
+The tree now passes the new gates and is built of RVT buffers, and the clock reaches the flops later; its slower leaf edges read 44.9 ps at TT in sign-off, against the limit of 60 ps.
+
+The views of r23 (``make views`` and ``make ir-maps`` in that run):
+
+- The port check passes all 27 ports, with at least 73.0 ps of setup at SS (``m_axis_match_tready``) and 25.6 ps of hold at FF (``s_axis_evt_tdata[40]``).
+- The timing models are 1.38 MB (slow), 1.40 MB (typical) and 1.39 MB (fast), each from a session with its corner alone. Their sessions measure the mean arrival of ``clk`` at the registers after a sharp edge at 354.5 ps at SS, 258.2 ps at TT and 203.7 ps at FF, and of ``cfg_clk`` at 361.3, 258.3 and 199.6 ps, and each lists 895 drivers without parasitics, every one without load or wire.
+- The own IR maps read a worst drop of 7.375 mV (1.171%) on ``VDD`` and 5.847 mV (0.928%) on ``VSS``, at 25.46 mW, against the sign-off's 1.162% and 0.952% on its own mesh.
+- The worst-path report reads the event port's worst hold at FF in ``func`` at +7.4 ps (``s_axis_evt_tdata[182]``), where the ECO stage and the sign-off read +7.372 ps.
 
 Scan patterns written for an earlier release do not fit 1.4, since the chains are stitched anew, so the patterns must come from the 1.4 netlist.
 

@@ -528,17 +528,17 @@ The RTL adds the row-group gates of the bucket state and the entry and head gate
      - 100
    * - Cells of the routed layout, without fill
      - 61,575 (r20)
-     - 63,237 (r22)
+     - 62,160 (r23; 63,237 in r22)
    * - Clock buffers
      - 394 (r20)
-     - 891 (r22)
+     - 628 (r23; 891 in r22)
    * - Mean insertion and spread of ``clk`` at the flops, routed, SS
      - 344.4 and 46.6 ps (r20)
-     - 397.6 and 63.9 ps (r22)
+     - 399.9 and 55.9 ps (r23; 397.6 and 63.9 ps in r22)
 
 The inferred gates fall by 1,056 on the queue data (352 a node) and rise by 19 elsewhere, because synthesis now gates the 128 data bits of the output register, which keep their multiplexer too.
-The clock tree holds 497 more buffers than 1.3's (r22).
-The new gates have 585 below them, 532 in the trees of the 24 entry and head gates, which each drive 304 flops, while the trees right under the queue and state gates hold 24 where 1.3's held 140.
+In r22 the clock tree held 497 more buffers than 1.3's, and the planned tree of r23 holds 234 more (section Clock tree).
+In r22 the new gates had 585 below them, 532 in the trees of the 24 entry and head gates, which each drive 304 flops, while the trees right under the queue and state gates held 24 where 1.3's held 140.
 
 Release proof
 ^^^^^^^^^^^^^
@@ -754,7 +754,7 @@ On the 1.4 layout of r22 the ECO stage and the sign-off read the same hold at FF
      - +5.070
      - +5.070
 
-The worst-path report did not run on the r22 layout.
+The worst-path report did not run on the r22 layout; on the layout of r23 and r24, with the planned clock tree, the ECO stage and the sign-off both read +7.372 ps on the event port, +28.647 ps on the configuration port and +5.002 ps at the worst end at FF, and the worst-path report +7.4 ps on the event port, to its one decimal.
 On a trial layout of the 1.3 netlist with this flow, the ECO stage, the worst-path report (on the sign-off's parasitics and on its own extraction) and the sign-off's slack check all read +6.433 ps on the event port, +21.749 ps on the configuration port and +5.101 ps at the worst end at FF, where the router's timer had read the event port 0.6 to 1.2 ps above the sign-off.
 
 Spare flops of the units
