@@ -262,3 +262,25 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,347
      - 63,237
      - ``r22_release_1_4_record.rst``
+   * - r23
+     - fc09e13 (run at 8ae32ae)
+     - record sign-off of release 1.4 with the planned clock tree, SIGNOFF PASS, every own check PASS
+     - +39.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,203
+     - 62,160
+     - ``r23_release_1_4_record.rst``
+   * - r24
+     - fc09e13 (run at b19bdd4)
+     - release run of 1.4 from a clean clone, SIGNOFF PASS with 15 release faults, every own check and the metal trial PASS
+     - +39.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,203
+     - 62,160
+     - ``r24_release_1_4.rst``

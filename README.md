@@ -7,9 +7,8 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cel
 
 ![Routed layout of cep_top](doc/images/cep_top_routed.png)
 
-**Status: Release 1.4, recorded, not yet released.**
-The record run r22 (`make signoff SIGNOFF_FLAGS=--record` at commit b2e87e4) built release 1.4 from the RTL to GDS, and the sign-off command gave SIGNOFF PASS with the power goal met. Of the own checks, the spare check failed (below), the four-state run, clock report, ECO corners, floorplan, shares, scan, power, breakdown, enables, BIST, both equivalence proofs and the netlist bench passed, and the worst-path report, views, IR maps and metal trial did not run (run r22's record says why).
-The release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) has not been made for 1.4, so 1.4 is not signed off as a release.
+**Status: Release 1.4, signed off by its release run r24 (commit b19bdd4).**
+The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone with `build/` an empty link) built release 1.4 from the RTL to GDS, and the sign-off command gave SIGNOFF PASS with the power goal met, its figures equal to those of the record run r23 (`make signoff SIGNOFF_FLAGS=--record` at commit 8ae32ae). Every own check passed in both runs, the spare check, the worst-path report, the views, the IR maps and the metal trial included. The planned clock tree lowered the clock power but misses its goal of 1.3's insertion delay (below).
 Release 1.3 is signed off by its release run r21 (commit 6177413).
 
 ## Release 1.4
@@ -20,14 +19,16 @@ Release 1.4 cuts power on the function of 1.3 for a card that carries eight engi
 - The bucket state of each node has a gate for each group of 16 rows below its state gate, and each queue store entry and the head have their own gate below the queue gate, each opening in exactly the cycles in which 1.3 writes below it. No reset term enters them.
 - `make release-equiv` proves 1.3's release RTL, with its revision ties set to 1.4's, and 1.4's RTL against 1.4's synthesized netlist, every point decided, so both RTLs agree at every output and macro pin. It replaces `make fold-equiv`.
 - The post-route ECO repairs setup to one margin of 40 ps, derived in the specification, then raises the threshold of data cells where every path keeps that margin, and mends hold with delay cells on OpenROAD's timer, which reads the port budgets as the sign-off does. The worst-path report and the metal stage's timing use the same timer.
-- Clock gates are sized on RVT and the clock tree is built of RVT buffers, since most tree cells stand below gates that are closed in most cycles.
-- The spares are renewed on the new base, and the metal trial flips revision bit 7, which no release reaches, so 1.4's trial reads 0x4345_5085.
+- The clock tree is planned from the gate structure (specification, sections Clock tree plan and Clock tree attempts): root gates at the clock entry, RVT buffers below an LVT root, every clock gate on RVT, and leaves that aim at 70 ps at SS. Of five attempts, this one gave the lowest clock power: 628 buffers where r22's tree had 891, and lines 1a and 1d of the breakdown 9.2% lower at full load and 12.4% lower at partial load. Its mean insertion of 399.9 ps misses the goal of 1.3's 344.4 ps (below).
+- Each of the nine units that run on the free-running clock has a spare flop of its own, fixed beside its free-running registers by the spare stage, and the spare check holds each to the cluster pitch of 19.872 um. The spares are renewed on the new base, and the metal trial flips revision bit 7, which no release reaches, so 1.4's trial reads 0x4345_5085.
 
-| Power target of 1.4 | Limit | Release 1.3 (r20, r21) | Release 1.4 (r22) |
+| Power target of 1.4 | Limit | Release 1.3 (r20, r21) | Release 1.4 (r23, r24) |
 |---|---|---|---|
-| Standard-cell power at full load, own power check | at most 12.05 mW (10% below 1.3) | 13.39 mW | 11.12 mW (-17.0%) |
-| Total power at full load, sign-off (`[[goal]]` on `power_mw`) | at most 26.6 mW | 27.96 mW | 25.58 mW |
-| Leakage at full load, own power check | at most 0.292 mW (25% below 1.3) | 0.390 mW, 2,075 SLVT cells | 0.271 mW (-30.5%), 1,171 SLVT cells |
+| Standard-cell power at full load, own power check | at most 12.05 mW (10% below 1.3) | 13.39 mW | 10.81 mW (-19.3%) |
+| Total power at full load, sign-off (`[[goal]]` on `power_mw`) | at most 26.6 mW | 27.96 mW | 25.28 mW |
+| Leakage at full load, own power check | at most 0.292 mW (25% below 1.3) | 0.390 mW, 2,075 SLVT cells | 0.287 mW (-26.4%), 1,405 SLVT cells |
+
+The leakage target holds with 5 uW to spare. With the new tree, timing repair left 3,511 SLVT cells and 25.2 ps of setup at route, where r22's left 2,693 and 42.1 ps, and the ECO's threshold recovery, which keeps every path at 40 ps, brought them down to 1,405 where r22 reached 1,171 (2,697 steps refused against 2,077).
 
 ### Rebuilding earlier releases
 
@@ -35,6 +36,7 @@ The main testbench and the case data of the full-load, partial-load and idle run
 
 | Release | Commit | Builds | Run |
 |---|---|---|---|
+| 1.4 | b19bdd4 | 1.4 | r24: SIGNOFF PASS, every own check passed, 182 minutes on a shared machine |
 | 1.3 | 6177413 | 1.3 | r21: SIGNOFF PASS, every own check passed, 39 minutes |
 | 1.2 with 1.1 | b0b3a71 (or ad99f8a) | 1.1 from the RTL, then 1.2 in metal | r19: SIGNOFF PASS for both, every own check passed, 58 minutes |
 | 1.1 | 71efde6 | 1.1 | r16 |
@@ -59,7 +61,7 @@ Release 1.1 keeps the function, the targets, the locked limits and the frozen ou
 - The timing-model sessions list every driver without parasitics and stop on one with a load or a wire, and the chip-level constraints take each corner's clock arrivals from that corner's own model session.
 - Global routing gives M6 a reserve of 0.05 in place of 0.25, and the post-route ECO repairs setup up to 80 ps in place of 40 ps (run r14 gives the cause of each).
 
-The three exit criteria of the specification held for release 1.3 in r21, and hold for 1.4 in r22 as far as its checks ran:
+The three exit criteria of the specification held for release 1.3 in r21, and hold for 1.4 in r23 and r24:
 
 1. Every target holds at sign-off: the sign-off command's SIGNOFF PASS and the own scripts for the power ratios, gated flops and SLVT share (table below).
 2. The idle and partial-load ratios come from the routed netlist with the testbench's full-load, partial-load and idle activity (`make check-power`), and the SRAM enable check is clean (`make check-enables`).
@@ -71,15 +73,15 @@ Timing and power are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hol
 Power and IR drop are read over the full-load run's steady window.
 Run records are in `runs/`.
 
-| Target | Limit | Release 1.3 (r21) | Release 1.4 (r22) |
+| Target | Limit | Release 1.3 (r21) | Release 1.4 (r23, r24) |
 |---|---|---|---|
-| Setup, both modes, every corner | slack >= 0 | +82.7 ps | +41.9 ps |
-| Hold, both modes, every corner | slack >= 0 | +2.9 ps (FF) | +5.07 ps (FF) |
-| Idle standard-cell power | at most 15% of full load | 10.6% (1.43 of 13.39 mW) | 11.8% (1.31 of 11.12 mW) |
-| Partial-load standard-cell power | at most 40% of full load | 34.3% (4.60 of 13.39 mW) | 37.2% (4.13 of 11.12 mW) |
-| Flops behind clock gates | at least 90% | 99.6% | 99.6% |
-| SLVT share of cells | at most 28% | 3.6% | 2.0% |
-| Static IR drop at full-load power | at most 2.4% per rail | VDD 0.85%, VSS 0.87% | VDD 0.75%, VSS 1.14% (estimate, SRAM energy from the specification) |
+| Setup, both modes, every corner | slack >= 0 | +82.7 ps | +39.8 ps |
+| Hold, both modes, every corner | slack >= 0 | +2.9 ps (FF) | +5.00 ps (FF) |
+| Idle standard-cell power | at most 15% of full load | 10.6% (1.43 of 13.39 mW) | 10.8% (1.17 of 10.81 mW) |
+| Partial-load standard-cell power | at most 40% of full load | 34.3% (4.60 of 13.39 mW) | 36.8% (3.98 of 10.81 mW) |
+| Flops behind clock gates | at least 90% | 99.6% | 99.5% |
+| SLVT share of cells | at most 28% | 3.6% | 2.4% |
+| Static IR drop at full-load power | at most 2.4% per rail | VDD 0.85%, VSS 0.87% | VDD 1.16%, VSS 0.95% (estimate, SRAM energy from the specification) |
 | Die area | at most 33,844 um2 | 33,844 um2 (216.864 x 156.060 um) | the same |
 | Sustained rate | at most 2.0 cycles per event | 2.0 | 2.0 |
 | Event-to-match latency | at most 10 cycles | 9 | 9 |
@@ -88,28 +90,28 @@ Run records are in `runs/`.
 | Scan shift through eight chains | passes | PASS | PASS, 1,885 or 1,886 flops a chain |
 | Four-state run after reset | no unknown control output | PASS | PASS |
 
-The 1.4 figures come from the record run r22 (commit b2e87e4): the sign-off command's for timing, IR, die area, rate and latency, and the own scripts' for the rest. The 1.3 figures are r21's (commit 6177413). Run r22's record explains each figure that moved by more than 2%: setup follows the ECO's setup margin, now 40 ps where it was 80 ps; hold is mended on the timer that reads the port budgets as the sign-off does; the clock power fell from 5.61 to 3.42 mW with the new gates.
+The 1.4 figures come from the record run r23 (commit 8ae32ae) and the release run r24 (commit b19bdd4), which gave the same: the sign-off command's for timing, IR, die area, rate and latency, and the own scripts' for the rest. The 1.3 figures are r21's (commit 6177413). Run r23's record gives the cause of each figure that moved by more than 2% against r22, the first record run of 1.4: the clock tree took the standard-cell power from 11.12 to 10.81 mW, idle from 1.31 to 1.17 mW and partial load from 4.13 to 3.98 mW; repair left more SLVT cells for the ECO's recovery, so leakage rose from 0.271 to 0.287 mW; setup sits at the ECO's 40 ps margin.
 
-Total power at the slow corner over the full-load window is 25.58 mW, of which the SRAMs take 14.77 mW (r22).
-The layout has 63,237 cells without fill at 58.6% utilization, 10,347 um2 of standard cells.
-The clock tree of `clk` has 891 buffers and a mean insertion delay of 397.6 ps at the flops at the slow corner, with a spread of 63.9 ps (r22, `make clock-report`; 1.3: 394, 344.4 ps and 46.6 ps).
+Total power at the slow corner over the full-load window is 25.28 mW, of which the SRAMs take 14.77 mW (r23).
+The layout has 62,160 cells without fill at 58.2% utilization, 10,203 um2 of standard cells.
+The clock tree of `clk` has 628 buffers (53 on the ungated trunk) and a mean insertion delay of 399.9 ps at the flops at the slow corner, with a spread of 55.9 ps (r23, `make clock-report`; r22: 891, 397.6 ps and 63.9 ps; 1.3: 394, 344.4 ps and 46.6 ps).
 
 ### From the RTL to the routed netlist
 
 | Link | Proof | Points | Run |
 |---|---|---|---|
-| 1.3's release RTL to 1.4's synthesized netlist | `make release-equiv`, first proof | 1,155 of 1,155 compare points, none open | r22 |
-| RTL to synthesized netlist | `make release-equiv`, second proof, and `make equiv`, first job | 1,371 of 1,371 compare points, none open | r22 |
-| Synthesized to routed netlist | `make equiv`, second job | 35,007 of 35,007 compare points, none open; 106 registers unpaired, exactly the 53 spare flops and 53 spare clock gates | r22 |
-| Synthesized to routed netlist | sign-off `equiv` check | 15,096 of 15,096 register next states, 171 outputs, 900 macro inputs | r22 |
-| RTL to routed netlist | sign-off `rtl` check | 171 of 171 outputs and 14,950 of 15,096 register next states proved; 146 left to 64 random runs of 20,000 cycles with no difference | r22 |
+| 1.3's release RTL to 1.4's synthesized netlist | `make release-equiv`, first proof | 1,155 of 1,155 compare points, none open | r23 |
+| RTL to synthesized netlist | `make release-equiv`, second proof, and `make equiv`, first job | 1,371 of 1,371 compare points, none open | r23 |
+| Synthesized to routed netlist | `make equiv`, second job | 35,007 of 35,007 compare points, none open; 115 registers unpaired, exactly the 62 spare flops and 53 spare clock gates | r23 |
+| Synthesized to routed netlist | sign-off `equiv` check | 15,096 of 15,096 register next states, 171 outputs, 900 macro inputs | r23 |
+| RTL to routed netlist | sign-off `rtl` check | 171 of 171 outputs and 14,945 of 15,096 register next states proved; 151 left to 64 random runs of 20,000 cycles with no difference | r23 |
 
 Both links are proved with every point decided, in functional mode (`scan_en` and `test_mode` low) with the scan outputs left out.
-The points that the `rtl` check leaves to random runs (150 in 1.1, 137 in 1.3, 146 in 1.4) are key-hash bits in the queues, whose XOR terms synthesis regroups; the first job of `make equiv` proves them against the RTL, and the second and the sign-off's `equiv` check carry them to the routed netlist.
+The points that the `rtl` check leaves to random runs (150 in 1.1, 137 in 1.3, 146 in r22 and 151 in r23 of 1.4) are key-hash bits in the queues, whose XOR terms synthesis regroups; the first job of `make equiv` proves them against the RTL, and the second and the sign-off's `equiv` check carry them to the routed netlist.
 
 ### Metal-only change
 
-From 1.4 on, the metal-only stage's trial flips revision bit 7, which no release reaches, so 1.4's trial reads 0x4345_5085 where the release reads 0x4345_5005 (`make metal-trial`, review row I4). The stage times hold and setup before and after with OpenROAD's timer, one mode at one corner a session. The trial on 1.4's layout is the last step of `make signoff` and did not run in r22; on a 1.3 layout the bit-7 trial read 0x4345_5084, and the unchanged netlist failed the read.
+From 1.4 on, the metal-only stage's trial flips revision bit 7, which no release reaches, so 1.4's trial reads 0x4345_5085 where the release reads 0x4345_5005 (`make metal-trial`, review row I4). The stage times hold and setup before and after with OpenROAD's timer, one mode at one corner a session. On 1.4's layout (r23, r24) the trial routed one net again, left every cell unchanged, passed its sign-off with the frozen check and the spare check, and read 0x4345_5085 from the changed netlist, where the unchanged netlist failed that read.
 On 1.3's layout (r20) the trial moved revision bit 0, routed one net again, left every cell, pin, supply wire and untouched net unchanged, and `signoff/cep_top_metal.toml` passed its frozen check.
 Release 1.2 was the first real metal-only change (runs r17 and r18): 21 nets routed again on the 1.1 layout; a picture stands in `doc/images/cep_top_1_2_change.png`.
 
@@ -117,34 +119,31 @@ Release 1.2 was the first real metal-only change (runs r17 and r18): 21 nets rou
 
 The RTL was frozen at commit 04da5f2 with a die of 216.864 x 156.060 um and a core of 212.544 x 151.740 um, which the floorplan settings hold.
 Commit c1a2382 changed the RTL to fix a purge stall (design review row F1, run r09), commit d9acaf6 added the revision ties (row E3), commit 03b9639 folded in the input-stall flag of 1.2 with revision 0x04 (rows H1 to H4), and the 1.4 RTL (commits 02e7d24 to 76011c9) adds the row-group, entry and head gates with revision 0x05 (rows I1 to I5).
-Closed in 1.4 (r22): the three power targets; the power breakdown of 1.3 and 1.4; the release proof; the ECO's one setup margin with threshold recovery after it; hold mended, reported and read by the metal stage on the timer that reads the port budgets as the sign-off does, which reads the same +17.593 ps on the event port, +36.321 ps on the configuration port and +5.070 ps at the worst end as the sign-off (1.3's open item); the metal trial on bit 7.
+Closed in 1.4 (r23, r24): the three power targets; the power breakdown of 1.3 and 1.4; the release proof; the ECO's one setup margin with threshold recovery after it; hold mended, reported and read by the metal stage on the timer that reads the port budgets as the sign-off does; a spare flop of its own beside each unit on the free-running clock, with CI stopping on the spare check again; the clock tree planned and built in five attempts, with lower clock power than r22's; the worst-path report, the views, the IR maps and the bit-7 metal trial on the 1.4 layout; a release run from a clean clone.
 `signoff/pending` is empty.
 
 Still open:
 
-- Release 1.4 has no release run from a clean clone yet, so it is recorded (r22) but not signed off as a release.
-- The spare check fails on 1.4's layout (r22): the nearest spare flop on the free-running clock lies 28.9 um from the one free-running register of `u_egress` (`push_possible`), beyond the cluster pitch of 19.872 um. At global placement it lay 20.2 um away, since the nearest cluster on the grid can lie up to about 20.7 um away measured along both axes, and placement moved the register further. The spare placement has to give such a unit a closer spare flop, or the check's reach has to be derived from the grid; neither is done.
-- The worst-path report, the views, the IR maps and the metal trial did not run on 1.4's layout in r22, so the hand-off views of 1.4 and the bit-7 trial on it are still to be made.
-- The clock tree has more buffers (891 against 394), a longer insertion (397.6 against 344.4 ps) and a wider spread (63.9 against 46.6 ps) than 1.3's, because it is built of RVT buffers and each entry and head gate drives a tree of 304 flops. Its power is lower, but the tree builder still balances every gated subtree against the rest.
+- The clock tree misses its insertion goal: the mean insertion at SS is 399.9 ps against 1.3's 344.4 ps (spread 55.9 ps against 46.6 ps). Its longest branch runs from the queue gates at the clock entry along a 120 um wire to the entry and head gates, whose subtrees span each node's column, and every other branch is padded to it. Moving the leaf gates to their loads and LVT on the upper levels were tried and made it worse; moving the queue gates into the nodes or grouping the entries' flops was not tried (specification, section Clock tree attempts).
+- The new tree needed 111 hold delay cells in the ECO where r22's needed 7, and leakage stands 5 uW under its target of 0.292 mW.
 - A queue store entry is still written in every cycle in which a push is possible, and no push went to the store in any power window; gating the write with the push closed timing but left the release proof without a relation between the registers.
 - The release proof shows that every register is written in exactly 1.3's cycles, not that a gate stays closed when none of its registers is written; the breakdown's open share of each gate is the only check of that.
-- The partial-load ratio is 37.2% of a 40% limit and idle 11.8% of 15%, since the gates cut full load more than the ungated trunk and leakage, which dominate those runs.
+- The partial-load ratio is 36.8% of a 40% limit and idle 10.8% of 15%, since the gates cut full load more than the ungated trunk and leakage, which dominate those runs.
 - The mutant bars pass with no margin on the all-modules draw (26 of 30 against 26) and 15 of 20 against 14 on control logic; a later RTL change may need the pending list for them. The survivors are listed in the specification, section Release 1.4, Mutants.
-- The post-route ECO stage and the metal stage's timing now spend most of the flow's time in OpenROAD sessions, two at a time.
-- The own IR maps and the sign-off's IR solver build different meshes, so their figures differ (1.3: own VDD 1.05% and VSS 0.82% against 0.85% and 0.87%).
+- The post-route ECO stage and the metal stage's timing spend most of the flow's time in OpenROAD sessions, two at a time, and CI takes 66 to 97 minutes against the 20 that it aims at.
+- The own IR maps and the sign-off's IR solver build different meshes, so their figures differ (integration notes, section IR drop).
 - The core-reset, configuration-reset and time-wrap runs withdraw an offered beat at a core reset, as a source that shares the block's reset would; the bench's other one-cycle offers are the stated probes.
 - The Liberty models time the AXI4-Lite ports against `clk` within one core cycle, since a model can't hold the internal `cfg_clk`. The chip-level constraints that `make views` writes time them against the 530 MHz clock with a two-cycle relation, and `make check-ports` checks every port against them.
 - The Liberty models cover mode `func` only and carry no noise, power or electromigration data, and the SPEF holds one extraction model for every corner.
 - `make release-equiv` reads 1.3's sources from git history, so CI, whose checkout may lack that history, leaves it to `make signoff`.
-- The sign-off command refuses `--release` with `--record`, so a release run compares its figures with `runs/signoff.csv` as the record run r22 wrote it.
+- The sign-off command refuses `--release` with `--record`, so a release run compares its figures with `runs/signoff.csv` as the record run r23 wrote it.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, then the flow to the routed layout, the floorplan check of the placed layout, the equivalence proof from the RTL to the routed netlist, the spare check and the early sign-off on the placed DEF.
-The spare check fails on 1.4's layout (below), so `make ci` prints that miss and goes on, while `make signoff` counts it as a failure.
 It then runs the metal-only trial's stage on the routed layout and reads the trial's `ID` from its netlist; the trial's sign-off, the release proof, the netlist runs, the power breakdown, views and IR maps are left to `make signoff`.
-The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time: in a trial on the 1.3 netlist the ECO stage took about 29 minutes and `make ci-metal` 29 minutes in all.
+The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time. `.ci/run` from a clean checkout with an empty `HOME` and `build/` an empty link took 97 minutes on this machine at commit 8ae32ae and passed, while the record and release runs of 1.4 shared its cores; the CI run of the previous landing (commit 80f6edf), with the machine to itself, took 66 minutes. The spare check stops CI again when it fails.
 
 | Target | What it does |
 |---|---|
@@ -153,7 +152,7 @@ The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a 
 | `make clock-report` | Skew and insertion delay of each clock |
 | `make checks` | Own checks on the routed netlist: BIST, scan, enables, power, shares |
 | `make power-breakdown` | Standard-cell power of the full-load, partial-load and idle runs by line and unit, leakage by threshold voltage, and the open share of every clock gate, after `make check-power` |
-| `make check-spares` | Spare clusters, their ties and clocks, the free-running spare flop beside each unit, the largest distance to each spare type, and the revision pairs |
+| `make check-spares` | Spare clusters, their ties and clocks, each unit's own free-running spare flop within the cluster pitch, the largest distance to each spare type, and the revision pairs |
 | `make worst-paths` | Ten worst setup paths at SS in `func` and worst hold paths at FF in `func` and `shift`, with clock arrivals, timed by OpenROAD's timer as the sign-off times them |
 | `make four-state` | Four-state run after reset |
 | `make views`, `make ir-maps` | Hand-off views (GDS, LEF abstract, Liberty model of each corner, netlists, SPEF, SDC of both modes, chip-level port constraints with their check, pin order) and IR maps of both rails, under `build/flow/views/` |
