@@ -222,13 +222,12 @@ def check_free_running(check, view, pins_by_inst, masters, cells, components, re
     for unit, registers in sorted(units.items()):
         own = unit_spares.get("top" if unit == "top level" else unit, {}).get(unit_kind, ("", ""))[0]
         best = None
-        for register, (x, y) in registers:
-            for spare, ((spare_x, spare_y), net) in free.items():
-                if spare != own:
-                    continue
+        if own in free:
+            (spare_x, spare_y), net = free[own]
+            for register, (x, y) in registers:
                 distance = abs(spare_x - x) + abs(spare_y - y)
                 if best is None or distance < best[0]:
-                    best = (distance, spare, net, register, spare_x - x, spare_y - y)
+                    best = (distance, own, net, register, spare_x - x, spare_y - y)
         if best is None:
             check.expect(bool(used), f"{view}: unit {unit} has no spare flop of its own on a free-running clock"
                                      f"{' (' + own + ' is on a gated clock or missing)' if own else ''}")
