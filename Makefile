@@ -1,12 +1,25 @@
 # Build of cep_top
 
 TOP := cep_top
-BUILD := build/flow
+# Speed grade: empty for the 1.06 GHz engine, 1200 for the 1.2 GHz grade (make GRADE=1200 ...). Each
+# grade has its own design file, constraints, flow settings, sign-off configuration and build folders.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_NAME := $(TOP)$(GRADE_SUFFIX)
+GRADES := cep_top cep_top_1200
+ifeq ($(filter $(GRADE_NAME),$(GRADES)),)
+$(error no speed grade $(GRADE_NAME); the grades are $(GRADES))
+endif
+BUILD := build/flow$(GRADE_SUFFIX)
 SYNTH_DIR := $(BUILD)/synth
 LOG := $(BUILD)/logs
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-FUNC_SDC := constraints/$(TOP)_func.sdc
-SHIFT_SDC := constraints/$(TOP)_shift.sdc
+FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
+SHIFT_SDC := constraints/$(GRADE_NAME)_shift.sdc
+# The grade's own layout settings follow flow/settings.tcl in every layout session.
+GRADE_SETTINGS := $(if $(GRADE),flow/settings$(GRADE_SUFFIX).tcl)
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SRAM_LIB := $(BUILD)/fakeram_256x64.lib
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -15,7 +28,9 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 TIMER := openroad -exit -no_init
 TIMER_SESSIONS := 2
 
-DESIGN ?= design.json
+DESIGN ?= design$(GRADE_SUFFIX).json
+# Revision of the design file, the low byte of the ID register
+DESIGN_REVISION := $(shell $(PYTHON) scripts/design_files.py revision $(DESIGN))
 DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py files $(DESIGN))
 DESIGN_INCLUDES ?= $(shell $(PYTHON) scripts/design_files.py inc $(DESIGN))
 
@@ -24,8 +39,9 @@ include tools/tools.mk
 .PHONY: all synth place route final image clock-report eco-corners equiv check-floorplan early bumps ci ci-bench ci-flow ci-metal four-state signoff clean-flow views ir-maps FORCE
 all: final image
 
-# ID that a model gives, in hex, with the given bits flipped: $(call model_id,model file,mask)
-model_id = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % (runpy.run_path(sys.argv[1])["ID_VALUE"] ^ $(2)))' $(1))
+# ID that a model gives at the design file's revision, in hex, with the given bits flipped:
+# $(call model_id,model file,mask)
+model_id = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % (runpy.run_path(sys.argv[1])["id_value"]($(DESIGN_REVISION)) ^ $(2)))' $(1))
 
 # Rewrite a hash file only when the content of its input files or its command changes
 define hash_inputs
@@ -74,7 +90,7 @@ STAGE_SCRIPT_5_1_fill := flow/fill.tcl
 STAGE_SCRIPT_5_2_final := flow/final.tcl
 STAGE_EXTRA_2_1_place_global := flow/spares.tcl
 STAGE_EXTRA_4_3_eco := flow/recover_leakage.tcl flow/hold_ends.tcl flow/load_def.tcl
-STAGE_COMMON := flow/settings.tcl flow/load.tcl flow/save.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAGE_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/load.tcl flow/save.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # Give each stage its hash and its database
 define stage_rules
@@ -164,7 +180,7 @@ check-floorplan: $(BUILD)/2_2_scan_stitch.odb
 
 # Constraints and taps of the placed layout
 early: $(BUILD)/2_2_scan_stitch.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/2_2_scan_stitch.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/2_2_scan_stitch.def --out $(BUILD)/signoff-early
 
 # Bump feed points for sign-off
 bumps: $(BUILD)/1_5_power_grid.odb
@@ -172,12 +188,13 @@ bumps: $(BUILD)/1_5_power_grid.odb
 
 # Flow checks for continuous integration
 # The release proof takes 1.3's sources from git history, which a checkout may lack, so make signoff runs it.
-ci: ci-bench ci-flow ci-metal
+ci: ci-bench ci-flow ci-metal ci-grade
 
 # Bench, mutants and coverage of the sign-off command on the sources
 ci-bench:
 	python3 tests/cases/generate.py --check
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	python3 constraints/grades.py --check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # Four-state run after reset
 # The bench expects the ID that the model beside the RTL folder gives.
@@ -196,31 +213,67 @@ ci-metal: ci-flow
 	$(MAKE) --no-print-directory metal-eco METAL_EDITS=$(METAL_TRIAL_EDITS)
 	$(MAKE) --no-print-directory metal-sim METAL_EDITS=$(METAL_TRIAL_EDITS) METAL_SIM_ID=$(METAL_TRIAL_ID)
 
-# Whole sign-off from the sources: the layout to GDS, the sign-off command and every own check, then the
-# metal-only stage's trial on the result. Each part runs to its end, so that the summary lists every
-# miss; make signoff SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The worst
-# paths are timed on the sign-off's parasitics.
-SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_SUMMARY := build/signoff/summary.txt
+# The 1.2 GHz grade through placement: its early sign-off, the floorplan check and the proof of the
+# placed netlist. Its routed checks and metal trial run in make signoff.
+.PHONY: ci-grade ci-grade-flow equiv-placed
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1200 ci-grade-flow
+ci-grade-flow: place check-floorplan equiv-placed early
+	cmp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
+equiv-placed: $(BUILD)/2_2_scan_stitch.odb
+	$(MAKE) --no-print-directory equiv EQUIV_LAYOUT=$(BUILD)/2_2_scan_stitch EQUIV_DIR=$(BUILD)/equiv_placed
+
+# Whole sign-off from the sources, of both grades side by side: for each, the layout to GDS, the
+# sign-off command and every own check, then the metal-only stage's trial on the result. Each part runs
+# to its end, so that the summary lists every miss; make signoff SIGNOFF_FLAGS=--record writes the runs'
+# figures to runs/signoff.csv. The worst paths are timed on the sign-off's parasitics. make signoff-grade
+# GRADE=... signs off one grade alone.
+SIGNOFF_DIR := build/signoff$(GRADE_SUFFIX)
+SIGNOFF_OUT := $(SIGNOFF_DIR)/$(GRADE_NAME)
+SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power power-breakdown check-enables check-bist check-spares \
     equiv release-equiv netlist-bench worst-paths views ir-maps metal-trial
-signoff: final image
-	@mkdir -p build/signoff
-	@echo "sign-off of $(TOP) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
-	@echo "signoff: whole run, log build/signoff/$(TOP).log"
-	@signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff/$(TOP).log 2>&1; \
-	    echo "sign-off command: exit $$?, $$(tail -1 build/signoff/$(TOP).log)" >> $(SIGNOFF_SUMMARY)
+# The 1.06 GHz engine's routed DEF stays release 1.4's, r23's, while the RTL and the shared flow leave it so.
+ifeq ($(GRADE),)
+SIGNOFF_CHECKS += def-unchanged
+endif
+.PHONY: signoff-grade $(addprefix signoff-,$(GRADES)) def-unchanged
+signoff:
+	@echo "signoff: both grades side by side, summaries build/signoff/summary.txt and build/signoff_1200/summary.txt"
+	@status=0; $(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(GRADES)) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=$$?; \
+	    cat build/signoff/summary.txt build/signoff_1200/summary.txt; exit $$status
+signoff-cep_top:
+	@$(MAKE) --no-print-directory signoff-grade GRADE= SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/signoff-cep_top.log 2>&1
+signoff-cep_top_1200:
+	@$(MAKE) --no-print-directory signoff-grade GRADE=1200 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/signoff-cep_top_1200.log 2>&1
+signoff-grade: final image
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "sign-off of $(GRADE_NAME) at $$(git rev-parse --short HEAD)$$(git diff --quiet || echo ' with local changes')" > $(SIGNOFF_SUMMARY)
+	@echo "signoff: whole run of $(GRADE_NAME), log $(SIGNOFF_DIR)/$(GRADE_NAME).log"
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_DIR)/$(GRADE_NAME).log 2>&1; \
+	    echo "sign-off command: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/$(GRADE_NAME).log)" >> $(SIGNOFF_SUMMARY)
 	@for check in $(SIGNOFF_CHECKS); do \
-	    echo "signoff: make $$check, log build/signoff/$$check.log"; \
-	    if $(MAKE) --no-print-directory $$check REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics > build/signoff/$$check.log 2>&1; then \
+	    echo "signoff: make $$check, log $(SIGNOFF_DIR)/$$check.log"; \
+	    if $(MAKE) --no-print-directory $$check REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
 	        echo "$$check: PASS" >> $(SIGNOFF_SUMMARY); \
 	    else \
-	        echo "$$check: FAIL, see build/signoff/$$check.log" >> $(SIGNOFF_SUMMARY); \
+	        echo "$$check: FAIL, see $(SIGNOFF_DIR)/$$check.log" >> $(SIGNOFF_SUMMARY); \
 	    fi; \
 	done
 	@cat $(SIGNOFF_SUMMARY)
 	@grep -q "^sign-off command: exit 0, SIGNOFF PASS" $(SIGNOFF_SUMMARY) && ! grep -q FAIL $(SIGNOFF_SUMMARY)
+
+# Routed DEF of the 1.06 GHz engine against release 1.4's, by checksum
+RELEASE_DEF_SHA256 := 8cfb55c0c455c6e5fe9739adacdf74e5fb818b68cda2ddafef140010ba6e8af4
+def-unchanged: $(BUILD)/5_2_final.odb
+	@test -z "$(GRADE)" || { echo "def unchanged: FAIL, only the 1.06 GHz engine keeps release 1.4's layout"; exit 1; }
+	@found=$$(sha256sum $(BUILD)/5_2_final.def | cut -d' ' -f1); \
+	    if [ "$$found" = "$(RELEASE_DEF_SHA256)" ]; then \
+	        echo "def unchanged: PASS, $(BUILD)/5_2_final.def has release 1.4's sha256 $$found"; \
+	    else \
+	        echo "def unchanged: FAIL, $(BUILD)/5_2_final.def has sha256 $$found, release 1.4's is $(RELEASE_DEF_SHA256)"; exit 1; \
+	    fi
 
 clean-flow:
 	rm -rf $(BUILD)

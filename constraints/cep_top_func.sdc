@@ -1,4 +1,6 @@
-# cep_top functional mode
+# Written by constraints/grades.py from constraints/templates/func.sdc.in for cep_top.
+# Edit the template or the grade table and run the script again rather than editing this file.
+# cep_top functional mode, 1.06 GHz grade
 
 # Core clock
 create_clock -name clk -period 943 [get_ports clk]

@@ -1,4 +1,6 @@
-# cep_top scan shift mode
+# Written by constraints/grades.py from constraints/templates/shift.sdc.in for cep_top.
+# Edit the template or the grade table and run the script again rather than editing this file.
+# cep_top scan shift mode, 1.06 GHz grade
 
 # Test clock
 create_clock -name test_clk -period 10000 [get_ports test_clk]

@@ -59,7 +59,7 @@ foreach mode $mode_names {
     }
 }
 foreach mode $mode_names {
-    read_sdc -mode $mode constraints/${design_top}_${mode}.sdc
+    read_sdc -mode $mode constraints/${grade_name}_${mode}.sdc
 }
 set_mode [lindex $mode_names 0]
 

@@ -100,7 +100,7 @@ proc set_case_analysis {args} {
     set_case_analysis_of_sdc {*}$args
     puts "load def: [release_gate_enables] clock gate enables held at 1 left unknown"
 }
-read_sdc constraints/${design_top}_${mode}.sdc
+read_sdc constraints/${grade_name}_${mode}.sdc
 rename set_case_analysis {}
 rename set_case_analysis_of_sdc set_case_analysis
 set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ METAL_EDITS ?=
 METAL_START ?= $(BUILD)/5_2_final
 # The SRAM view is the one that the start was timed with, read where it lies beside the start.
 METAL_SRAM_LIB ?= $(dir $(METAL_START))$(notdir $(SRAM_LIB))
-METAL_DIR := build/metal
+METAL_DIR := build/metal$(GRADE_SUFFIX)
 METAL_NAME = $(basename $(notdir $(METAL_EDITS)))
 METAL_OUT = $(METAL_DIR)/$(METAL_NAME)
 METAL_LOG = $(METAL_OUT)/logs
@@ -84,7 +84,7 @@ METAL_SIGNOFF_CHECKS ?= frozen,timing,routing,drc,lvs,placement,grid,macros,stru
 METAL_SIGNOFF_OUT ?= $(METAL_DIR)/signoff
 metal-signoff: metal-eco
 	@echo "metal signoff: --only $(METAL_SIGNOFF_CHECKS), log $(METAL_SIGNOFF_OUT).log"
-	signoff run signoff/$(TOP)_metal.toml -j 8 -D build=$(METAL_OUT) -D start=$(METAL_START).def \
+	signoff run signoff/$(GRADE_NAME)_metal.toml -j 8 -D build=$(METAL_OUT) -D start=$(METAL_START).def \
 	    --only $(METAL_SIGNOFF_CHECKS) --out $(METAL_SIGNOFF_OUT) > $(METAL_SIGNOFF_OUT).log 2>&1; \
 	    status=$$?; cat $(METAL_SIGNOFF_OUT).log; exit $$status
 
@@ -105,8 +105,9 @@ metal-sim: $(CHECK_CELLS)
 
 # Trial on the revision: bit 7 flipped, signed off, its spares and pairs checked, and read back
 # The unchanged netlist must fail against the new identifier, or the read proves nothing. The
-# identifier is the model's with bit 7 flipped, so it follows each release's revision and is never
-# one that a release takes, since the revisions count up from 0x01 and stay below 0x80.
+# identifier is the model's at the design file's revision with bit 7 flipped, so it follows each
+# release's and each grade's revision and is never one that a release takes, since the revisions
+# count up from 0x01 and stay below 0x80.
 METAL_TRIAL_EDITS := flow/metal/revision_bit7.edits
 METAL_TRIAL_ID = $(call model_id,model/cep_model.py,0x80)
 metal-trial:

@@ -2,6 +2,8 @@
 
 # Design
 set design_top cep_top
+# Speed grade, whose name the constraints in constraints/ take
+set grade_name cep_top
 set supply_power VDD
 set supply_ground VSS
 set thread_count 8
@@ -176,3 +178,10 @@ set route_adjustment_m6 0.05
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# A speed grade other than the 1.06 GHz engine names the file of its own settings in FLOW_GRADE_SETTINGS,
+# which follow these and replace what they name. The floorplan, pins, spares and revision settings stay
+# these, and the checks read them from this file.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -27,7 +27,7 @@ foreach corner {slow fast} {
 }
 
 # Fill the template
-set template constraints/${design_top}_chip.sdc.in
+set template constraints/${grade_name}_chip.sdc.in
 set handle [open $template]
 set text [read $handle]
 close $handle

@@ -4,7 +4,7 @@
 # A timing model would count a driving cell into every arc, the clock port's included, so the views
 # are timed from such a copy, and the parent's own drivers take its place.
 proc copy_without_drivers {target context} {
-    set input [open constraints/${::design_top}_func.sdc]
+    set input [open constraints/${::grade_name}_func.sdc]
     set output [open $target w]
     set dropped 0
     while {[gets $input line] >= 0} {

@@ -27,6 +27,11 @@ BLOCK_CODE = 0x434550
 REVISION = 0x05
 ID_VALUE = BLOCK_CODE << 8 | REVISION
 
+
+def id_value(revision=REVISION):
+    return BLOCK_CODE << 8 | revision
+
+
 # Control and status bits
 ENABLE = 1 << 0
 BIST_START = 1 << 1

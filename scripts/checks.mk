@@ -4,7 +4,7 @@ include tools/checks.mk
 
 .PHONY: checks check-bist check-scan check-power check-enables check-shares check-spares power-breakdown
 
-CHECK_DIR := build/checks
+CHECK_DIR := build/checks$(GRADE_SUFFIX)
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 
 # Layout under check, given without suffix; the routed one by default

@@ -9,7 +9,7 @@ proc read_slow_corner {sram_lib} {
         }
     }
     read_liberty $sram_lib
-    read_sdc constraints/${::design_top}_func.sdc
+    read_sdc constraints/${::grade_name}_func.sdc
 }
 
 # Extract the routed wires into a SPEF and read it back

@@ -1,4 +1,6 @@
-# Sign-off settings of cep_top, shared by every release's configuration
+# Sign-off settings of cep_top, shared by every release's and every grade's configuration
+# Each configuration's [vars] names its design file, constraints and build folder; the budgets of the
+# ports that the project sets itself follow the grade and stand in its configuration.
 design = "$design"
 # The flat run holds about 60,000 cells with scan, so every tool gets three times its time.
 patience = 3
@@ -10,37 +12,11 @@ gds = "$build/cep_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cep_top_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cep_top_shift.sdc"]
-
-# Core reset and configuration phase, registered at the pins on clk
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "cfg_phase"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_L"
-
-# Scan chains in functional mode, where they run on clk
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.470]
-driver = "BUFx2_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.470]
-load_ff = 10
+sdc = ["$shift_sdc"]
 
 # Clock and test controls
 [[timing.port]]
@@ -68,7 +44,7 @@ load_ff = 10
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64_model.v"]
-lib = { slow = "build/flow/fakeram_256x64.lib", typical = "build/flow/fakeram_256x64.lib", fast = "build/flow/fakeram_256x64.lib" }
+lib = { slow = "$sram_lib", typical = "$sram_lib", fast = "$sram_lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

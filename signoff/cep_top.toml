@@ -1,4 +1,4 @@
-# Sign-off of cep_top
+# Sign-off of cep_top, the 1.06 GHz engine
 # Included files can't override one another, so the settings that every release shares stand in a file
 # of their own, and each release's configuration names its design file, netlist and layout.
 include = ["signoff/cep_top.limits.toml", "signoff/cep_top.bumps.toml", "signoff/cep_top.setup.toml"]
@@ -6,8 +6,37 @@ include = ["signoff/cep_top.limits.toml", "signoff/cep_top.bumps.toml", "signoff
 # Layout build under check; signoff run ... -D build=build/NAME checks another one
 [vars]
 design = "design.json"
+func_sdc = "constraints/cep_top_func.sdc"
+shift_sdc = "constraints/cep_top_shift.sdc"
 synth = "build/flow/synth/cep_top.v"
 build = "build/flow"
+sram_lib = "build/flow/fakeram_256x64.lib"
+
+# Core reset and configuration phase, registered at the pins on clk
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfg_phase"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan chains in functional mode, where they run on clk
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+load_ff = 10
 
 # Total power at full load, release 1.4's power target
 [[goal]]
