@@ -29,6 +29,7 @@ TIMER := openroad -exit -no_init
 TIMER_SESSIONS := 2
 
 DESIGN ?= design$(GRADE_SUFFIX).json
+DESIGN_DEFINES ?= $(shell $(PYTHON) scripts/design_files.py defines $(DESIGN))
 # Revision of the design file, the low byte of the ID register
 DESIGN_REVISION := $(shell $(PYTHON) scripts/design_files.py revision $(DESIGN))
 DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py files $(DESIGN))
