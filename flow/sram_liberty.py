@@ -5,8 +5,7 @@ import argparse
 import re
 import sys
 
-PERIOD_NS = 0.943
-ACCESS_MW = 2.0
+ACCESS_ENERGY_PJ = 1.886
 
 
 def main():
@@ -18,10 +17,9 @@ def main():
     with open(args.source) as handle:
         text = handle.read()
 
-    # Energy per access, split over the two clock edges
-    energy_pj = ACCESS_MW * PERIOD_NS
-    edge_pj = energy_pj / 2
-    print(f"sram liberty: {energy_pj:.4f} pJ an access, {edge_pj:.4f} pJ an edge")
+    # Split the energy of an access over the two clock edges
+    edge_pj = ACCESS_ENERGY_PJ / 2
+    print(f"sram liberty: {ACCESS_ENERGY_PJ:.4f} pJ an access, {edge_pj:.4f} pJ an edge")
 
     # Put the whole access on the clock pin, whose gate opens only on an access
     clock_start = text.index("pin(clk)")
