@@ -11,9 +11,35 @@ import time
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)\s*$", re.M)
 
 
-def core_period_ns():
-    with open("design.json") as handle:
-        return json.load(handle)["clocks"][0]["period_ns"]
+class PeriodError(Exception):
+    pass
+
+
+def core_clock(design_file):
+    """Return the port and period in ns of the design file's first clock, the one that the bench is given."""
+    try:
+        with open(design_file) as handle:
+            clocks = json.load(handle).get("clocks")
+    except (OSError, ValueError) as error:
+        raise PeriodError(f"cannot read the design file {design_file} ({error})")
+    try:
+        port, period = clocks[0]["port"], float(clocks[0]["period_ns"])
+    except (AttributeError, TypeError, IndexError, KeyError, ValueError):
+        raise PeriodError(f"{design_file} has no first clock with a port and a period_ns")
+    if period <= 0:
+        raise PeriodError(f"the first clock of {design_file} has a period of {period:g} ns")
+    return port, period
+
+
+def run_period_ns(design_file, prefix):
+    """Print the period that the runs take from the design file, and return it."""
+    try:
+        port, period = core_clock(design_file)
+    except PeriodError as error:
+        print(f"{prefix}: FAIL, {error}", flush=True)
+        sys.exit(1)
+    print(f"{prefix}: period {period:g} ns from {design_file}", flush=True)
+    return period
 
 
 def split_runner(text):

@@ -9,6 +9,7 @@ import bench_sim
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
+parser.add_argument("--design", required=True, help="design file, whose first clock the bench runs at")
 parser.add_argument("--runner", action="append", required=True, help="NAME=COMMAND of one simulator")
 parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=900)
@@ -16,7 +17,7 @@ arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 
 # Run the bench's march test in each simulator
-plusargs = ["+test=bist", f"+period_ns={bench_sim.core_period_ns()}"]
+plusargs = ["+test=bist", f"+period_ns={bench_sim.run_period_ns(arguments.design, 'bist')}"]
 failures = []
 for runner in arguments.runner:
     name, command = bench_sim.split_runner(runner)

@@ -12,6 +12,7 @@ BANK_POWER_MW = 2.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
+parser.add_argument("--design", required=True, help="design file, whose first clock the bench runs at")
 parser.add_argument("--rtl", required=True, help="NAME=COMMAND of the RTL run")
 parser.add_argument("--runner", action="append", required=True, help="NAME=COMMAND of one netlist simulator")
 parser.add_argument("--tests", nargs="+", default=["full_load", "partial_load", "idle", "bist"])
@@ -20,7 +21,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=900)
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
-period = bench_sim.core_period_ns()
+period = bench_sim.run_period_ns(arguments.design, "enables")
 
 
 def read_trace(path):

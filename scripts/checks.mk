@@ -61,13 +61,13 @@ netlist-bench: $(CHECK_CELLS)
 	@echo "netlist bench: PASS, $(NETLIST_BENCH_TESTS)"
 
 # March test on the netlist
-check-bist: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS)
-	$(PYTHON) scripts/check_bist.py --netlist $(CHECK_LAYOUT).v --out $(CHECK_OUT)/bist \
+check-bist: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS) $(DESIGN)
+	$(PYTHON) scripts/check_bist.py --netlist $(CHECK_LAYOUT).v --design $(DESIGN) --out $(CHECK_OUT)/bist \
 	    --runner "verilator=$(CHECK_VERILATOR_BENCH)" --runner "simulator=$(CHECK_NETLIST_RUN)"
 
 # Bank enables of the netlist against the RTL, and their rates at full load
-check-enables: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS)
-	$(PYTHON) scripts/check_enables.py --netlist $(CHECK_LAYOUT).v --out $(CHECK_OUT)/enables \
+check-enables: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS) $(DESIGN)
+	$(PYTHON) scripts/check_enables.py --netlist $(CHECK_LAYOUT).v --design $(DESIGN) --out $(CHECK_OUT)/enables \
 	    --rtl "rtl=$(CHECK_RTL_RUN)" \
 	    --runner "verilator=$(CHECK_VERILATOR_BENCH)" --runner "simulator=$(CHECK_NETLIST_RUN)"
 
@@ -77,8 +77,8 @@ CHECK_SPEF ?=
 CHECK_ACTIVITY_SCOPE ?= cep_activity_tb.bench.dut
 CHECK_IDLE_MAX_PCT := 15
 CHECK_PARTIAL_MAX_PCT := 40
-check-power: $(CHECK_CELLS)
-	$(PYTHON) scripts/check_power.py --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/power \
+check-power: $(CHECK_CELLS) $(DESIGN)
+	$(PYTHON) scripts/check_power.py --layout $(CHECK_LAYOUT) --design $(DESIGN) --out $(CHECK_OUT)/power \
 	    --runner "simulator=$(CHECK_NETLIST_RUN)" --activity '$(CHECK_SIM_ACTIVITY)' \
 	    --activity-scope $(CHECK_ACTIVITY_SCOPE) --layout-run "$(CHECK_LAYOUT_RUN)" \
 	    --sram-lib $(SRAM_LIB) --spef "$(CHECK_SPEF)" \
@@ -88,7 +88,7 @@ check-power: $(CHECK_CELLS)
 # It reads the power check's activity and parasitics, and fails unless its lines add up to the check's totals.
 BREAKDOWN_SPEF = $(or $(CHECK_SPEF),$(CHECK_OUT)/power/power.spef)
 power-breakdown:
-	$(PYTHON) scripts/power_breakdown.py --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/breakdown \
+	$(PYTHON) scripts/power_breakdown.py --layout $(CHECK_LAYOUT) --design $(DESIGN) --out $(CHECK_OUT)/breakdown \
 	    --power-dir $(CHECK_OUT)/power --activity-scope $(CHECK_ACTIVITY_SCOPE) --layout-run "$(CHECK_LAYOUT_RUN)" \
 	    --sram-lib $(SRAM_LIB) --spef $(BREAKDOWN_SPEF) --gate-wrapper $(filter %/cep_clock_gate.v,$(DESIGN_FILES))
 

@@ -7,6 +7,7 @@ import os
 import bench_sim
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--design", required=True, help="design file, whose first clock the bench runs at")
 parser.add_argument("--runner", required=True, help="NAME=COMMAND of the netlist simulator")
 parser.add_argument("--activity", required=True, help="simulator options that write activity, with {file} and {from_ps}")
 parser.add_argument("--activity-scope", required=True)
@@ -16,7 +17,7 @@ parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
 folder = os.path.dirname(os.path.abspath(arguments.out))
 os.makedirs(folder, exist_ok=True)
-period = bench_sim.core_period_ns()
+period = bench_sim.run_period_ns(arguments.design, "activity")
 name, command = bench_sim.split_runner(arguments.runner)
 
 # Find the run's power window, then write its activity over the window alone

@@ -378,7 +378,7 @@ def main():
     parser.add_argument("--power-dir", required=True, help="folder of the power check, with its activity and power.tsv")
     parser.add_argument("--activity-scope", required=True)
     parser.add_argument("--gate-wrapper", required=True, help="RTL of the clock gate wrapper")
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", required=True, help="design file, whose first clock the power check ran at")
     parser.add_argument("--runs", nargs="+", default=["full_load", "partial_load", "idle"])
     parser.add_argument("--tolerance-pct", type=float, default=0.1)
     parser.add_argument("--top", type=int, default=12, help="largest places listed for each run")
@@ -386,6 +386,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    period_ps = 1000.0 * bench_sim.run_period_ns(arguments.design, "breakdown")
 
     # Check the inputs
     activities = {run: os.path.join(arguments.power_dir, f"{run}.saif") for run in arguments.runs}
@@ -402,7 +403,6 @@ def main():
     with open(arguments.design) as handle:
         clocks = json.load(handle)["clocks"]
     clock_ports = [clock["port"] for clock in clocks]
-    period_ps = 1000.0 * clocks[0]["period_ns"]
 
     # Find the cell inside the clock gate wrapper, whose name ends every explicit gate
     with open(arguments.gate_wrapper) as handle:
