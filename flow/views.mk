@@ -104,8 +104,8 @@ views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_NETLIST) $(VIEW_PINS) $(VI
 # Activity of the bench's full-load run on the layout's netlist
 VIEW_ACTIVITY = $(VIEW_IR)/full_load.saif
 VIEW_NETLIST_RUN = $(call CHECK_SIM_ZERO,cep_activity_tb,-DNETLIST $(CHECK_CELLS) $(VIEW_LAYOUT).v $(CHECK_BENCH))
-$(VIEW_ACTIVITY): scripts/ir_activity.py scripts/bench_sim.py $(CHECK_CELLS) $(VIEW_LAYOUT).v $(CHECK_BENCH) $(DESIGN)
-	$(PYTHON) scripts/ir_activity.py --design $(DESIGN) \
+$(VIEW_ACTIVITY): scripts/ir_activity.py scripts/bench_sim.py $(CHECK_CELLS) $(VIEW_LAYOUT).v $(CHECK_BENCH) $(DESIGN) $(FUNC_SDC)
+	$(PYTHON) scripts/ir_activity.py --design $(DESIGN) --sdc $(FUNC_SDC) \
 	    --runner "simulator=$(VIEW_NETLIST_RUN)" --activity '$(CHECK_SIM_ACTIVITY)' \
 	    --activity-scope $(CHECK_ACTIVITY_SCOPE) --test full_load --out $@
 	$(call view_outputs,$@)

@@ -9,6 +9,7 @@ import sys
 import time
 
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)\s*$", re.M)
+SDC_CLOCK = re.compile(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", re.M)
 
 
 class PeriodError(Exception):
@@ -31,14 +32,40 @@ def core_clock(design_file):
     return port, period
 
 
-def run_period_ns(design_file, prefix):
-    """Print the period that the runs take from the design file, and return it."""
+def sdc_period_ns(sdc_file, clock):
+    """Return the period in ns of a clock that the constraints create in ps."""
+    try:
+        with open(sdc_file) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise PeriodError(f"cannot read the constraints {sdc_file} ({error})")
+    periods = [value for name, value in SDC_CLOCK.findall(text) if name == clock]
+    if len(periods) != 1:
+        raise PeriodError(f"{sdc_file} creates the clock {clock} {len(periods)} times, once expected")
+    try:
+        return float(periods[0]) / 1000.0
+    except ValueError:
+        raise PeriodError(f"the period of {clock} in {sdc_file} is {periods[0]}, not a number")
+
+
+def run_period_ns(design_file, prefix, sdc_file=None):
+    """Print the period that the runs take from the design file, and return it.
+
+    With constraints given, stop unless they create the same clock at the same period, because the
+    timer takes the clock pins' activity from the constraints and would judge the runs at another rate.
+    """
     try:
         port, period = core_clock(design_file)
+        print(f"{prefix}: period {period:g} ns from {design_file}", flush=True)
+        if sdc_file:
+            constrained = sdc_period_ns(sdc_file, port)
+            if abs(constrained - period) > 0.0005:
+                raise PeriodError(f"{design_file} gives {port} a period of {period * 1000:g} ps, "
+                                  f"but {sdc_file} gives {constrained * 1000:g} ps")
+            print(f"{prefix}: {sdc_file} gives {port} the same period", flush=True)
     except PeriodError as error:
         print(f"{prefix}: FAIL, {error}", flush=True)
         sys.exit(1)
-    print(f"{prefix}: period {period:g} ns from {design_file}", flush=True)
     return period
 
 

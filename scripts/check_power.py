@@ -12,6 +12,7 @@ import bench_sim
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", required=True, help="layout path without suffix")
 parser.add_argument("--design", required=True, help="design file, whose first clock the bench runs at")
+parser.add_argument("--sdc", required=True, help="functional constraints that the power session reads")
 parser.add_argument("--runner", required=True, help="NAME=COMMAND of the netlist simulator")
 parser.add_argument("--activity", required=True, help="simulator options that write activity, with {file} and {from_ps}")
 parser.add_argument("--activity-scope", required=True)
@@ -28,7 +29,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
-period = bench_sim.run_period_ns(arguments.design, "power")
+period = bench_sim.run_period_ns(arguments.design, "power", arguments.sdc)
 name, command = bench_sim.split_runner(arguments.runner)
 for required in (arguments.layout + ".odb", arguments.sram_lib):
     if not os.path.exists(required):

@@ -73,12 +73,13 @@ check-enables: $(CHECK_VERILATOR_BENCH) $(CHECK_CELLS) $(DESIGN)
 
 # Standard-cell power of the full, partial and idle runs at the slow corner
 # The ratios are the specification's targets. Parasitics come from the layout when no SPEF is given.
+# The bench runs at the design file's clock, and the check stops if the constraints give another.
 CHECK_SPEF ?=
 CHECK_ACTIVITY_SCOPE ?= cep_activity_tb.bench.dut
 CHECK_IDLE_MAX_PCT := 15
 CHECK_PARTIAL_MAX_PCT := 40
-check-power: $(CHECK_CELLS) $(DESIGN)
-	$(PYTHON) scripts/check_power.py --layout $(CHECK_LAYOUT) --design $(DESIGN) --out $(CHECK_OUT)/power \
+check-power: $(CHECK_CELLS) $(DESIGN) $(FUNC_SDC)
+	$(PYTHON) scripts/check_power.py --layout $(CHECK_LAYOUT) --design $(DESIGN) --sdc $(FUNC_SDC) --out $(CHECK_OUT)/power \
 	    --runner "simulator=$(CHECK_NETLIST_RUN)" --activity '$(CHECK_SIM_ACTIVITY)' \
 	    --activity-scope $(CHECK_ACTIVITY_SCOPE) --layout-run "$(CHECK_LAYOUT_RUN)" \
 	    --sram-lib $(SRAM_LIB) --spef "$(CHECK_SPEF)" \
@@ -88,7 +89,7 @@ check-power: $(CHECK_CELLS) $(DESIGN)
 # It reads the power check's activity and parasitics, and fails unless its lines add up to the check's totals.
 BREAKDOWN_SPEF = $(or $(CHECK_SPEF),$(CHECK_OUT)/power/power.spef)
 power-breakdown:
-	$(PYTHON) scripts/power_breakdown.py --layout $(CHECK_LAYOUT) --design $(DESIGN) --out $(CHECK_OUT)/breakdown \
+	$(PYTHON) scripts/power_breakdown.py --layout $(CHECK_LAYOUT) --design $(DESIGN) --sdc $(FUNC_SDC) --out $(CHECK_OUT)/breakdown \
 	    --power-dir $(CHECK_OUT)/power --activity-scope $(CHECK_ACTIVITY_SCOPE) --layout-run "$(CHECK_LAYOUT_RUN)" \
 	    --sram-lib $(SRAM_LIB) --spef $(BREAKDOWN_SPEF) --gate-wrapper $(filter %/cep_clock_gate.v,$(DESIGN_FILES))
 

@@ -8,6 +8,7 @@ import bench_sim
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="design file, whose first clock the bench runs at")
+parser.add_argument("--sdc", required=True, help="functional constraints that the IR session reads")
 parser.add_argument("--runner", required=True, help="NAME=COMMAND of the netlist simulator")
 parser.add_argument("--activity", required=True, help="simulator options that write activity, with {file} and {from_ps}")
 parser.add_argument("--activity-scope", required=True)
@@ -17,7 +18,7 @@ parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
 folder = os.path.dirname(os.path.abspath(arguments.out))
 os.makedirs(folder, exist_ok=True)
-period = bench_sim.run_period_ns(arguments.design, "activity")
+period = bench_sim.run_period_ns(arguments.design, "activity", arguments.sdc)
 name, command = bench_sim.split_runner(arguments.runner)
 
 # Find the run's power window, then write its activity over the window alone

@@ -379,6 +379,7 @@ def main():
     parser.add_argument("--activity-scope", required=True)
     parser.add_argument("--gate-wrapper", required=True, help="RTL of the clock gate wrapper")
     parser.add_argument("--design", required=True, help="design file, whose first clock the power check ran at")
+    parser.add_argument("--sdc", required=True, help="functional constraints that the layout session reads")
     parser.add_argument("--runs", nargs="+", default=["full_load", "partial_load", "idle"])
     parser.add_argument("--tolerance-pct", type=float, default=0.1)
     parser.add_argument("--top", type=int, default=12, help="largest places listed for each run")
@@ -386,7 +387,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    period_ps = 1000.0 * bench_sim.run_period_ns(arguments.design, "breakdown")
+    period_ps = 1000.0 * bench_sim.run_period_ns(arguments.design, "breakdown", arguments.sdc)
 
     # Check the inputs
     activities = {run: os.path.join(arguments.power_dir, f"{run}.saif") for run in arguments.runs}
