@@ -8,7 +8,7 @@ import sys
 import bench_sim
 
 BANKS = 12
-BANK_POWER_MW = 2.0
+ACCESS_ENERGY_PJ = 1.886
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -22,6 +22,7 @@ parser.add_argument("--timeout", type=int, default=900)
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 period = bench_sim.run_period_ns(arguments.design, "enables")
+bank_power_mw = ACCESS_ENERGY_PJ / period
 
 
 def read_trace(path):
@@ -99,11 +100,11 @@ if window_rows is not None:
             with open(os.path.join(arguments.out, "enable_rates.tsv"), "w") as handle:
                 handle.write("bank\tnode\tslot\tenable_rate\tir_power_mw\n")
                 for bank, rate in enumerate(rates):
-                    handle.write(f"{bank}\t{bank // 4 + 1}\t{bank % 4}\t{rate:.4f}\t{BANK_POWER_MW * rate:.4f}\n")
+                    handle.write(f"{bank}\t{bank // 4 + 1}\t{bank % 4}\t{rate:.4f}\t{bank_power_mw * rate:.4f}\n")
             print(f"enables: {len(cycles)} cycles in the {arguments.window_test} window, {start} to {end} ns")
             print("bank  node  slot  enable rate  IR power (mW)")
             for bank, rate in enumerate(rates):
-                print(f"{bank:4d}  {bank // 4 + 1:4d}  {bank % 4:4d}  {rate:11.4f}  {BANK_POWER_MW * rate:13.3f}")
+                print(f"{bank:4d}  {bank // 4 + 1:4d}  {bank % 4:4d}  {rate:11.4f}  {bank_power_mw * rate:13.3f}")
 elif not failures:
     failures.append(f"{arguments.window_test} (not among the runs)")
 
