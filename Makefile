@@ -45,9 +45,10 @@ all: final image
 model_id = $(shell $(PYTHON) -c 'import runpy, sys; print("%08x" % (runpy.run_path(sys.argv[1])["id_value"]($(DESIGN_REVISION)) ^ $(2)))' $(1))
 
 # Rewrite a hash file only when the content of its input files or its command changes
+# The command is echoed in single quotes, so each quote within it (a define such as 8'h06) is escaped.
 define hash_inputs
 	@mkdir -p $(dir $@)
-	@(sha256sum $(1); echo '$(2)' | sha256sum) > $@.new
+	@(sha256sum $(1); echo '$(subst ','\'',$(2))' | sha256sum) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $(notdir $@) changed"; fi
 endef
 
