@@ -27,7 +27,14 @@ set include_args {}
 foreach dir $env(SYNTH_INCLUDES) {
     lappend include_args -I $dir
 }
-read_verilog -top $top {*}$include_args {*}$env(SYNTH_FILES)
+set define_args {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach define $env(SYNTH_DEFINES) {
+        lappend define_args -D $define
+    }
+    puts "synthesis: defines $env(SYNTH_DEFINES)"
+}
+read_verilog -top $top {*}$include_args {*}$define_args {*}$env(SYNTH_FILES)
 link_design $top
 
 # Keep the revision ties and their reads

@@ -19,13 +19,15 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* SDF* DHL* DLL* ICG
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
 # Synthesis reads the copy of the sources that the Makefile takes, which the equivalence check
 # reads too. The clock mux goes in after synthesis, so gates can be inferred behind it.
+# The design file's defines join the command only where it gives some, so a design file without
+# them keeps the command, and the hash, that it had before.
 SYNTH_SOURCES = $(SYNTH_DIR)/sources
 SYNTH_FILES = $(filter-out %/cep_clock_mux.v,$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_FILES))) tools/clock_mux_standin.v
 SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=8 \
     SYNTH_LIBS="$(SYNTH_LIBRARIES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
     SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
     SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
-    gatesyn tools/synth.tcl
+    $(if $(DESIGN_DEFINES),SYNTH_DEFINES="$(DESIGN_DEFINES)" )gatesyn tools/synth.tcl
 SYNTH_SCRIPTS = tools/synth.tcl tools/clock_mux_standin.v
 
 # Place and route
