@@ -1,5 +1,10 @@
 // Configuration registers
 
+// Take revision 0x05 unless the design file defines CEP_REVISION
+`ifndef CEP_REVISION
+`define CEP_REVISION 8'h05
+`endif
+
 module cep_cfg (
     input  wire        cfg_clk,
     input  wire        clk_root,
@@ -250,16 +255,17 @@ module cep_cfg (
 
     // Hold the revision in tie cells
     // A metal-only fix changes the revision by rewiring these ties. A constant would be folded into the read logic by synthesis, which leaves nothing in metal to change.
+    localparam [7:0] REVISION = `CEP_REVISION;
     wire [7:0] revision;
 
-    cep_revision_bit #(.VALUE(1)) u_revision0 (.value(revision[0]));
-    cep_revision_bit #(.VALUE(0)) u_revision1 (.value(revision[1]));
-    cep_revision_bit #(.VALUE(1)) u_revision2 (.value(revision[2]));
-    cep_revision_bit #(.VALUE(0)) u_revision3 (.value(revision[3]));
-    cep_revision_bit #(.VALUE(0)) u_revision4 (.value(revision[4]));
-    cep_revision_bit #(.VALUE(0)) u_revision5 (.value(revision[5]));
-    cep_revision_bit #(.VALUE(0)) u_revision6 (.value(revision[6]));
-    cep_revision_bit #(.VALUE(0)) u_revision7 (.value(revision[7]));
+    cep_revision_bit #(.VALUE(REVISION[0])) u_revision0 (.value(revision[0]));
+    cep_revision_bit #(.VALUE(REVISION[1])) u_revision1 (.value(revision[1]));
+    cep_revision_bit #(.VALUE(REVISION[2])) u_revision2 (.value(revision[2]));
+    cep_revision_bit #(.VALUE(REVISION[3])) u_revision3 (.value(revision[3]));
+    cep_revision_bit #(.VALUE(REVISION[4])) u_revision4 (.value(revision[4]));
+    cep_revision_bit #(.VALUE(REVISION[5])) u_revision5 (.value(revision[5]));
+    cep_revision_bit #(.VALUE(REVISION[6])) u_revision6 (.value(revision[6]));
+    cep_revision_bit #(.VALUE(REVISION[7])) u_revision7 (.value(revision[7]));
 
     // Select the read data
     reg [31:0] read_value;
