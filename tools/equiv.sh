@@ -18,6 +18,10 @@ includes=()
 for dir in $EQUIV_INCLUDES; do
     includes+=(-I "$root/$dir")
 done
+defines=()
+for define in ${EQUIV_DEFINES:-}; do
+    defines+=(-D "$define")
+done
 libraries=()
 liberty_list=""
 for lib in $EQUIV_LIBS; do
@@ -91,9 +95,10 @@ EOF
 }
 
 # Write the reference without the scan outputs, which the RTL ties low
-# The reference is read as synthesis read it, with the clock select passing clk straight through.
-echo "equiv: writing the reference"
-gatesyn ref --top "$EQUIV_TOP" "${libraries[@]}" --remove-port scan_out "${includes[@]}" \
+# The reference is read as synthesis read it, with the clock select passing clk straight through and
+# the design file's defines.
+echo "equiv: writing the reference${EQUIV_DEFINES:+ with $EQUIV_DEFINES}"
+gatesyn ref --top "$EQUIV_TOP" "${libraries[@]}" --remove-port scan_out "${includes[@]}" "${defines[@]}" \
     -o "$work/synthesis/in/ref.v" --findings "$work/synthesis/in/ref.findings" "${sources[@]}" \
     > "$work/synthesis/ref.log" 2>&1 || { tail -20 "$work/synthesis/ref.log"; exit 1; }
 boxes="$work/synthesis/in/ref.v.boxes"

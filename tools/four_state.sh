@@ -28,16 +28,20 @@ for file in "$cells" "$ties"; do
 done
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells" > "$out/seq_cells.v"
 
-# List the sources, with the RTL taken from the chosen folder
+# List the sources, with the RTL taken from the chosen folder, and the design file's defines
 sources=()
 for file in $(python3 scripts/design_files.py files); do
     sources+=("$rtl/${file#rtl/}")
 done
-echo "four-state: simulating ${#sources[@]} files from $rtl with $bench, expecting ID $expected_id"
+defines=()
+for define in ${FOUR_STATE_DEFINES:-}; do
+    defines+=("+define+$define")
+done
+echo "four-state: simulating ${#sources[@]} files from $rtl with $bench${FOUR_STATE_DEFINES:+ and $FOUR_STATE_DEFINES}, expecting ID $expected_id"
 
 # Run from unknown registers and memories, without timing checks
 status=0
-poppy sim -nospecify --timescale 1ns/1ps +incdir+"$rtl" --top cep_reset_tb \
+poppy sim -nospecify --timescale 1ns/1ps +incdir+"$rtl" "${defines[@]}" --top cep_reset_tb \
     -v "$out/seq_cells.v" -v "$ties" tb/fakeram_256x64_model.v "${sources[@]}" "$bench" +expected_id="$expected_id" \
     > "$out/four_state.log" 2>&1 || status=$?
 grep -E "^(Applying|Resets|Event ready|ID reads|Checked|ERROR)" "$out/four_state.log" || true

@@ -19,21 +19,29 @@ if [ -n "$patch_file" ]; then
         || { cat "$work/patch.log"; echo "release equiv: FAIL, $patch_file does not apply"; exit 1; }
 fi
 
-# Give the release's revision ties the values of today's RTL, so that ID compares equal
-python3 - "$root/rtl/cep_cfg.v" "$work/release/rtl/cep_cfg.v" <<'PYTHON' || { echo "release equiv: FAIL, the revision ties cannot be aligned"; exit 1; }
+# Give the release's revision ties the grade's revision, so that ID compares equal
+# A release whose ties follow the define CEP_REVISION takes the revision from the defines that both
+# proofs read with.
+python3 - "$RELEASE_EQUIV_REVISION" "$work/release/rtl/cep_cfg.v" <<'PYTHON' || { echo "release equiv: FAIL, the revision ties cannot be aligned"; exit 1; }
 import re
 import sys
 
+revision = int(sys.argv[1], 16)
+if not 0 <= revision < 0x100:
+    sys.exit(f"release equiv: revision {sys.argv[1]} is not one byte")
 pattern = r"cep_revision_bit #\(\.VALUE\((\d)\)\) u_revision(\d)\b"
-today = dict((bit, value) for value, bit in re.findall(pattern, open(sys.argv[1]).read()))
 text = open(sys.argv[2]).read()
 release = dict((bit, value) for value, bit in re.findall(pattern, text))
-if sorted(today) != [str(bit) for bit in range(8)] or sorted(release) != sorted(today):
-    sys.exit("release equiv: the eight revision ties are not found in both files")
-text = re.sub(pattern, lambda match: f"cep_revision_bit #(.VALUE({today[match.group(2)]})) u_revision{match.group(2)}", text)
+if not release and len(re.findall(r"cep_revision_bit #\(\.VALUE\(REVISION\[\d\]\)\)", text)) == 8 \
+        and "`CEP_REVISION" in text:
+    print(f"release equiv: the release's ties follow CEP_REVISION, read as 0x{revision:02x}")
+    sys.exit(0)
+if sorted(release) != [str(bit) for bit in range(8)]:
+    sys.exit("release equiv: the release's eight revision ties are not found")
+text = re.sub(pattern, lambda match: f"cep_revision_bit #(.VALUE({revision >> int(match.group(2)) & 1})) u_revision{match.group(2)}", text)
 open(sys.argv[2], "w").write(text)
-print("release equiv: revision ties set to %s in both, the release had %s"
-      % ("".join(today[str(bit)] for bit in range(7, -1, -1)), "".join(release[str(bit)] for bit in range(7, -1, -1))))
+print("release equiv: revision ties set to 0x%02x, the release had 0x%02x"
+      % (revision, sum(int(release[str(bit)]) << bit for bit in range(8))))
 PYTHON
 
 # List the release's own files, read as synthesis reads them, with the clock select passing clk straight through

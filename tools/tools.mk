@@ -56,16 +56,18 @@ PNR_REPORT = laypnr -exit
 EQUIV_LIBRARIES = $(SYNTH_LIBRARIES) $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz,\
     $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_$(subst %,SLVT_SS_nldm,$(group)))
 EQUIV_THREADS ?= 8
-EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_DEFINES="$(DESIGN_DEFINES)" bash tools/equiv.sh
 EQUIV_SCRIPTS = tools/equiv.sh
 
-# Four-state run of the RTL after reset
+# Four-state run of the RTL after reset, with the design file's defines
 FOUR_STATE_RUN = FOUR_STATE_DIR=$(BUILD)/four_state FOUR_STATE_RTL=$(FOUR_STATE_RTL) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) \
-    FOUR_STATE_ID="$(FOUR_STATE_ID)" FOUR_STATE_MODEL=$(FOUR_STATE_MODEL) PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
+    FOUR_STATE_ID="$(FOUR_STATE_ID)" FOUR_STATE_MODEL=$(FOUR_STATE_MODEL) FOUR_STATE_DEFINES="$(DESIGN_DEFINES)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
 
-# Equivalence of an earlier release's RTL, its revision ties set as today's, with today's synthesized netlist,
-# and of today's RTL with the same netlist
+# Equivalence of an earlier release's RTL, its revision ties set to the grade's revision, with today's
+# synthesized netlist, and of today's RTL with the same netlist, both read with the design file's defines
 RELEASE_EQUIV_RUN = RELEASE_EQUIV_DIR=$(RELEASE_EQUIV_DIR) RELEASE_EQUIV_COMMIT=$(RELEASE_EQUIV_COMMIT) \
+    RELEASE_EQUIV_REVISION=$(DESIGN_REVISION) EQUIV_DEFINES="$(DESIGN_DEFINES)" \
     RELEASE_EQUIV_PATCH=$(RELEASE_EQUIV_PATCH) RELEASE_EQUIV_RENAMES="$(RELEASE_EQUIV_RENAMES)" \
     RELEASE_EQUIV_CLOCK_MUX=tools/clock_mux_standin.v \
     RELEASE_EQUIV_FILES="$(SYNTH_FILES)" RELEASE_EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
