@@ -160,14 +160,15 @@ equiv: $(EQUIV_LAYOUT).odb
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
 
-# Release 1.4 against release 1.3, whose function it keeps: the RTL of 1.3's release commit, its
-# revision ties read as today's, equals today's synthesized netlist at every output and macro pin, and
-# so does today's RTL. An earlier release that was a patch names it in RELEASE_EQUIV_PATCH.
+# Release 1.5 against release 1.4, whose function it keeps: the RTL of 1.4's release commit, its
+# revision ties set to the grade's revision, equals today's synthesized netlist at every output and
+# macro pin, and so does today's RTL. An earlier release that was a patch names it in
+# RELEASE_EQUIV_PATCH, and registers that today's RTL renamed go in RELEASE_EQUIV_RENAMES as OLD=NEW.
+# Release 1.4's release run was built from b19bdd4, whose registers bear today's names.
 RELEASE_EQUIV_DIR := $(BUILD)/release_equiv
-RELEASE_EQUIV_COMMIT := 6177413
+RELEASE_EQUIV_COMMIT := b19bdd4
 RELEASE_EQUIV_PATCH :=
-# Each queue store entry of 1.3's array is a register of its own in 1.4.
-RELEASE_EQUIV_RENAMES := u_queue.store[*]=u_queue.gen_entry[*].store
+RELEASE_EQUIV_RENAMES :=
 .PHONY: release-equiv
 release-equiv: $(SYNTH_DIR)/$(TOP).v
 	$(RELEASE_EQUIV_RUN)
@@ -189,7 +190,7 @@ bumps: $(BUILD)/1_5_power_grid.odb
 	cp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # Flow checks for continuous integration
-# The release proof takes 1.3's sources from git history, which a checkout may lack, so make signoff runs it.
+# The release proof takes 1.4's sources from git history, which a checkout may lack, so make signoff runs it.
 ci: ci-bench ci-flow ci-metal ci-grade
 
 # Bench, mutants and coverage of the sign-off command on the sources
