@@ -22,10 +22,9 @@ OVERWRITE_COUNT = 0x08C
 MATCH_COUNT = 0x090
 NOW = 0x094
 
-# Block code and revision of the ID register
+# Block code of the ID register, and the revision of a design file that gives none
 BLOCK_CODE = 0x434550
 REVISION = 0x05
-ID_VALUE = BLOCK_CODE << 8 | REVISION
 
 
 def id_value(revision=REVISION):
@@ -164,7 +163,8 @@ class Counters:
 class Engine:
     """Transaction-level model of cep_top, one accepted event at a time."""
 
-    def __init__(self):
+    def __init__(self, revision=REVISION):
+        self.revision = revision
         self.registers = {}
         # Refuse a late decision within this many tick steps of its boundary. A case may take 0 where
         # TICK is far above the cycles that the engine takes to become empty.
@@ -271,7 +271,7 @@ class Engine:
             value = self.registers[address]
             return value, value, OKAY
         exact = {
-            ID: ID_VALUE,
+            ID: id_value(self.revision),
             CTRL: self.enable,
             STATUS: self.status(busy),
             BIST_FAIL: 0,

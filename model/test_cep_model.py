@@ -244,12 +244,17 @@ class RegisterTest(unittest.TestCase):
         model = m.Engine()
         self.assertEqual(model.write(m.ID, 0), m.OKAY)
         self.assertEqual(model.write(m.NOW, 5), m.OKAY)
-        self.assertEqual(model.read(m.ID)[0], m.ID_VALUE)
+        self.assertEqual(model.read(m.ID)[0], m.id_value())
         self.assertEqual(model.read(m.NOW)[0], 0)
 
     def test_id(self):
         model = m.Engine()
         self.assertEqual(model.read(m.ID), (0x43455005, 0x43455005, m.OKAY))
+
+    def test_id_of_revision(self):
+        model = m.Engine(revision=0x06)
+        self.assertEqual(model.read(m.ID), (0x43455006, 0x43455006, m.OKAY))
+        self.assertEqual(m.id_value(0x06), 0x43455006)
 
     def test_stalled_needs_enable(self):
         model = m.Engine()
