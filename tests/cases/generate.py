@@ -2,8 +2,11 @@
 """Bench case generator"""
 
 import argparse
+import glob
+import json
 import os
 import random
+import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -90,10 +93,10 @@ def fields_value(key_lane, ts_lane, attr_lane, type_byte):
 class Case:
     """One bench run: its commands, its expected beats and the model that predicts them."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision=m.REVISION):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = m.Engine()
+        self.model = m.Engine(revision)
         self.commands = [None]
         self.comments = [None]
         self.expected = []
@@ -1355,8 +1358,8 @@ def bist():
     return case
 
 
-def registers():
-    case = Case("registers", 11)
+def registers(name="registers", revision=m.REVISION):
+    case = Case(name, 11, revision)
     case.ready(0xFFFF)
 
     case.note("Read reset values")
@@ -1672,6 +1675,42 @@ RUNS = [full_load, partial_load, idle, latency, core_reset, config_reset, backpr
         time_wrap, bist, registers, patterns]
 
 
+def registers_runs():
+    """Name and revision of the registers run that the bench of each design file names."""
+    runs = {}
+    for path in sorted(glob.glob(os.path.join(ROOT, "design*.json"))):
+        design_file = os.path.basename(path)
+        with open(path) as handle:
+            plusargs = json.load(handle)["bench"]["plusargs"]
+        names = [word[len("+test="):] for entry in plusargs for word in entry.split()
+                 if word.startswith("+test=registers")]
+        if len(names) != 1:
+            sys.exit("generate: %s names %d registers runs, not one" % (design_file, len(names)))
+
+        # Read the revision as the Makefile reads it
+        found = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "design_files.py"), "revision", path],
+                               capture_output=True, text=True)
+        if found.returncode:
+            sys.exit("generate: no revision from %s: %s" % (design_file, found.stderr.strip()))
+        revision = int(found.stdout, 16)
+        if runs.setdefault(names[0], revision) != revision:
+            sys.exit("generate: run %s is named with revisions 0x%02x and 0x%02x" % (names[0], runs[names[0]], revision))
+        print("%-15s ID 0x%08x, from %s" % (names[0], m.id_value(revision), design_file))
+    if not runs:
+        sys.exit("generate: no design file in %s" % ROOT)
+    return runs
+
+
+def cases():
+    """Every case, with one registers case for each revision that a design file gives."""
+    for run in RUNS:
+        if run is registers:
+            for name, revision in registers_runs().items():
+                yield registers(name, revision)
+        else:
+            yield run()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's case files from the reference model.")
     parser.add_argument("--out", default=os.path.dirname(os.path.abspath(__file__)))
@@ -1680,11 +1719,10 @@ def main():
     arguments = parser.parse_args()
     stale = 0
     os.makedirs(arguments.out, exist_ok=True)
-    for run in RUNS:
-        case = run()
+    for case in cases():
         commands, matches = case.lines()
         counters = case.model.counters
-        print("%-13s %5d commands %5d events %5d beats, about %6d cycles, partial %d, overwrite %d to %d" % (
+        print("%-15s %5d commands %5d events %5d beats, about %6d cycles, partial %d, overwrite %d to %d" % (
             case.name, len(case.commands), counters.event, len(case.expected), case.cycles,
             counters.partial, counters.overwrite_low, counters.overwrite_high))
         for suffix, text in (("_commands.hex", commands), ("_matches.hex", matches)):
