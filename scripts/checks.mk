@@ -45,8 +45,9 @@ $(CHECK_VERILATOR_BENCH): $(CHECK_CELLS) $(CHECK_LAYOUT).v $(CHECK_BENCH)
 	    > $(CHECK_OUT)/verilator.log 2>&1 || (tail -20 $(CHECK_OUT)/verilator.log; exit 1)
 
 # Runs of the main bench on the netlist in the simulator, registers from zero
-# The registers run reads every register and checks the counters after each stall case.
-NETLIST_BENCH_TESTS := registers
+# The registers run reads every register and checks the counters after each stall case. A grade's
+# case reads its own ID, so it is named with the grade's suffix, as its design file names it.
+NETLIST_BENCH_TESTS := registers$(GRADE_SUFFIX)
 NETLIST_BENCH_RUN = $(call CHECK_SIM_ZERO,cep_tb,-DNETLIST $(CHECK_CELLS) $(CHECK_LAYOUT).v tb/fakeram_256x64_model.v tb/cep_tb.sv)
 .PHONY: netlist-bench
 netlist-bench: $(CHECK_CELLS)
