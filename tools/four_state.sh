@@ -41,7 +41,7 @@ echo "four-state: simulating ${#sources[@]} files from $rtl with $bench${FOUR_ST
 
 # Run from unknown registers and memories, without timing checks
 status=0
-poppy sim -nospecify --timescale 1ns/1ps +incdir+"$rtl" "${defines[@]}" --top cep_reset_tb \
+poppy sim --threads 4 -nospecify --timescale 1ns/1ps +incdir+"$rtl" "${defines[@]}" --top cep_reset_tb \
     -v "$out/seq_cells.v" -v "$ties" tb/fakeram_256x64_model.v "${sources[@]}" "$bench" +expected_id="$expected_id" \
     > "$out/four_state.log" 2>&1 || status=$?
 grep -E "^(Applying|Resets|Event ready|ID reads|Checked|ERROR)" "$out/four_state.log" || true
