@@ -19,13 +19,15 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* SDF* DHL* DLL* ICG
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
 # Synthesis reads the copy of the sources that the Makefile takes, which the equivalence check
 # reads too. The clock mux goes in after synthesis, so gates can be inferred behind it.
+# The design file's defines join the command only where it gives some, so a design file without
+# them keeps the command, and the hash, that it had before.
 SYNTH_SOURCES = $(SYNTH_DIR)/sources
 SYNTH_FILES = $(filter-out %/cep_clock_mux.v,$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_FILES))) tools/clock_mux_standin.v
 SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=8 \
     SYNTH_LIBS="$(SYNTH_LIBRARIES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
     SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
     SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
-    gatesyn tools/synth.tcl
+    $(if $(DESIGN_DEFINES),SYNTH_DEFINES="$(DESIGN_DEFINES)" )gatesyn tools/synth.tcl
 SYNTH_SCRIPTS = tools/synth.tcl tools/clock_mux_standin.v
 
 # Place and route
@@ -54,16 +56,18 @@ PNR_REPORT = laypnr -exit
 EQUIV_LIBRARIES = $(SYNTH_LIBRARIES) $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz,\
     $(SYNTH_LIBRARY_DIR)/asap7sc7p5t_$(subst %,SLVT_SS_nldm,$(group)))
 EQUIV_THREADS ?= 8
-EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) bash tools/equiv.sh
+EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_DEFINES="$(DESIGN_DEFINES)" bash tools/equiv.sh
 EQUIV_SCRIPTS = tools/equiv.sh
 
-# Four-state run of the RTL after reset
+# Four-state run of the RTL after reset, with the design file's defines
 FOUR_STATE_RUN = FOUR_STATE_DIR=$(BUILD)/four_state FOUR_STATE_RTL=$(FOUR_STATE_RTL) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) \
-    FOUR_STATE_ID="$(FOUR_STATE_ID)" FOUR_STATE_MODEL=$(FOUR_STATE_MODEL) PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
+    FOUR_STATE_ID="$(FOUR_STATE_ID)" FOUR_STATE_MODEL=$(FOUR_STATE_MODEL) FOUR_STATE_DEFINES="$(DESIGN_DEFINES)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) bash tools/four_state.sh
 
-# Equivalence of an earlier release's RTL, its revision ties set as today's, with today's synthesized netlist,
-# and of today's RTL with the same netlist
+# Equivalence of an earlier release's RTL, its revision ties set to the grade's revision, with today's
+# synthesized netlist, and of today's RTL with the same netlist, both read with the design file's defines
 RELEASE_EQUIV_RUN = RELEASE_EQUIV_DIR=$(RELEASE_EQUIV_DIR) RELEASE_EQUIV_COMMIT=$(RELEASE_EQUIV_COMMIT) \
+    RELEASE_EQUIV_REVISION=$(DESIGN_REVISION) EQUIV_DEFINES="$(DESIGN_DEFINES)" \
     RELEASE_EQUIV_PATCH=$(RELEASE_EQUIV_PATCH) RELEASE_EQUIV_RENAMES="$(RELEASE_EQUIV_RENAMES)" \
     RELEASE_EQUIV_CLOCK_MUX=tools/clock_mux_standin.v \
     RELEASE_EQUIV_FILES="$(SYNTH_FILES)" RELEASE_EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
