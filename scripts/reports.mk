@@ -1,6 +1,6 @@
 # Timing reports of cep_top
 
-.PHONY: worst-paths
+.PHONY: worst-paths setup-classes
 
 # Layout under report, given without suffix; the routed one by default
 REPORT_LAYOUT ?= $(BUILD)/5_2_final
@@ -29,3 +29,15 @@ $(WORST_PATH_RUNS): $(REPORT_DIR)/worst_paths_%.rpt:
 	        $(TIMER) scripts/worst_paths.tcl > $(REPORT_DIR)/worst_paths_$*.log 2>&1 \
 	        || { tail -20 $(REPORT_DIR)/worst_paths_$*.log; rm -f $@; exit 1; }; \
 	    grep "^worst paths:" $(REPORT_DIR)/worst_paths_$*.log
+
+# Worst setup ends at the slow corner by class, with the clock, derate, logic and wire share of each
+SETUP_CLASSES_COUNT ?= 400
+setup-classes: $(REPORT_LAYOUT).odb $(SRAM_LIB)
+	@mkdir -p $(REPORT_DIR)
+	@echo "setup classes: $(REPORT_LAYOUT).def in mode func at the slow corner, log $(REPORT_DIR)/setup_ends.log"
+	STAGE_MODE=func STAGE_CORNER=slow STAGE_INPUT=$(REPORT_LAYOUT).def STAGE_OUTPUT=$(REPORT_DIR)/setup_ends \
+	    SRAM_LIB=$(SRAM_LIB) SETUP_ENDS_COUNT=$(SETUP_CLASSES_COUNT) SETUP_ENDS_SPEF_DIR=$(REPORT_SPEF_DIR) \
+	    $(TIMER) scripts/setup_ends.tcl > $(REPORT_DIR)/setup_ends.log 2>&1 || { tail -20 $(REPORT_DIR)/setup_ends.log; exit 1; }
+	$(PYTHON) scripts/setup_classes.py $(REPORT_DIR)/setup_ends.tsv --design $(DESIGN) --count $(SETUP_CLASSES_COUNT) \
+	    > $(REPORT_DIR)/setup_classes.rpt || { cat $(REPORT_DIR)/setup_classes.rpt; exit 1; }
+	@cat $(REPORT_DIR)/setup_classes.rpt
