@@ -856,6 +856,169 @@ Every other branch is padded to it: the root gates' clock pins, a few microns fr
 The entry subtrees span the column because an entry's 304 flops lie beside the matching bits of the other entries, where the data paths want them, 43 to 79 um wide and 131 to 143 um tall.
 A shorter tree needs the queue gates moved to their nodes, which puts those long wires on the ungated trunk in idle and partial load, where the ratios had 3.2 and 2.8 points left in r22, or the entries grouped, which lengthens the data paths; neither is tried in 1.4.
 
+Release 1.5: the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds a faster speed grade, ``cep_top_1200``, for a card whose stream switch runs at 1.2 GHz.
+The grade is a layout of its own, built from the same RTL, testbench and case data as the 1.06 GHz engine, with 1.4's outline, pins, pin order and bank placement, so either grade fits the same engine slot.
+The 1.06 GHz engine stays 1.4's layout.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Item
+     - ``cep_top``
+     - ``cep_top_1200``
+   * - ``clk``
+     - 943 ps
+     - 833 ps
+   * - ``cfg_clk``, every second core edge
+     - 1886 ps (530 MHz)
+     - 1666 ps (600 MHz)
+   * - ``test_clk``
+     - 10 ns
+     - 10 ns
+   * - Event port, outside
+     - 380 ps
+     - 336 ps
+   * - Match port, outside
+     - 420 ps
+     - 372 ps
+   * - AXI4-Lite, outside, on ``cfg_clk``
+     - 900 ps
+     - 796 ps
+   * - ``rst_n``, ``cfg_phase``, and the scan ports in ``func``, outside
+     - 300 and 470 ps
+     - 266 and 416 ps
+   * - Total power at full load, SS (``power_mw``)
+     - at most 26.6 mW
+     - at most 30.1 mW
+   * - Revision, ``ID`` low byte
+     - 0x05
+     - 0x06
+
+The outside delays keep the share of the cycle that they have at 1.06 GHz, rounded up to the next picosecond, and this holds for the project's own budgets of the reset, the phase and the scan ports too.
+Uncertainty stays 28 ps for setup and 8 ps for hold.
+An SRAM keeps its energy of 1.886 pJ an access, so a bank accessed in every cycle draws 2.26 mW at the grade, and the power and IR checks take that from the period.
+Every other target of the requirements holds at the grade as written.
+
+Build of a grade
+^^^^^^^^^^^^^^^^
+
+``make GRADE=1200`` builds the grade, and ``make`` alone the 1.06 GHz engine.
+Each grade has its own design file (``design.json``, ``design_1200.json``), sign-off configuration (``signoff/cep_top.toml``, ``signoff/cep_top_1200.toml``), constraints, flow settings and build folders (``build/flow``, ``build/flow_1200``).
+The design file gives the first clock's period, which the sign-off hands the testbench as ``+period_ns`` and which every own script reads from the design file of its build and prints.
+The power check, the power breakdown and the IR activity also stop when the grade's constraints give ``clk`` another period than its design file.
+The revision is the define ``CEP_REVISION`` of the design file, 8'h05 where none is given, so the 1.06 GHz netlist is byte for byte 1.4's.
+The model takes the revision as a value, each grade has its own ``registers`` case (``registers`` and ``registers_1200``), and the four-state run and the metal trial expect the model's ID at the design file's revision.
+
+The constraints of both grades are written from one set of templates by ``constraints/grades.py``, which holds the grade table above and checks that each delay is the 1.06 GHz share of the cycle, rounded up.
+A grade's flow settings are a file of their own (``flow/settings_1200.tcl``), read after ``flow/settings.tcl`` in every layout session, so that a setting of the grade leaves the 1.06 GHz stages and their hashes as they are.
+The floorplan, pins, grid, spares and revision settings stay the shared ones, and the floorplan and spare checks read them from ``flow/settings.tcl``.
+While the RTL and the shared scripts leave the 1.06 GHz build as it is, that build gives r23's routed DEF byte for byte, and ``make def-unchanged`` compares its checksum.
+A change that reaches it (an RTL change, or a shared flow script that changes a result) makes a new layout of the 1.06 GHz engine, which takes the revision 0x07 and is signed off again against 1.4's power targets.
+
+Trial at 833 ps
+^^^^^^^^^^^^^^^
+
+The trial (run r25) took 1.4's RTL and flow with the grade's clocks and budgets alone to the routed layout before the ECO.
+Synthesis ran at 833 ps, which took more cells to LVT (10,781 against 8,878 in r23 at the same stage), and the layout starts at 53.1% of the core.
+On OpenROAD's timer the trial met setup at SS by +46.0 ps and hold at FF by +1.3 ps before any post-route repair.
+The 400 worst setup ends fall into these classes:
+
+.. list-table:: Worst setup ends of the trial at SS, before the ECO
+   :header-rows: 1
+
+   * - Class
+     - Ends
+     - Worst
+     - Cause
+   * - Probe, out of the banks
+     - 264
+     - +57.0 ps
+     - distance (about 100 um, 28.5 ps of wire) and 43 ps of skew, since a bank's clock pin is reached after the flops that its read data feeds
+   * - Bank inputs
+     - 100
+     - +58.2 ps
+     - distance, from the queue heads to ``wd_in`` (102 um, 24.5 ps of wire)
+   * - Bucket-state loop
+     - 0
+     - above the 400
+     -
+   * - ``m_axis_match_tready``
+     - 2
+     - +75.2 ps
+     - its budget; 9 cells inside the block
+   * - Root-gate enables
+     - 3
+     - +46.0 ps
+     - logic depth, 21.7 cells of time compare in 7.7 um (``u_node3.root_enable``)
+   * - Other gating checks
+     - 7
+     - +58.6 ps
+     - capture clock, the bank gates' clock pins early in the tree (101.5 ps of skew)
+   * - Queue and egress
+     - 8
+     - +68.6 ps
+     - distance
+   * - Other
+     - 16
+     - +52.7 ps
+     - logic depth, the 32-bit time count of ingress
+
+Paths into and out of the banks lie 1.2 ps apart, so the banks' clock already sits where they balance.
+The derates cost 12 to 22 ps a path after the reconvergence credit.
+``m_axis_match_tready`` keeps far more than the 11 ps that 1.4's 73.0 ps at 943 ps less the 62 ps of its shorter inside budget suggests, because synthesis at 833 ps gives its path 263.5 ps inside the block.
+``make GRADE=1200 setup-classes`` writes this table for any layout of the grade.
+
+Timing budgets at 833 ps
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The period is 833 ps, and 28 ps of setup uncertainty leaves 805 ps at SS before derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.06 GHz
+     - 1.2 GHz
+     - Trial, worst end
+   * - Probe
+     - 915 ps
+     - 805 ps
+     - +57.0 ps
+   * - Bucket-state loop and bank inputs
+     - 915 ps
+     - 805 ps
+     - +58.2 ps
+   * - Event input, inside
+     - 535 ps
+     - 469 ps
+     - above the 400 worst ends
+   * - Match output and ``m_axis_match_tready``, inside
+     - 495 ps
+     - 433 ps
+     - +75.2 ps
+   * - AXI4-Lite, inside, on the configuration clock
+     - 958 ps
+     - 842 ps
+     - above the 400 worst ends
+
+Closure at the grade
+^^^^^^^^^^^^^^^^^^^^
+
+No class missed 833 ps in the trial, so none of the fixes in order of cost was needed: the grade keeps 1.4's clock tree, placement and RTL, and the release proof against 1.4's RTL still pairs every register.
+The tree on the grade's netlist holds 749 buffers with a mean insertion of 416.0 ps at SS and a spread of 56.8 ps in the trial, against 1.4's 399.9 and 55.9 ps.
+Shortening it (the queue gates moved into their nodes, or the entries' flops grouped) would cut the 12 to 22 ps that the derates take after the reconvergence credit, which no class needs at this grade, and was not tried.
+
+The ECO repairs setup to 20 ps at SS in the grade.
+The record check lets a slack move by 2% of the period, 16.7 ps, between the recorded run and a later run of the grade, and the flow's extraction read setup 0.2 ps below the sign-off's in r23.
+A margin of 20 ps covers both with a few picoseconds to spare.
+1.4's margin of 40 ps also held room for a faster grade that starts from the same slack, and the 1.2 GHz grade has none above it.
+Leakage recovery follows the setup repair as in 1.4 and keeps every end at 20 ps or at the routed layout's worst slack, and hold is mended to 5 ps on OpenROAD's timer as in 1.4.
+
+What limits the speed of the grade is the distance between the banks' pins and the bucket-state rows and queues above them, and the logic depth of the root-gate enables, which the trial puts 46 to 58 ps inside the period.
+
 Timing budgets
 --------------
 
