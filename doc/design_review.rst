@@ -8,6 +8,7 @@ Rows E1 to E5 are findings on the plan of release 1.1, which adds spare cells, a
 Rows G1 to G5 are findings on the plan of release 1.2, the input-stall flag made in metal on the 1.1 layout.
 Rows H1 to H4 are findings on the plan of release 1.3, which folds that flag into the RTL, the model and the testbench on a new base layout.
 Rows I1 to I5 are findings on the plan of release 1.4, which cuts power on the function of 1.3.
+Rows J1 to J5 are findings on the plan of release 1.5, which adds the 1.2 GHz grade ``cep_top_1200`` beside the 1.06 GHz engine.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,28 @@ Rows I1 to I5 are findings on the plan of release 1.4, which cuts power on the f
      - lesser
      - The ECO's hold repair, the worst-path report and the metal stage's timing read hold with OpenROAD's timer from the DEF, one mode a session, as the sign-off does.
      - The event port's worst hold at FF read by the ECO stage and the sign-off on the 1.4 layout, +17.593 ps in both (run r22) and +7.372 ps in both on the layout with the planned clock tree (run r23), where the worst-path report reads +7.4 ps, to its one decimal; on a 1.3 layout of this flow the report agreed to 0.001 ps with both
+   * - J1
+     - The sign-off passes the design file's first clock to the bench as ``+period_ns``, not the limits' clock. A grade that shares ``design.json`` runs every bench, netlist and power run at 943 ps, the power check finds the workload's period unequal to the SDC's 833 ps, and the own scripts, which read the period from ``design.json``, judge the 1.06 GHz activity and pass.
+     - serious
+     - The grade has a design file of its own with ``clk`` at 0.833 ns, which its configuration names, and every own script takes the period from the design file of its build (make's ``DESIGN``) and prints it. The power check, the power breakdown and the IR activity also stop when the grade's constraints give ``clk`` another period.
+     - The grade's sign-off power check and the own power check's printed period, both at 833 ps (run r26); ``make DESIGN=design_1200.json check-power`` on the 1.06 GHz layout fails on the period
+   * - J2
+     - The RTL ties the revision to 0x05, and the model, the register case, the four-state run and the metal trial take the expected ID from the model. A grade that reads 0x06 fails those runs, a model at 0x06 fails the 1.06 GHz engine, and a per-build value in the RTL forces a new 1.06 GHz layout.
+     - serious
+     - The revision is the define ``CEP_REVISION`` of each design file, 8'h05 where none is given, so that the 1.06 GHz netlist does not change. The model takes the revision as a value, each grade has its own ``registers`` case, and the expected IDs come from the model at the design file's revision.
+     - The ``registers`` runs (``registers_1200`` reads 0x4345_5006), the four-state runs (43455005 and 43455006) and the metal trial of the grade (0x4345_5086) in run r26; the 1.06 GHz synthesized netlist is byte for byte 1.4's
+   * - J3
+     - The release proof pairs 1.4's registers with today's by name and needs every point decided. A speed fix that carries a prepared bound in new registers, or stores groups in another order, keeps each port's cycles but leaves registers unpaired or with other next states, and the proof fails.
+     - serious
+     - An RTL change keeps 1.4's registers and their contents and restructures only the logic between them. The trial met 833 ps in every class, so the grade needs no RTL change.
+     - ``make release-equiv`` against 1.4's RTL (commit b19bdd4) for both grades, every point decided (run r26 for the grade)
+   * - J4
+     - One ``eco_setup_margin`` in ``flow/settings.tcl`` and the shared tree and placement scripts feed every stage's hash of both grades. A grade setting placed there rebuilds the 1.06 GHz engine with another tree, ECO and recovery, its DEF leaves r23's while it still reads 0x05, and leakage, 5 uW under its target, is not checked again.
+     - serious
+     - Each grade takes its settings from a file of its own (``flow/settings_1200.tcl`` after the shared file), and the constraints of both grades are written from shared templates. A change that reaches the 1.06 GHz build is a new layout of that engine with its own revision and a new sign-off.
+     - ``make def-unchanged``: the 1.06 GHz build of this project gives r23's routed DEF byte for byte (sha256 8cfb55c0...), in the build beside run r26 and in every later sign-off of that engine
+   * - J5
+     - CI of one grade took 66 minutes alone and 97 minutes beside the 1.4 release runs. With every routed check and the metal stage on two grades, CI would take about 132 and 194 minutes, past its 180.
+     - serious
+     - CI takes the grade through placement with its early sign-off, the floorplan check and the proof of the placed netlist (``make ci-grade``), and its routed checks and metal trial run in ``make signoff``.
+     - CI's time from a clean checkout with an empty ``HOME``, stated in the README

@@ -284,3 +284,14 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,203
      - 62,160
      - ``r24_release_1_4.rst``
+   * - r25
+     - fc09e13 (run at c6d3bfa)
+     - trial of the 1.2 GHz grade ``cep_top_1200`` at 833 ps, routed before the ECO; OpenROAD's timer
+     - +46.0
+     - 0
+     - +1.3
+     - 0
+     -
+     -
+     - 58,605
+     - ``r25_grade_1200_trial.rst``
