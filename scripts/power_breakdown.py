@@ -662,8 +662,17 @@ def main():
         if root not in saif_nets:
             fail(f"{activities[run]} has no net {root}")
         cycles = saif_nets[root][1] / 2.0
-        if abs(cycles - duration / period_ps) > 1.0:
-            fail(f"{activities[run]}: {cycles:.0f} cycles of {root} in a window of {duration / period_ps:.1f} periods")
+        if cycles < 1:
+            fail(f"{activities[run]}: {root} does not toggle")
+
+        # Hold the run's own clock period to the design file's
+        # The testbench steps its clock in whole picoseconds, so 833 ps runs as 832 ps; a run at another
+        # grade's period lies 12% away.
+        run_period_ps = duration / cycles
+        print(f"breakdown: {run} runs {root} at {run_period_ps:.1f} ps over {cycles:.0f} cycles")
+        if abs(run_period_ps - period_ps) > 0.005 * period_ps:
+            fail(f"{activities[run]}: {cycles:.0f} cycles of {root} in {duration:.0f} ps, a period of "
+                 f"{run_period_ps:.1f} ps against the design file's {period_ps:.0f} ps")
 
         def toggles(cell, pin):
             if (cell, pin) not in saif_pins:
