@@ -3,13 +3,48 @@
 Danang-CEP is a join-tree complex-event matcher, one engine of a stream-processing offload card.
 It takes 256-bit events on an AXI4-Stream port, hashes their keys into 256 buckets, and matches SEQUENCE patterns of up to four event types through three join nodes whose partial matches live in twelve 256x64 SRAMs.
 Matches leave on a 128-bit AXI4-Stream port, and configuration uses AXI4-Lite.
-The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cells after layout.
+The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cells after layout. A second speed grade, `cep_top_1200`, is a layout of its own at 1.2 GHz from the same RTL, testbench and case data, with the same outline, pins and banks.
 
 ![Routed layout of cep_top](doc/images/cep_top_routed.png)
 
-**Status: Release 1.4, signed off by its release run r24 (commit b19bdd4).**
-The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone with `build/` an empty link) built release 1.4 from the RTL to GDS, and the sign-off command gave SIGNOFF PASS with the power goal met, its figures equal to those of the record run r23 (`make signoff SIGNOFF_FLAGS=--record` at commit 8ae32ae). Every own check passed in both runs, the spare check, the worst-path report, the views, the IR maps and the metal trial included. The planned clock tree lowered the clock power but misses its goal of 1.3's insertion delay (below).
+**Status: Release 1.5 is in progress. Its 1.2 GHz grade `cep_top_1200` is signed off by the record run r26 (SIGNOFF PASS at 833 ps, started at commit 7d04c60), and the release run of both grades from a clean clone is not yet made. Release 1.4, the 1.06 GHz engine, stays signed off by its release run r24 (commit b19bdd4).**
+The project at commit 402c612 rebuilds the 1.06 GHz engine's routed DEF byte for byte (`make def-unchanged`), so the 1.06 GHz layout is still release 1.4's.
 Release 1.3 is signed off by its release run r21 (commit 6177413).
+
+| Grade | `clk` | `cfg_clk` | Event, match, AXI4-Lite outside | Revision | Power goal | Signed off by |
+|---|---|---|---|---|---|---|
+| `cep_top`, 1.06 GHz | 943 ps | 1886 ps (530 MHz) | 380, 420, 900 ps | 0x05 | at most 26.6 mW | release run r24 (1.4) |
+| `cep_top_1200`, 1.2 GHz | 833 ps | 1666 ps (600 MHz) | 336, 372, 796 ps | 0x06 | at most 30.1 mW | record run r26; no release run yet |
+
+## Release 1.5: the 1.2 GHz grade
+
+Release 1.5 adds a faster speed grade for a card whose stream switch runs at 1.2 GHz, built as its own layout from the RTL, testbench and case data of 1.4, with 1.4's outline, pins, pin order and bank placement, so that the card takes either grade into the same engine slot. The specification describes it in section Release 1.5: the 1.2 GHz grade, and the review table in rows J1 to J5.
+
+- `make GRADE=1200 ...` builds the grade, with its own design file (`design_1200.json`, `clk` at 0.833 ns and `CEP_REVISION` 8'h06), sign-off configuration (`signoff/cep_top_1200.toml`, which includes the locked `signoff/cep_top_1200.limits.toml`), constraints, flow settings (`flow/settings_1200.tcl`, read after the shared file) and build folders (`build/flow_1200`, `build/checks_1200`, `build/metal_1200`, `build/signoff_1200`).
+- `constraints/grades.py` writes the constraints of both grades from one set of templates and checks that each outside delay keeps its 1.06 GHz share of the cycle, rounded up.
+- The revision is a define of each design file, 0x05 where none is given, so the 1.06 GHz netlist is byte for byte 1.4's. The model, each grade's `registers` case, the four-state run and the metal trial take their expected ID from it.
+- Every own script takes the period from the design file of its build and prints it, and the power check, breakdown and IR activity stop when the grade's constraints give another period.
+- The trial (run r25: 1.4's RTL and flow with the grade's clocks and budgets alone, routed before the ECO) met 833 ps in every class of the 400 worst setup ends, +46.0 ps at worst on OpenROAD's timer, so the grade keeps 1.4's clock tree, placement and RTL. `make setup-classes` gives that reading for any layout.
+- The grade's ECO repairs setup to 20 ps, the record's window of 2% of 833 ps and a few picoseconds for the flow's extraction, then raises thresholds as in 1.4 and mends hold to 5 ps.
+
+| Target at the grade | Limit | 1.06 GHz, release 1.4 (r23) | 1.2 GHz (r26) |
+|---|---|---|---|
+| Setup, both modes, every corner | slack >= 0 | +39.8 ps | +21.7 ps (bank read of node 3 to egress) |
+| Hold, both modes, every corner | slack >= 0 | +5.00 ps (FF) | +5.08 ps (FF) |
+| Total power at full load, sign-off | at most 26.6 and 30.1 mW | 25.28 mW | 29.15 mW, of which the SRAMs 16.74 mW |
+| Standard-cell power at full load, own power check | | 10.807 mW | 12.764 mW |
+| Idle standard-cell power | at most 15% of full load | 10.8% | 10.6% (1.354 mW) |
+| Partial-load standard-cell power | at most 40% of full load | 36.8% | 37.2% (4.746 mW) |
+| Leakage at full load, own power check | 1.4's target 0.292 mW | 0.287 mW, 1,405 SLVT cells | 0.318 mW, 1,515 SLVT cells |
+| Flops behind clock gates | at least 90% | 99.5% | 99.5% |
+| SLVT share of cells | at most 28% | 2.4% | 2.6% |
+| Static IR drop at full-load power | at most 2.4% per rail | VDD 1.16%, VSS 0.95% | VDD 0.83%, VSS 0.94% (estimate, SRAM energy 1.886 pJ an access) |
+| Sustained rate, latency | 2.0 cycles per event, 10 cycles | 2.0, 9 | 2.0, 9 |
+| SRAM enable check, BIST on the final netlist, scan, four-state | pass | PASS | PASS (four-state reads 0x4345_5006) |
+
+The r26 figures are the sign-off command's for timing, power, IR, rate and latency, and the own scripts' for the rest. Run r26 (`make GRADE=1200 signoff-grade SIGNOFF_FLAGS=--record`) ran in the working checkout, started at commit 7d04c60 with documentation edits not yet committed, and wrote the grade's rows of `runs/signoff.csv` (commit 9189e9d). Its own checks passed but for the power breakdown, which failed because the locked testbench steps its clock in whole picoseconds and runs 833 ps as 832 ps; commit 402c612 holds the breakdown to the design file's period within 0.5%, and run again on r26's layout it passed. Leakage at the grade is 31 uW above 1.4's, with 110 SLVT cells more, because the ECO keeps every end at 20 ps of an 833 ps cycle where 1.4 keeps 40 ps of 943 ps. The tree has 728 buffers and a mean insertion of 399.7 ps at SS with a spread of 52.6 ps.
+
+![Routed layout of cep_top_1200](doc/images/cep_top_1200_routed.png)
 
 ## Release 1.4
 
@@ -36,6 +71,7 @@ The main testbench and the case data of the full-load, partial-load and idle run
 
 | Release | Commit | Builds | Run |
 |---|---|---|---|
+| 1.5 | not released | 1.4's 1.06 GHz layout and the 1.2 GHz grade | release run not yet made; the grade's record run is r26 |
 | 1.4 | b19bdd4 | 1.4 | r24: SIGNOFF PASS, every own check passed, 182 minutes on a shared machine |
 | 1.3 | 6177413 | 1.3 | r21: SIGNOFF PASS, every own check passed, 39 minutes |
 | 1.2 with 1.1 | b0b3a71 (or ad99f8a) | 1.1 from the RTL, then 1.2 in metal | r19: SIGNOFF PASS for both, every own check passed, 58 minutes |
@@ -101,6 +137,9 @@ The clock tree of `clk` has 628 buffers (53 on the ungated trunk) and a mean ins
 | Link | Proof | Points | Run |
 |---|---|---|---|
 | 1.3's release RTL to 1.4's synthesized netlist | `make release-equiv`, first proof | 1,155 of 1,155 compare points, none open | r23 |
+| 1.4's release RTL, ties at 0x06, to the 1.2 GHz grade's synthesized netlist | `make GRADE=1200 release-equiv`, first proof | 1,371 of 1,371 compare points, none open | r26 |
+| RTL to the grade's routed netlist | `make GRADE=1200 equiv`, both jobs | 1,371 and 35,007 compare points, none open; 115 unpaired, exactly the spares | r26 |
+| RTL to the grade's routed netlist | sign-off `rtl` check | 134 of 46,335 compare points left to random runs of 20,000 cycles with no difference, the rest proved | r26 |
 | RTL to synthesized netlist | `make release-equiv`, second proof, and `make equiv`, first job | 1,371 of 1,371 compare points, none open | r23 |
 | Synthesized to routed netlist | `make equiv`, second job | 35,007 of 35,007 compare points, none open; 115 registers unpaired, exactly the 62 spare flops and 53 spare clock gates | r23 |
 | Synthesized to routed netlist | sign-off `equiv` check | 15,096 of 15,096 register next states, 171 outputs, 900 macro inputs | r23 |
@@ -120,9 +159,19 @@ Release 1.2 was the first real metal-only change (runs r17 and r18): 21 nets rou
 The RTL was frozen at commit 04da5f2 with a die of 216.864 x 156.060 um and a core of 212.544 x 151.740 um, which the floorplan settings hold.
 Commit c1a2382 changed the RTL to fix a purge stall (design review row F1, run r09), commit d9acaf6 added the revision ties (row E3), commit 03b9639 folded in the input-stall flag of 1.2 with revision 0x04 (rows H1 to H4), and the 1.4 RTL (commits 02e7d24 to 76011c9) adds the row-group, entry and head gates with revision 0x05 (rows I1 to I5).
 Closed in 1.4 (r23, r24): the three power targets; the power breakdown of 1.3 and 1.4; the release proof; the ECO's one setup margin with threshold recovery after it; hold mended, reported and read by the metal stage on the timer that reads the port budgets as the sign-off does; a spare flop of its own beside each unit on the free-running clock, with CI stopping on the spare check again; the clock tree planned and built in five attempts, with lower clock power than r22's; the worst-path report, the views, the IR maps and the bit-7 metal trial on the 1.4 layout; a release run from a clean clone.
+Closed in 1.5 so far: the grade's limits, configuration, design file, constraints and settings, with the 1.06 GHz engine's routed DEF unchanged; the revision as a define of each design file; every own script at the period of its build's design file; the trial at 833 ps read by class (r25); the grade's sign-off with SIGNOFF PASS and the power goal met, and every own check on its layout, the views, IR maps, spare check, release proof against 1.4 and metal trial included (r26); CI with the grade through placement.
 `signoff/pending` is empty.
 
-Still open:
+Still open in 1.5:
+
+- The release run of both grades from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) is not yet made, so 1.5 is not released. The grade's record run r26 ran in the working checkout, not a clean clone, and the 1.06 GHz engine's sign-off command was not run again in this release, since its routed DEF is r23's byte for byte.
+- The grade's configuration lists no release faults of its own; the release faults of the own checks stand in the 1.06 GHz configuration.
+- The locked testbench steps its clock in whole picoseconds, so every simulation of the grade runs `clk` at 832 ps, not 833 ps; the sign-off accepts that within 1%, and the power figures are for the 0.12% faster clock.
+- The enable check's run on the RTL reads the RTL without the design file's defines, so for the grade it simulates revision 0x05; that run reads no `ID`.
+- The grade's clock tree keeps 1.4's plan, with a mean insertion of 399.7 ps; no class needed a shorter one, and none was tried.
+- A release proof against a wrong revision ends undecided after its 30-minute budget (exit 2) rather than failing at once.
+
+Still open from 1.4:
 
 - The clock tree misses its insertion goal: the mean insertion at SS is 399.9 ps against 1.3's 344.4 ps (spread 55.9 ps against 46.6 ps). Its longest branch runs from the queue gates at the clock entry along a 120 um wire to the entry and head gates, whose subtrees span each node's column, and every other branch is padded to it. Moving the leaf gates to their loads and LVT on the upper levels were tried and made it worse; moving the queue gates into the nodes or grouping the entries' flops was not tried (specification, section Clock tree attempts).
 - The new tree needed 111 hold delay cells in the ECO where r22's needed 7, and leakage stands 5 uW under its target of 0.292 mW.
@@ -130,12 +179,12 @@ Still open:
 - The release proof shows that every register is written in exactly 1.3's cycles, not that a gate stays closed when none of its registers is written; the breakdown's open share of each gate is the only check of that.
 - The partial-load ratio is 36.8% of a 40% limit and idle 10.8% of 15%, since the gates cut full load more than the ungated trunk and leakage, which dominate those runs.
 - The mutant bars pass with no margin on the all-modules draw (26 of 30 against 26) and 15 of 20 against 14 on control logic; a later RTL change may need the pending list for them. The survivors are listed in the specification, section Release 1.4, Mutants.
-- The post-route ECO stage and the metal stage's timing spend most of the flow's time in OpenROAD sessions, two at a time, and CI takes 66 to 97 minutes against the 20 that it aims at.
+- The post-route ECO stage and the metal stage's timing spend most of the flow's time in OpenROAD sessions, two at a time, and CI takes 66 to 97 minutes against the 20 that it aims at (80 minutes with the grade, on a shared machine).
 - The own IR maps and the sign-off's IR solver build different meshes, so their figures differ (integration notes, section IR drop).
 - The core-reset, configuration-reset and time-wrap runs withdraw an offered beat at a core reset, as a source that shares the block's reset would; the bench's other one-cycle offers are the stated probes.
 - The Liberty models time the AXI4-Lite ports against `clk` within one core cycle, since a model can't hold the internal `cfg_clk`. The chip-level constraints that `make views` writes time them against the 530 MHz clock with a two-cycle relation, and `make check-ports` checks every port against them.
 - The Liberty models cover mode `func` only and carry no noise, power or electromigration data, and the SPEF holds one extraction model for every corner.
-- `make release-equiv` reads 1.3's sources from git history, so CI, whose checkout may lack that history, leaves it to `make signoff`.
+- `make release-equiv` reads 1.4's sources from git history, so CI, whose checkout may lack that history, leaves it to `make signoff`.
 - The sign-off command refuses `--release` with `--record`, so a release run compares its figures with `runs/signoff.csv` as the record run r23 wrote it.
 
 ## Using the repository
@@ -143,29 +192,32 @@ Still open:
 The test command is `make ci`, which `.ci/run` calls.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, then the flow to the routed layout, the floorplan check of the placed layout, the equivalence proof from the RTL to the routed netlist, the spare check and the early sign-off on the placed DEF.
 It then runs the metal-only trial's stage on the routed layout and reads the trial's `ID` from its netlist; the trial's sign-off, the release proof, the netlist runs, the power breakdown, views and IR maps are left to `make signoff`.
-The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time. `.ci/run` from a clean checkout with an empty `HOME` and `build/` an empty link took 97 minutes on this machine at commit 8ae32ae and passed, while the record and release runs of 1.4 shared its cores; the CI run of the previous landing (commit 80f6edf), with the machine to itself, took 66 minutes. The spare check stops CI again when it fails.
+Last, it takes the 1.2 GHz grade through placement (`make ci-grade`): synthesis at 833 ps, the floorplan check, the proof of the placed netlist against the RTL and the early sign-off; the grade's routed checks and metal trial are left to `make signoff`.
+The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time. `.ci/run` from a clean checkout with an empty `HOME` and `build/` an empty link took 80 minutes on this machine at commit 7d04c60 and passed, with both grades' layouts and then the grade's record run sharing its cores; later commits change only documents, run records and the power breakdown, which CI does not run. The time of CI alone with the grade is not measured; without the grade it took 66 minutes (commit 80f6edf). The spare check stops CI again when it fails.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `place`, `route`, `final` | Flow stages, each saving a database under `build/flow/` |
+| `make synth`, `place`, `route`, `final` | Flow stages, each saving a database under `build/flow/`; with `GRADE=1200`, those of the 1.2 GHz grade under `build/flow_1200/` (every target below takes `GRADE` too) |
 | `make image` | Layout pictures of the placed and the routed design |
 | `make clock-report` | Skew and insertion delay of each clock |
 | `make checks` | Own checks on the routed netlist: BIST, scan, enables, power, shares |
 | `make power-breakdown` | Standard-cell power of the full-load, partial-load and idle runs by line and unit, leakage by threshold voltage, and the open share of every clock gate, after `make check-power` |
 | `make check-spares` | Spare clusters, their ties and clocks, each unit's own free-running spare flop within the cluster pitch, the largest distance to each spare type, and the revision pairs |
 | `make worst-paths` | Ten worst setup paths at SS in `func` and worst hold paths at FF in `func` and `shift`, with clock arrivals, timed by OpenROAD's timer as the sign-off times them |
+| `make setup-classes` | The 400 worst setup ends at SS by class (probe, bank inputs, bucket-state loop, `m_axis_match_tready`, ports, root-gate enables, other gating checks, queue and egress), with skew, derates, logic depth, wire delay and distance |
+| `make def-unchanged` | Checksum of the 1.06 GHz engine's routed DEF against release 1.4's |
 | `make four-state` | Four-state run after reset |
 | `make views`, `make ir-maps` | Hand-off views (GDS, LEF abstract, Liberty model of each corner, netlists, SPEF, SDC of both modes, chip-level port constraints with their check, pin order) and IR maps of both rails, under `build/flow/views/` |
 | `make eco-corners` | Slack of the post-route ECO's layout at each corner alone |
-| `make signoff` | Whole sign-off: the layout to GDS, the sign-off command, every own check, the views and the IR maps, then the metal trial, with a summary in `build/signoff/summary.txt`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Whole sign-off of both grades side by side: for each, the layout to GDS, the sign-off command, every own check, the views and the IR maps, then the metal trial, with summaries in `build/signoff/summary.txt` and `build/signoff_1200/summary.txt`; `make signoff-grade GRADE=...` signs off one grade; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make equiv` | Equivalence of the RTL with the synthesized netlist, and of that with the routed netlist |
-| `make release-equiv` | Equivalence of 1.3's RTL, from its release commit, and of today's RTL with today's synthesized netlist |
-| `make netlist-bench` | The main bench's `registers` run on the routed netlist |
+| `make release-equiv` | Equivalence of 1.4's RTL, from its release commit b19bdd4 with its revision ties set to the grade's, and of today's RTL with today's synthesized netlist |
+| `make netlist-bench` | The main bench's `registers` run (`registers_1200` for the grade) on the routed netlist |
 | `make early`, `check-floorplan` | Early sign-off and floorplan check of the placed layout |
 | `make metal-eco METAL_EDITS=...`, `metal-signoff`, `metal-sim`, `metal-trial` | Metal-only change of the routed layout, its sign-off against the start, and the revision read in simulation |
 
 `make all` rebuilds every result from the committed files.
-Case files are regenerated with `python3 tests/cases/generate.py`.
+Case files are regenerated with `python3 tests/cases/generate.py`, and the constraints of both grades with `python3 constraints/grades.py`.
 
 The project needs the installed `signoff` command (the sign-off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and the ASAP7 platform in `$FLOW_HOME`.
 Everything that names those four tools stands in `tools/`.
