@@ -236,7 +236,7 @@ SIGNOFF_OUT := $(SIGNOFF_DIR)/$(GRADE_NAME)
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power power-breakdown check-enables check-bist check-spares \
-    equiv release-equiv netlist-bench worst-paths views ir-maps metal-trial
+    equiv release-equiv netlist-bench worst-paths views pins-unchanged ir-maps metal-trial
 # The 1.06 GHz engine's routed DEF stays release 1.4's, r23's, while the RTL and the shared flow leave it so.
 ifeq ($(GRADE),)
 SIGNOFF_CHECKS += def-unchanged

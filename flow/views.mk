@@ -92,7 +92,15 @@ VIEW_PORT_CHECK = CHECK_PORTS_SLOW=$(VIEW_DIR)/$(TOP)_slow.lib CHECK_PORTS_FAST=
 $(VIEW_PORTS): scripts/check_ports.tcl $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_CHIP_SDC)
 	$(VIEW_PORT_CHECK) || (rm -f $@; exit 1)
 
-.PHONY: check-ports
+# Pins of the layout against the engine's committed pin order, name by name with side, layer and place
+# Both grades keep the outline and pins of the 1.06 GHz engine, so either fits the same slot.
+.PHONY: check-ports pins-unchanged
+pins-unchanged: $(VIEW_PINS)
+	@if cmp -s $(VIEW_PINS) doc/cep_top_pins.csv; then \
+	    echo "pins unchanged: PASS, $$(($$(wc -l < $(VIEW_PINS)) - 1)) pins of $(VIEW_PINS) stand as doc/cep_top_pins.csv gives them"; \
+	else \
+	    diff doc/cep_top_pins.csv $(VIEW_PINS) | head -10; echo "pins unchanged: FAIL, $(VIEW_PINS) differs from doc/cep_top_pins.csv"; exit 1; \
+	fi
 check-ports:
 	$(VIEW_PORT_CHECK)
 
