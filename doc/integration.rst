@@ -758,6 +758,55 @@ The views of r23 (``make views`` and ``make ir-maps`` in that run):
 
 Scan patterns written for an earlier release do not fit 1.4, since the chains are stitched anew, so the patterns must come from the 1.4 netlist.
 
+Release 1.5: the 1.2 GHz grade
+------------------------------
+
+The grade ``cep_top_1200`` is a layout of its own for a card whose stream switch runs ``clk`` at 1.2 GHz (833 ps).
+It takes the same engine slot as the 1.06 GHz engine: its outline is 216.864 x 156.060 um, and its 517 signal pins stand on the same sides, layers and places, which ``make GRADE=1200 pins-unchanged`` compares name by name with ``doc/cep_top_pins.csv`` and which its LEF abstract shows pin by pin.
+Build the views with ``make GRADE=1200 views ir-maps``; they lie in ``build/flow_1200/views/``.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+``ID`` (0x000) reads 0x4345_5006, where the 1.06 GHz engine reads 0x4345_5005.
+Every other register and its behaviour is that of release 1.4, so ``ID.REVISION`` is the only way that software can tell the grades apart.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+Drive ``clk`` at 833 ps and the configuration clock at 1666 ps (600 MHz), rising with every second rising edge of ``clk``, and drive ``cfg_phase`` high in each core cycle that begins on a rising edge of the 600 MHz clock.
+The budgets outside the block keep the share of the cycle that they have at 1.06 GHz: 336 ps for the event port, 372 ps for the match port, 796 ps for AXI4-Lite on the configuration clock, 266 ps for ``rst_n`` and ``cfg_phase``, and 416 ps for the scan ports in mode ``func``.
+The chip-level constraints (``cep_top.chip.sdc``) give these at 833 and 1666 ps.
+
+.. list-table:: Views of the grade (run r26)
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz (r23)
+     - 1.2 GHz (r26)
+   * - Mean arrival of ``clk`` at the registers after the pin, SS, TT, FF
+     - 354.5, 258.2 and 203.7 ps
+     - 355.6, 262.9 and 210.5 ps
+   * - Mean arrival of ``cfg_clk``, SS, TT, FF
+     - 361.3, 258.3 and 199.6 ps
+     - 345.4, 254.4 and 204.1 ps
+   * - Port check, least setup at SS and hold at FF
+     - 73.0 ps (``m_axis_match_tready``) and 25.6 ps
+     - 61.7 ps (``m_axis_match_tready``) and 27.6 ps (``s_axil_bready``)
+   * - Own IR maps, worst drop of ``VDD`` and ``VSS``
+     - 1.171% and 0.928%
+     - 0.89% and 0.95%, at 29.37 mW with 16.74 mW in the SRAMs
+   * - Worst static drop in sign-off
+     - 1.16% and 0.95%
+     - 0.83% and 0.94%
+   * - GDS
+     - 90.6 MB
+     - 91.9 MB
+
+Each bank read or written in every cycle draws 2.26 mW at the grade, 1.886 pJ an access, and the IR figures take that.
+The timing models are 1.38 MB (slow), 1.39 MB (typical) and 1.38 MB (fast), each from a session with its corner alone.
+Scan patterns of the 1.06 GHz engine do not fit the grade, whose chains are stitched in its own layout.
+
 What the views leave out
 ------------------------
 

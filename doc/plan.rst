@@ -1019,6 +1019,36 @@ Leakage recovery follows the setup repair as in 1.4 and keeps every end at 20 ps
 
 What limits the speed of the grade is the distance between the banks' pins and the bucket-state rows and queues above them, and the logic depth of the root-gate enables, which the trial puts 46 to 58 ps inside the period.
 
+Results at the grade
+^^^^^^^^^^^^^^^^^^^^
+
+The record run r26 signed the grade off at 833 ps with SIGNOFF PASS: setup +21.7 ps at SS on a bank read of node 3 into egress, hold +5.08 ps at FF, and 29.15 mW at full load against the goal of 30.1 mW.
+
+.. list-table:: Power and leakage of the two grades
+   :header-rows: 1
+
+   * - Figure
+     - 1.06 GHz (r23)
+     - 1.2 GHz (r26)
+   * - Total power at full load, sign-off
+     - 25.28 mW
+     - 29.15 mW
+   * - Standard-cell power at full load
+     - 10.807 mW
+     - 12.764 mW
+   * - Idle and partial load against full load
+     - 10.8% and 36.8%
+     - 10.6% and 37.2%
+   * - Leakage at full load
+     - 0.287 mW, 1,405 SLVT cells
+     - 0.318 mW, 1,515 SLVT cells
+   * - Clock tree, mean insertion and spread at SS
+     - 628 buffers, 399.9 and 55.9 ps
+     - 728 buffers, 399.7 and 52.6 ps
+
+Leakage and the SLVT count rise by 31 uW and 110 cells, far below the estimate of 0.7 mW and 8,400 cells at which partial load would reach its 40%.
+The testbench steps its clock in whole picoseconds, so every simulation of the grade runs ``clk`` at 832 ps, which the sign-off accepts within 1% and the power breakdown within 0.5%.
+
 Timing budgets
 --------------
 

@@ -295,3 +295,14 @@ A record beside this table gives the cause and the fix for each run that changed
      -
      - 58,605
      - ``r25_grade_1200_trial.rst``
+   * - r26
+     - 6d2ac3f (run at 7d04c60)
+     - record sign-off of the 1.2 GHz grade ``cep_top_1200`` at 833 ps, SIGNOFF PASS, every own check PASS but the power breakdown, which passed after 402c612
+     - +21.7
+     - 0
+     - +5.08
+     - 0
+     - 0
+     - 10,384
+     - 63,789
+     - ``r26_grade_1200_record.rst``
