@@ -14,7 +14,7 @@ The grade ``cep_top_1200`` (``ID`` 0x4345_5006) at 833 ps, with 1.4's clock tree
    ir: VDD 0.826 %, VSS 0.939 % (at most 2.4)
    mutants: 26 of 30 and 15 of 20 (control), the same draw and verdicts as 1.4
 
-The own checks that followed:
+The own checks that followed, every one to its end:
 
 .. code-block:: text
 
@@ -29,6 +29,9 @@ The own checks that followed:
    worst-paths: PASS, setup at SS +21.7 ps, hold at FF +5.08 ps, event port's hold +18.4 ps
    views: PASS, 27 ports meet their budgets (setup at SS from 61.7 ps on m_axis_match_tready, hold at FF from 27.6 ps)
    ir-maps: PASS, VDD 0.89%, VSS 0.95% at 29.37 mW, 16.74 mW in the SRAMs
+   metal-trial: PASS; frozen, timing, routing, drc, lvs and the rest of its sign-off pass (16 checks); one net routed
+                again, every cell unchanged; the spare check passes on the result; ID reads 0x4345_5086,
+                and the unchanged netlist fails against it
 
 The breakdown failed its own consistency check: it held the run's clock count to the window over the design file's 833 ps within one cycle, and the locked testbench steps its clock in whole picoseconds (quarter, tenth and other fractions of the period), so 833 ps runs as 832 ps, 3.8 cycles over the 2,661 ns window.
 Commit 402c612 holds the run's own period to the design file's within 0.5%, which a run at the other grade's period (12% away) still fails, and prints it.
