@@ -8,7 +8,7 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cel
 ![Routed layout of cep_top](doc/images/cep_top_routed.png)
 
 **Status: Release 1.5 is in progress. Its 1.2 GHz grade `cep_top_1200` is signed off by the record run r26 (SIGNOFF PASS at 833 ps, started at commit 7d04c60), and the release run of both grades from a clean clone is not yet made. Release 1.4, the 1.06 GHz engine, stays signed off by its release run r24 (commit b19bdd4).**
-The project at commit 402c612 rebuilds the 1.06 GHz engine's routed DEF byte for byte (`make def-unchanged`), so the 1.06 GHz layout is still release 1.4's.
+The project at commit 1798bbc rebuilt the 1.06 GHz engine's routed DEF byte for byte (`make def-unchanged`), and later commits leave the flow's inputs as they are, so the 1.06 GHz layout is still release 1.4's.
 Release 1.3 is signed off by its release run r21 (commit 6177413).
 
 | Grade | `clk` | `cfg_clk` | Event, match, AXI4-Lite outside | Revision | Power goal | Signed off by |
