@@ -164,7 +164,7 @@ Closed in 1.5 so far: the grade's limits, configuration, design file, constraint
 
 Still open in 1.5:
 
-- The release run of both grades from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) is not yet made, so 1.5 is not released. The grade's record run r26 ran in the working checkout, not a clean clone, and the 1.06 GHz engine's sign-off command was not run again in this release, since its routed DEF is r23's byte for byte.
+- The release run of both grades from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) is not yet made, so 1.5 is not released. The grade's record run r26 ran in the working checkout, not a clean clone, and the 1.06 GHz engine's sign-off command ran only its lock, design, sdc, constrained, exceptions and slack checks in this release (PASS, setup +39.806 ps and hold +5.002 ps as in r23, with the shared configuration's new variables), since its routed DEF is r23's byte for byte.
 - The grade's configuration lists no release faults of its own; the release faults of the own checks stand in the 1.06 GHz configuration.
 - The locked testbench steps its clock in whole picoseconds, so every simulation of the grade runs `clk` at 832 ps, not 833 ps; the sign-off accepts that within 1%, and the power figures are for the 0.12% faster clock.
 - The enable check's run on the RTL reads the RTL without the design file's defines, so for the grade it simulates revision 0x05; that run reads no `ID`.
