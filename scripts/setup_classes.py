@@ -3,10 +3,11 @@
 
 import argparse
 import csv
-import json
 import re
 import statistics
 import sys
+
+import bench_sim
 
 ROOT_GATES = re.compile(r"\.u_(root|queue|state|time)_gate\.|^u_cfg_clock_gate\.")
 SRAM = re.compile(r"\.u_ram/")
@@ -48,8 +49,7 @@ def main():
     parser.add_argument("--count", type=int, default=400, help="worst ends to read")
     args = parser.parse_args()
 
-    with open(args.design) as handle:
-        period = 1000.0 * json.load(handle)["clocks"][0]["period_ns"]
+    period = 1000.0 * bench_sim.run_period_ns(args.design, "setup classes")
     with open(args.ends) as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
     rows = sorted(rows, key=lambda row: float(row["slack_ps"]))[:args.count]

@@ -8,8 +8,6 @@ set count 400
 if {[info exists ::env(SETUP_ENDS_COUNT)]} {
     set count $::env(SETUP_ENDS_COUNT)
 }
-set derate_late 1.05
-set derate_early 0.95
 
 # Find the worst path to each end
 set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
