@@ -1063,7 +1063,14 @@ module cep_tb;
         end
 
         OP_WAIT_READY: begin
-          while (s_axis_evt_tready !== 1'b1 && cycle < write_accept_cycle + int'(argument)) drive_point();
+          // Check that the AXI4-Lite ready outputs stay low through the clear sequence that the write starts
+          while (s_axis_evt_tready !== 1'b1 && cycle < write_accept_cycle + int'(argument)) begin
+            if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0) begin
+              fail($sformatf("AXI4-Lite ready high %0d cycles after the write that raised CTRL.ENABLE, in the clear sequence",
+                             cycle - write_accept_cycle));
+            end
+            drive_point();
+          end
           if (s_axis_evt_tready !== 1'b1) begin
             fail($sformatf("event ready still low %0d cycles after the write", cycle - write_accept_cycle));
           end else if (cycle - write_accept_cycle < count) begin
