@@ -19,6 +19,7 @@ module cep_bist (
     output reg         bist_pass,
     output reg  [11:0] bist_fail,
     output wire        hold_input,
+    output wire        clear_ahead,
 
     // Bucket clear
     output reg         maint_active,
@@ -42,6 +43,7 @@ module cep_bist (
     localparam [2:0] STATE_PREPARE = 3'd3;
     localparam [2:0] STATE_MARCH = 3'd4;
     localparam [2:0] STATE_CHECK = 3'd5;
+    localparam [2:0] STATE_DRAIN = 3'd6;
 
     reg        root_enable;
     wire       gated_clock;
@@ -71,6 +73,7 @@ module cep_bist (
     wire in_prepare = state == STATE_PREPARE;
     wire in_march = state == STATE_MARCH;
     wire in_check = state == STATE_CHECK;
+    wire in_drain = state == STATE_DRAIN;
     wire start_taken = bist_start & ~bist_run;
     wire run_next = bist_run | start_taken;
     wire last_address = address == 8'd255;
@@ -89,9 +92,10 @@ module cep_bist (
     always @(*) begin
         state_next = state;
         case (state)
+            // Let the events accepted before a rising enable finish before the clear passes their rows
             STATE_IDLE: begin
                 if (enable_rise) begin
-                    state_next = STATE_CLEAR;
+                    state_next = engine_empty ? STATE_CLEAR : STATE_DRAIN;
                 end else if (start_taken) begin
                     state_next = STATE_WAIT;
                 end
@@ -99,6 +103,11 @@ module cep_bist (
             STATE_CLEAR: begin
                 if (last_address & ~enable_rise) begin
                     state_next = (run_next & ~march_done) ? STATE_WAIT : STATE_IDLE;
+                end
+            end
+            STATE_DRAIN: begin
+                if (engine_empty) begin
+                    state_next = STATE_CLEAR;
                 end
             end
             STATE_WAIT: begin
@@ -123,8 +132,8 @@ module cep_bist (
         endcase
     end
 
-    // A configuration reset ends a march early and clears the rows that it left.
-    wire abort = flush & (in_wait | in_prepare | in_march | in_check);
+    // A configuration reset ends a march or a drain early and clears the rows that it left.
+    wire abort = flush & (in_drain | in_wait | in_prepare | in_march | in_check);
 
     wire [2:0] state_taken = (core_reset | abort) ? STATE_CLEAR : state_next;
     wire state_enable = core_reset | (state_taken != state);
@@ -138,7 +147,7 @@ module cep_bist (
     // Decode the node controls from the next state, so that they leave flops
     always @(posedge gated_clock) begin
         if (state_enable) begin
-            maint_active <= (state_taken != STATE_IDLE) & (state_taken != STATE_WAIT);
+            maint_active <= (state_taken != STATE_IDLE) & (state_taken != STATE_WAIT) & (state_taken != STATE_DRAIN);
             clear_row_valid <= state_taken == STATE_CLEAR;
             bist_active <= (state_taken == STATE_PREPARE) | (state_taken == STATE_MARCH) | (state_taken == STATE_CHECK);
         end
@@ -205,6 +214,9 @@ module cep_bist (
     // Report the status
     assign clearing = clear_row_valid;
     assign hold_input = enable_rise_next | enable_rise | bist_start_next | bist_start | bist_run | (state != STATE_IDLE);
+
+    // Announce a clear two core cycles ahead, so that the configuration port, which acts on every second core edge, is closed from its first cycle
+    assign clear_ahead = enable_rise_next | enable_rise | in_drain | march_end | in_check | abort;
     assign maint_addr = address;
 
     // Drive the march bus

@@ -43,6 +43,7 @@ module cep_cfg (
     // Status from the core clock domain
     input  wire        engine_empty,
     input  wire        clearing,
+    input  wire        clear_ahead,
     input  wire        bist_run,
     input  wire        bist_done,
     input  wire        bist_pass,
@@ -167,7 +168,7 @@ module cep_cfg (
     wire read_response_next = read_do | (s_axil_rvalid & ~s_axil_rready);
     wire write_active_next = write_address_held_next | write_data_held_next | write_response_next;
     wire read_active_next = read_address_held_next | read_response_next;
-    wire port_quiet = cfg_reset_input | core_reset_input | core_reset | clearing;
+    wire port_quiet = cfg_reset_input | core_reset_input | core_reset | clear_ahead | clearing;
 
     // Grant a read only when no write is offered, so that a write offered in the same cycle goes first.
     wire read_grant = ~port_quiet & ~write_active_next & ~read_active_next &

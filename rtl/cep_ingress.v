@@ -6,6 +6,8 @@ module cep_ingress (
     core_reset,
     core_reset_input,
     flush,
+    cfg_reset_input,
+    cfg_edge_next,
     s_axis_evt_tdata,
     s_axis_evt_tvalid,
     s_axis_evt_tready,
@@ -47,6 +49,8 @@ input wire test_enable;
 input wire core_reset;
 input wire core_reset_input;
 input wire flush;
+input wire cfg_reset_input;
+input wire cfg_edge_next;
 
 // Event stream
 input wire [255:0] s_axis_evt_tdata;
@@ -134,9 +138,10 @@ always @(posedge clk_root) begin
     end
 end
 
+// Judge each beat by the enable of its acceptance cycle, so that a beat taken while matching is disabled leaves no trace
 always @(posedge clk_root) begin
     if (core_reset | beat_load | beat_valid) begin
-        beat_valid <= ~core_reset & beat_load;
+        beat_valid <= ~core_reset & beat_load & enable;
     end
 end
 
@@ -178,7 +183,7 @@ endgenerate
 // Check for a late event
 wire time_valid_now = time_valid & ~enable_rise;
 wire late = time_valid_now & ((timestamp - now) >= 32'h8000_0000);
-wire event_valid = beat_valid & enable & ~core_reset & ~flush;
+wire event_valid = beat_valid & ~core_reset & ~flush;
 wire event_taken = event_valid & ~late;
 
 // Form the item
@@ -202,7 +207,10 @@ assign out_coming = beat_load;
 // Reserve a queue entry for the beat held here and for one taken in this cycle, because the queue's free count lags by a cycle.
 wire [1:0] entries_owed = {1'b0, beat_valid} + {1'b0, beat_load};
 wire room = out_free > {2'b00, entries_owed};
-wire ready_next = ~core_reset_input & ~core_reset & ~flush & ~hold_input & room;
+// The configuration reset input counts only at configuration edges, where the port's own readies sample it too.
+// It is masked at the core edges between them, so its path has two core cycles.
+wire config_reset_edge = cfg_reset_input & cfg_edge_next;
+wire ready_next = ~core_reset_input & ~core_reset & ~config_reset_edge & ~flush & ~hold_input & room;
 
 always @(posedge clk_root) begin
     s_axis_evt_tready <= ready_next;
@@ -274,6 +282,6 @@ end
 // Report the counter increments and the status
 assign event_accepted = event_valid;
 assign event_late = event_valid & late;
-assign busy = beat_valid & enable;
+assign busy = beat_valid;
 
 endmodule

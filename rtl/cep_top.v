@@ -163,6 +163,7 @@ wire egress_busy;
 wire [31:0] now;
 wire time_valid;
 wire clearing;
+wire clear_ahead;
 wire bist_run;
 wire bist_done;
 wire bist_pass;
@@ -243,6 +244,7 @@ cep_cfg u_cfg (
     .s_axil_rready(s_axil_rready),
     .engine_empty(engine_empty),
     .clearing(clearing),
+    .clear_ahead(clear_ahead),
     .bist_run(bist_run),
     .bist_done(bist_done),
     .bist_pass(bist_pass),
@@ -282,6 +284,8 @@ cep_ingress u_ingress (
     .core_reset(core_reset),
     .core_reset_input(core_reset_input),
     .flush(cfg_reset),
+    .cfg_reset_input(cfg_reset_input),
+    .cfg_edge_next(cfg_clock_enable),
     .s_axis_evt_tdata(s_axis_evt_tdata),
     .s_axis_evt_tvalid(s_axis_evt_tvalid),
     .s_axis_evt_tready(s_axis_evt_tready),
@@ -483,6 +487,7 @@ cep_bist u_bist (
     .bist_pass(bist_pass),
     .bist_fail(bist_fail),
     .hold_input(hold_input),
+    .clear_ahead(clear_ahead),
     .maint_active(maint_active),
     .clear_row_valid(clear_row_valid),
     .maint_addr(maint_addr),
