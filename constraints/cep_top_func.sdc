@@ -59,6 +59,13 @@ set_input_delay {*}$config_clock -max 900 $config_inputs
 set_input_delay {*}$config_clock -min 0 $config_inputs
 set_output_delay {*}$config_clock -max 900 $config_outputs
 set_output_delay {*}$config_clock -min 0 $config_outputs
+# The event ready register also takes the configuration reset, so that the event port closes with the
+# AXI4-Lite port. Its logic uses that input only at core edges that are configuration edges, and masks it
+# at the core edges between them, so the path has the two core cycles of cfg_clk for setup and keeps its
+# hold check at the launching edge. The four-state run holds s_axil_aresetn unknown at every core edge
+# between configuration edges and fails if the event ready or any other output becomes unknown.
+set_multicycle_path -setup -end 2 -from [get_ports s_axil_aresetn] -to [get_clocks clk]
+set_multicycle_path -hold -end 1 -from [get_ports s_axil_aresetn] -to [get_clocks clk]
 
 # Core reset and configuration phase
 # Both are registered at the pins, so a third of the period outside is ample.
