@@ -132,10 +132,12 @@ Four fields are taken from aligned lanes that the FIELDS register selects.
 
 Fields may overlap.
 
-``s_axis_evt_tready`` is low while the core reset or the configuration reset is asserted, during the bucket clear sequence, from a BIST start until the BIST ends, and when the first queue cannot take another item.
+``s_axis_evt_tready`` is low while the core reset or the configuration reset is asserted (see Resets), from a write that raises CTRL.ENABLE until its bucket clear sequence ends, from a BIST start until the BIST ends, and when the first queue cannot take another item.
 Otherwise it is high.
 While matching is disabled (CTRL.ENABLE is 0), the port still accepts beats and discards them.
 A discarded beat changes no counter and no state.
+Each beat is matched or discarded by the CTRL.ENABLE that the core sees in the cycle that accepts it.
+For a CTRL write whose BVALID rises at configuration edge E, a beat accepted in cycle E is judged with the old value, because the core sees the new one from edge E+1.
 A beat that the port refuses while matching is enabled sets STATUS.STALLED (see Input stall flag).
 
 Classification and hashing
@@ -282,7 +284,8 @@ Address bits 1 and 0 are ignored.
 A read of an unmapped address returns zero with SLVERR, and a write to one returns SLVERR.
 A write to a read-only register completes with OKAY and changes nothing.
 
-``AWREADY``, ``WREADY`` and ``ARREADY`` are low while either reset is asserted, and during the bucket clear sequence.
+``AWREADY``, ``WREADY`` and ``ARREADY`` are low while either reset is asserted (see Resets), from a write that raises CTRL.ENABLE until its bucket clear sequence ends, and during the bucket clear sequence that ends a BIST.
+They change only at configuration edges, so they rise again at the first configuration edge after the sequence ends.
 
 .. list-table::
    :header-rows: 1
@@ -414,9 +417,14 @@ A locked register can be written only while CTRL.ENABLE is 0, the engine is empt
 A write at any other time completes with SLVERR and changes nothing.
 A write of a LENGTH outside 2 to 4 completes with SLVERR and changes nothing.
 
-Writing CTRL with ENABLE rising starts the bucket clear sequence, which takes 256 cycles, and clears TIME_VALID.
-The port stalls while the sequence runs, so no status bit shows it.
+Writing CTRL with ENABLE rising clears TIME_VALID and starts the bucket clear sequence, which writes one row of every node in each of 256 cycles.
+If the engine still holds events accepted before the rise, the sequence waits until they have completed, so they finish as they would without the write and their matches leave in order.
 No entry therefore outlives the configuration that made it.
+For a write whose BVALID rises at configuration edge E with the engine empty, the core sees ENABLE from edge E+1, the sequence runs in cycles E+2 to E+257, and ``s_axis_evt_tready`` is low in cycles E+1 to E+258, so the event port refuses beats for 258 cycles.
+With events still in the engine, the sequence starts one core cycle after the engine becomes empty, and the port stays low for that much longer.
+The AXI4-Lite readies are low over the same span, from the B handshake of the write to the first configuration edge after the sequence ends, so no status bit shows the sequence.
+Note that a stalled match output keeps the engine busy, so after such a write the configuration port stays closed for as long as the match sink holds ``m_axis_match_tready`` low.
+A rising ENABLE while a BIST runs starts no sequence of its own, because the clear that ends the march serves.
 Writing ENABLE low stops new events from entering matching, and the events already accepted complete normally.
 
 STATUS.BUSY is 1 while the engine is not empty.
@@ -435,7 +443,7 @@ With matching enabled, the port refuses beats, and so sets the flag, in these ca
 * during a purge hold, once the queues in front of the holding node are full,
 * during the bucket clear sequence that a rising CTRL.ENABLE starts, from the first cycle in which the core sees ENABLE,
 * from a BIST start until the BIST ends, if CTRL.ENABLE is set,
-* in the first cycles of a configuration reset, and from the end of a core reset until its clear sequence ends.
+* in the first three cycles of a configuration reset, and from the end of a core reset until its clear sequence ends.
 
 Only a core reset and a write of CTRL.COUNTER_CLEAR clear the flag, and a configuration reset keeps it.
 The clear of a COUNTER_CLEAR write acts at the end of the core cycle that begins one core edge after the configuration edge that raises BVALID for the write.
@@ -457,7 +465,7 @@ The resets act on the flag in these cycles:
      - From the first cycle after the reset ends until the clear sequence ends
      - ``s_axis_evt_tready`` is low and CTRL.ENABLE keeps its value, so an offered beat sets the flag again
    * - Configuration reset
-     - The two core cycles that begin one and two core edges after the configuration edge that first samples ``s_axil_aresetn`` low
+     - The three core cycles that begin at the configuration edge that first samples ``s_axil_aresetn`` low and one and two core edges after it
      - ``s_axis_evt_tready`` is already low while the core still sees CTRL.ENABLE set, so an offered beat sets the flag
    * - Configuration reset
      - From the core cycle that begins three core edges after that edge
@@ -493,11 +501,15 @@ Requests that meet
      - Ignored.
    * - Locked register write while matching is enabled or the engine is busy
      - SLVERR, no change.
+   * - A write raising CTRL.ENABLE while the engine holds events
+     - The events complete and their matches leave in order, and then the bucket clear sequence runs. ``s_axis_evt_tready`` and the AXI4-Lite readies stay low from the write until the sequence ends.
+   * - A beat accepted in the cycle that begins at the configuration edge raising BVALID of a CTRL write
+     - Judged with the CTRL.ENABLE of before the write.
    * - Events while matching is disabled
      - Accepted and discarded. A beat refused meanwhile leaves STATUS.STALLED unchanged.
    * - A refused beat and the clear of a COUNTER_CLEAR write in the same core cycle
      - The clear wins, and STATUS.STALLED reads 0. A beat refused in the next cycle sets it again.
-   * - A refused beat in the first two core cycles of a configuration reset (see Input stall flag)
+   * - A refused beat in the first three core cycles of a configuration reset (see Input stall flag)
      - STATUS.STALLED is set, since the core still sees CTRL.ENABLE, and the reset keeps it.
    * - A read and a write starting in one cycle
      - The write goes first.
@@ -515,13 +527,16 @@ Both resets are synchronous and active low.
    * - Reset
      - Effect
    * - Core reset alone
-     - Clears ingress, queues, nodes, egress, counters, ``now``, TIME_VALID and STALLED, drops an offered match beat, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends. The configuration registers keep their values, CTRL.ENABLE included.
+     - Clears ingress, queues, nodes, egress, counters, ``now``, TIME_VALID and STALLED, drops an offered match beat, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends, for 257 cycles from the first cycle after the reset ends. The configuration registers keep their values, CTRL.ENABLE included.
    * - Configuration reset alone
      - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now``, TIME_VALID and STALLED keep their values. A BIST in progress stops, and the bucket clear sequence then runs.
    * - Both
      - The effects of both.
 
 While either reset is asserted, and during the bucket clear sequence, ``s_axis_evt_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low.
+``s_axis_evt_tready`` is low from the first cycle after the core edge that first samples ``rst_n`` low, or the configuration edge that first samples ``s_axil_aresetn`` low.
+The AXI4-Lite readies change only at configuration edges, so they are low from the first cycle after the first configuration edge that samples either reset low.
+A beat accepted at the edge that first samples a reset low is discarded.
 An access in the first cycle after a reset ends, or after the clear sequence ends, is served normally.
 
 Built-in self-test
