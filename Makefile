@@ -160,11 +160,12 @@ equiv: $(EQUIV_LAYOUT).odb
 	    EQUIV_FILES="$(SYNTH_FILES)" EQUIV_INCLUDES="$(addprefix $(SYNTH_SOURCES)/,$(DESIGN_INCLUDES))" \
 	    EQUIV_LIBS="$(EQUIV_LIBRARIES)" $(EQUIV_RUN)
 
-# Release 1.5 against release 1.4, whose function it keeps: the RTL of 1.4's release commit, its
+# An RTL against an earlier release whose function it keeps: the RTL of the release commit, its
 # revision ties set to the grade's revision, equals today's synthesized netlist at every output and
 # macro pin, and so does today's RTL. An earlier release that was a patch names it in
 # RELEASE_EQUIV_PATCH, and registers that today's RTL renamed go in RELEASE_EQUIV_RENAMES as OLD=NEW.
-# Release 1.4's release run was built from b19bdd4, whose registers bear today's names.
+# The interface mends of release 1.5 change the function at the ports, so the proof against release
+# 1.4 (b19bdd4) holds up to commit 198817d and is no longer part of make signoff.
 RELEASE_EQUIV_DIR := $(BUILD)/release_equiv
 RELEASE_EQUIV_COMMIT := b19bdd4
 RELEASE_EQUIV_PATCH :=
@@ -190,7 +191,6 @@ bumps: $(BUILD)/1_5_power_grid.odb
 	cp $(BUILD)/1_5_power_grid.bumps.toml signoff/$(TOP).bumps.toml
 
 # Flow checks for continuous integration
-# The release proof takes 1.4's sources from git history, which a checkout may lack, so make signoff runs it.
 ci: ci-bench ci-flow ci-metal ci-grade
 
 # Bench, mutants and coverage of the sign-off command on the sources
@@ -236,11 +236,7 @@ SIGNOFF_OUT := $(SIGNOFF_DIR)/$(GRADE_NAME)
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shares check-scan check-power power-breakdown check-enables check-bist check-spares \
-    equiv release-equiv netlist-bench worst-paths views pins-unchanged ir-maps metal-trial
-# The 1.06 GHz engine's routed DEF stays release 1.4's, r23's, while the RTL and the shared flow leave it so.
-ifeq ($(GRADE),)
-SIGNOFF_CHECKS += def-unchanged
-endif
+    equiv netlist-bench worst-paths views pins-unchanged ir-maps metal-trial
 .PHONY: signoff-grade $(addprefix signoff-,$(GRADES)) def-unchanged
 signoff:
 	@echo "signoff: both grades side by side, summaries build/signoff/summary.txt and build/signoff_1200/summary.txt"
@@ -268,6 +264,8 @@ signoff-grade: final image
 	@grep -q "^sign-off command: exit 0, SIGNOFF PASS" $(SIGNOFF_SUMMARY) && ! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 # Routed DEF of the 1.06 GHz engine against release 1.4's, by checksum
+# It holds up to commit 198817d. The interface mends of release 1.5 give the engine a new layout, so it
+# is no longer part of make signoff.
 RELEASE_DEF_SHA256 := 8cfb55c0c455c6e5fe9739adacdf74e5fb818b68cda2ddafef140010ba6e8af4
 def-unchanged: $(BUILD)/5_2_final.odb
 	@test -z "$(GRADE)" || { echo "def unchanged: FAIL, only the 1.06 GHz engine keeps release 1.4's layout"; exit 1; }
