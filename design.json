@@ -91,5 +91,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
+  },
+  "defines": {
+    "CEP_REVISION": "8'h07"
   }
 }

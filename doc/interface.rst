@@ -298,7 +298,7 @@ They change only at configuration edges, so they rise again at the first configu
    * - 0x000
      - ID
      - RO
-     - 0x4345_5005
+     - 0x4345_5007
      - [31:8] block code 0x434550, [7:0] REVISION (see the table of revisions below)
    * - 0x004
      - CTRL
@@ -410,8 +410,15 @@ Each release takes the next revision value, whether it is made in all layers or 
    * - 1.4, all layers, same function as 0x04
      - 0x4345_5005
      - STALLED
+   * - 1.5, 1.2 GHz grade ``cep_top_1200``, all layers
+     - 0x4345_5006
+     - STALLED
+   * - 1.5, 1.06 GHz engine, all layers
+     - 0x4345_5007
+     - STALLED
 
 Read ID.REVISION before you rely on STATUS.STALLED, because earlier releases read the bit as 0 whatever the port did.
+Release 1.5 mends the port behaviour that the sections Event input, Configuration registers and Resets state, so releases up to 0x05 differ from it at the boundary of a CTRL write, at a rising ENABLE with events in the engine, at the start of a clear and in the first cycle of a configuration reset.
 
 A locked register can be written only while CTRL.ENABLE is 0, the engine is empty (STATUS.BUSY is 0), no BIST runs and no clear sequence runs.
 A write at any other time completes with SLVERR and changes nothing.
