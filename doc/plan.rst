@@ -193,6 +193,26 @@ After the clock tree, each chain is ordered again within its own flops, weighing
 In run r11 this cut the hops with more than 5 ps of skew from 5,874 to 2,270 and the chain wire from 35.3 to 26.2 mm.
 ASAP7's scan flop has only an inverted output, so chains invert.
 
+The event ready register takes both reset inputs as well as the registered resets, so the event port closes in the cycle after the edge that samples either reset low, as the AXI4-Lite readies do.
+``s_axil_aresetn`` is timed on ``cfg_clk`` and may arrive after the core edge in the middle of the configuration cycle (900 of 1886 ps at 1.06 GHz), so the ready register on ``clk`` uses it only at core edges that are configuration edges, through the registered ``cfg_phase`` that opens the configuration clock gate, and masks it at the edges between them.
+The functional constraints give that path two core cycles for setup and keep its hold check at the launching edge.
+The four-state run holds ``s_axil_aresetn`` unknown at every core edge between configuration edges and fails if any output becomes unknown, which shows that no register on ``clk`` samples it there.
+
+Clear sequence and the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cep_bist`` runs the bucket clear after a core reset, after a march, after a configuration reset that ends a march, and when the core sees CTRL.ENABLE rise.
+A rising ENABLE with events still in the engine first waits in a drain state until the engine is empty, as a BIST start does before its march, so that no item that issues after the rise writes an entry behind the clear.
+The nodes keep issuing in the drain state, because ``maint_active`` stays low until the clear itself begins.
+A rise during a march starts no clear of its own, because the march ends with one.
+
+The AXI4-Lite ready registers run on ``cfg_clk`` and act only at every second core edge, so they must see a clear coming up to two core cycles before its first cycle.
+``cep_bist`` gives them ``clear_ahead``, high in the cycle in which the core sees the rise, in the drain state, in the last march cycle and the check state that precede the clear at the end of a march, and in a cycle in which a configuration reset aborts a march or a drain.
+With ``clearing`` and the resets it keeps the readies low from the first cycle of every clear, whichever parity its first edge has, until the first configuration edge after it ends.
+
+Ingress registers each accepted beat together with the ENABLE that the core saw in the cycle of its acceptance, and a beat accepted while matching was disabled leaves the input register empty.
+The core copy of ENABLE changes at the edge that registers the beat, so judging the beat in the next cycle with that copy would apply the new value to the last beat of the old one.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -352,7 +372,7 @@ No logic cell lies more than 22.5 um from the nearest cluster, and the largest d
 Revision
 ~~~~~~~~
 
-The low byte of ``ID`` is the layout revision (0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 1.2, 0x04 in release 1.3 and 0x05 in release 1.4).
+The low byte of ``ID`` is the layout revision (0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 1.2, 0x04 in release 1.3, 0x05 in release 1.4, and in release 1.5 0x06 for the 1.2 GHz grade and 0x07 for the 1.06 GHz engine).
 Each of its bits is an instance of ``cep_revision_bit``, which holds one tie cell and is kept through synthesis, since synthesis folds a constant into the read logic and drops a tie cell that drives nothing.
 After global placement an unwired tie cell of the other kind (``u_cfg.u_revision<i>.u_partner``) is placed beside each wired one (``u_cfg.u_revision<i>.tie.u_tie``), and both are fixed, so that any bit can be changed by moving its net from one cell to the other in metal alone.
 The spare check fails on a missing partner or one that does not abut its tie cell in the same row.
