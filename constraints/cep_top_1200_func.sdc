@@ -28,9 +28,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has only a typical view, so its arcs take a wider derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM has only a typical view. Its derates are the kit's corner ratio of a flop's clock-to-output,
+# setup and hold (scripts/corner_ratios.py) times the 10% of a typical-only view, at SS for the late ones
+# and FF for the early ones, so they are pessimistic at the other corners.
+# The timer scales a setup check by the late -cell_check derate and a hold check by the early one, so
+# both stay above 1 and each check grows.
+set_timing_derate -early 0.62 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.70 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.92 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
