@@ -151,8 +151,9 @@ class Case:
     def stall_from(self):
         self.command(OP_STALL_FROM, comment="event ready must stay low from here")
 
-    def wait_clear(self):
-        self.command(OP_WAIT_READY, count=250, argument=330, comment="wait for the clear sequence", cycles=330)
+    def wait_clear(self, limit=330):
+        """Wait for event ready after a write that raised CTRL.ENABLE, at most limit cycles after the write."""
+        self.command(OP_WAIT_READY, count=250, argument=limit, comment="wait for the clear sequence", cycles=limit)
 
     def core_reset(self, cycles=6, keep_offering=False):
         """Reset the core. The bench's source withdraws its beat, as a source reset with the block would, unless it is kept."""
@@ -1457,11 +1458,13 @@ def registers(name="registers", revision=m.REVISION):
 
 
 # Core cycles from a bench reference to the refusals that the flag's tests place. A write's counter
-# clear pulse comes CLEAR_OFFSET cycles after the bench sees the write taken. The bench drives
-# s_axil_aresetn low two cycles before the configuration edge that samples it, so event ready is low
-# from offset 3 on and the core still sees CTRL.ENABLE at offsets 3 and 4.
+# clear pulse comes CLEAR_OFFSET cycles after the bench sees the write taken, in the first cycle in
+# which the core sees the new CTRL value, so a beat offered at EDGE_OFFSET is the last one judged with
+# the old value. The bench drives s_axil_aresetn low two cycles before the configuration edge that
+# samples it, so event ready is low from offset 2 on and the core still sees CTRL.ENABLE at offsets 2 to 4.
 CLEAR_OFFSET = 3
-RESET_ENABLED_OFFSETS = (3, 4)
+EDGE_OFFSET = CLEAR_OFFSET - 1
+RESET_ENABLED_OFFSETS = (2, 3, 4)
 RESET_DISABLED_OFFSET = 5
 
 
@@ -1671,8 +1674,95 @@ def patterns():
     return case
 
 
+# Types of the two-position pattern of the enable runs
+TYPE_FIRST = 0x1A
+TYPE_SECOND = 0x2B
+EDGE_FILTERS = [filter_value(TYPE_FIRST, 0xFF), filter_value(TYPE_SECOND, 0xFF)]
+
+
+def edge_run(case, key, ts, type_, count):
+    """Hold beats of one key offered back to back from the cycle of the next write's acceptance on, and return them for take()."""
+    held = [case.hold(key, ts, 1, type_, anchor=(AFTER_WRITE, 0))]
+    for number in range(1, count):
+        held.append(case.hold(key, (ts + number) & m.MASK32, 1, type_))
+    return held
+
+
+def enable_edge():
+    case = Case("enable_edge", 13)
+    case.ready(0xFFFF)
+
+    # The A beats up to the edge are discarded, so none of them may load now ahead of the clear
+    case.note("Enable under a stream")
+    case.configure(length=2, window=1000, filters=EDGE_FILTERS, enable=False)
+    for _ in range(8):
+        case.event(0x1234, 0x70000000, 1, TYPE_FIRST)
+    case.sync()
+    for held in edge_run(case, 0x1234, 0x70000000, TYPE_FIRST, EDGE_OFFSET + 1):
+        assert not case.take(held)
+    case.write(m.CTRL, m.ENABLE)
+    case.event(0x55, 0x10000000, 1, TYPE_FIRST, interval=4)
+    assert len(case.event(0x55, 0x10000001, 1, TYPE_SECOND, interval=4)) == 1
+    case.sync()
+    case.drain(timeout=2000)
+    case.check_counters()
+    assert (case.model.counters.event, case.model.counters.late) == (2, 0)
+
+    # The B beats up to the edge match, and the ones after it are discarded
+    case.note("Disable under a stream")
+    case.write(m.CTRL, 0)
+    case.wait_idle()
+    case.write(m.CTRL, m.ENABLE | m.COUNTER_CLEAR)
+    case.event(0x77, 0x2000, 1, TYPE_FIRST, interval=4)
+    case.sync()
+    held = edge_run(case, 0x77, 0x2001, TYPE_SECOND, EDGE_OFFSET + 4)
+    for each in held[:EDGE_OFFSET + 1]:
+        assert len(case.take(each)) == 1
+    case.write(m.CTRL, 0)
+    for each in held[EDGE_OFFSET + 1:]:
+        assert not case.take(each)
+    case.sync()
+    case.drain(timeout=2000)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def enable_drain():
+    case = Case("enable_drain", 14)
+    case.configure(length=2, window=0x7FFFFFFF, filters=EDGE_FILTERS)
+
+    # One match beat in 16 cycles lets the stream in, and the last A waits in a queue behind the matches
+    case.note("Fill the engine, output stalled")
+    case.ready(0x0001)
+    case.event(0x1111, 0x1000, 1, TYPE_FIRST)
+    for number in range(24):
+        assert len(case.event(0x1111, 0x1001 + number, 1, TYPE_SECOND)) == 1
+    case.event(0x2222, 0x2000, 1, TYPE_FIRST)
+    case.sync()
+    case.ready(0x0000)
+
+    # The port stays closed while the stalled output drains the engine and while the clear runs after it
+    case.note("Enable again while busy")
+    case.write(m.CTRL, 0)
+    case.write(m.CTRL, m.ENABLE, clear_wait=False)
+    case.ready(0x0001)
+    case.wait_clear(limit=1500)
+    case.ready(0xFFFF)
+    case.drain(timeout=2000)
+    case.wait_idle()
+
+    case.note("Probe the row after the clear")
+    assert not case.event(0x2222, 0x9000, 1, TYPE_SECOND, interval=4)
+    case.sync()
+    case.drain(timeout=2000)
+    case.check_counters()
+    case.end()
+    return case
+
+
 RUNS = [full_load, partial_load, idle, latency, core_reset, config_reset, backpressure, late_tick,
-        time_wrap, bist, registers, patterns]
+        time_wrap, bist, registers, patterns, enable_edge, enable_drain]
 
 
 def registers_runs():
