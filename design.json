@@ -69,7 +69,9 @@
       "+test=time_wrap",
       "+test=bist",
       "+test=registers",
-      "+test=patterns"
+      "+test=patterns",
+      "+test=enable_edge",
+      "+test=enable_drain"
     ]
   },
   "spec": "doc/interface.rst",
