@@ -90,6 +90,33 @@ command = "make four-state"
 says = "four-state: FAIL"
 release = true
 
+# Interface mends, each taken back in a copy of the project
+[[fault]]
+name = "enable_beat_new_value"
+patch = "tests/faults/enable_beat_new_value.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "clear_without_drain"
+patch = "tests/faults/clear_without_drain.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "clear_ports_late"
+patch = "tests/faults/clear_ports_late.patch"
+fails = "bench"
+release = true
+
+# Event ready register sampling the configuration reset input at every core edge
+[[fault]]
+name = "four_state_reset_unmasked"
+patch = "tests/faults/four_state_reset_unmasked.patch"
+command = "make four-state"
+says = "four-state: FAIL"
+release = true
+
 # Scan flop cut off from its chain in the routed netlist
 [[fault]]
 name = "scan_cut"

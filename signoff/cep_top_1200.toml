@@ -43,3 +43,32 @@ load_ff = 10
 [[goal]]
 figure = "power_mw"
 max = 30.1
+
+# Release faults of the own checks at the grade, each planted in a copy of the project and its build
+
+# Interface mends, each taken back in a copy of the project
+[[fault]]
+name = "enable_beat_new_value"
+patch = "tests/faults/enable_beat_new_value.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "clear_without_drain"
+patch = "tests/faults/clear_without_drain.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "clear_ports_late"
+patch = "tests/faults/clear_ports_late.patch"
+fails = "bench"
+release = true
+
+# Event ready register sampling the configuration reset input at every core edge
+[[fault]]
+name = "four_state_reset_unmasked"
+patch = "tests/faults/four_state_reset_unmasked.patch"
+command = "make GRADE=1200 four-state"
+says = "four-state: FAIL"
+release = true
