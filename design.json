@@ -69,9 +69,7 @@
       "+test=time_wrap",
       "+test=bist",
       "+test=registers",
-      "+test=patterns",
-      "+test=enable_edge",
-      "+test=enable_drain"
+      "+test=patterns"
     ]
   },
   "spec": "doc/interface.rst",

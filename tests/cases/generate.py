@@ -708,6 +708,8 @@ def config_reset():
     case.read(m.STATUS)
     case.read(m.NOW)
     far_start(case, old, near, (far - 0x70000000) & m.MASK32)
+
+    enable_edge(case)
     case.end()
     return case
 
@@ -761,6 +763,8 @@ def backpressure():
 
     case.note("Force a pass, stalled")
     stalled_pass(case, 0x20000000)
+
+    enable_drain(case)
     case.end()
     return case
 
@@ -1688,13 +1692,14 @@ def edge_run(case, key, ts, type_, count):
     return held
 
 
-def enable_edge():
-    case = Case("enable_edge", 13)
+def enable_edge(case):
+    """Write CTRL.ENABLE up and down under a stream of beats, one of them offered in the cycle of the write's BVALID."""
     case.ready(0xFFFF)
 
     # The A beats up to the edge are discarded, so none of them may load now ahead of the clear
     case.note("Enable under a stream")
     case.configure(length=2, window=1000, filters=EDGE_FILTERS, enable=False)
+    before = (case.model.counters.event, case.model.counters.late)
     for _ in range(8):
         case.event(0x1234, 0x70000000, 1, TYPE_FIRST)
     case.sync()
@@ -1706,7 +1711,7 @@ def enable_edge():
     case.sync()
     case.drain(timeout=2000)
     case.check_counters()
-    assert (case.model.counters.event, case.model.counters.late) == (2, 0)
+    assert (case.model.counters.event - before[0], case.model.counters.late - before[1]) == (2, 0)
 
     # The B beats up to the edge match, and the ones after it are discarded
     case.note("Disable under a stream")
@@ -1724,12 +1729,10 @@ def enable_edge():
     case.sync()
     case.drain(timeout=2000)
     case.check_counters()
-    case.end()
-    return case
 
 
-def enable_drain():
-    case = Case("enable_drain", 14)
+def enable_drain(case):
+    """Raise CTRL.ENABLE again while a stalled output holds events in the engine, and probe a row after the clear."""
     case.configure(length=2, window=0x7FFFFFFF, filters=EDGE_FILTERS)
 
     # One match beat in 16 cycles lets the stream in, and the last A waits in a queue behind the matches
@@ -1757,12 +1760,10 @@ def enable_drain():
     case.sync()
     case.drain(timeout=2000)
     case.check_counters()
-    case.end()
-    return case
 
 
 RUNS = [full_load, partial_load, idle, latency, core_reset, config_reset, backpressure, late_tick,
-        time_wrap, bist, registers, patterns, enable_edge, enable_drain]
+        time_wrap, bist, registers, patterns]
 
 
 def registers_runs():
