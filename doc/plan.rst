@@ -145,13 +145,111 @@ The kit's view of the macro charges 1.345 pJ on every clock edge, whether or not
 With the bank's clock gated by its own access, every edge that it sees is an access.
 For power and IR analysis, the specification's figure of 2.0 mW at an access every cycle stands in for the kit's energy, through a copy of the view that the flow makes at run time with the energy scaled to 1.89 pJ an access.
 Figures that rest on it are estimates.
-The macro has only a typical timing view, so its arcs take a 10% derate at every corner.
+The macro has only a typical timing view, so its arcs and checks take derates drawn from the kit's corner ratios of its flops (SRAM timing derates, below).
 
 The kit's simulation model of the macro ORs a write into the stored word, which no real memory does.
 The project's model overwrites, and the sign-off configuration names it.
 
 A march C- test (``cep_bist``) runs on all twelve banks in parallel.
 Each bank wrapper compares its own read data, so only one fail bit per bank leaves the bank group.
+
+SRAM timing derates
+~~~~~~~~~~~~~~~~~~~
+
+The kit gives ``fakeram_256x64`` a single timing view, at the typical corner (TT, 0.7 V, 25 C).
+Its clock-to-output is 218 ps and its setup and hold checks are 50 ps each, the same at every slew and load, and the sign-off reads that view at SS, TT and FF alike.
+The macro therefore takes the corner ratio of the kit's own flops, times the 10% margin of an instance with only a typical view.
+
+``scripts/corner_ratios.py`` reads the SS, TT and FF views of the kit's RVT and LVT sequential cells in place, and prints the ratios and the derates that follow from them.
+It covers ``DFFHQNx1``, ``DFFHQNx2``, ``DFFHQNx3``, ``SDFHx1`` and ``SDFHx2``, loaded with 5 fF (the macro's input pin load and the lightest load of its view) and driven at 9 and 227 ps (the slews of the macro's view) and at 40 and 80 ps.
+Setup and hold times below 10 ps at TT are left out, because they change sign between corners and their ratios mean nothing.
+Each figure below is the worse of the rise and fall arcs.
+
+.. list-table:: Corner ratios of the kit's flops
+   :header-rows: 1
+
+   * - Arc
+     - SS/TT
+     - FF/TT
+     - ``SDFHx1_ASAP7_75t_R`` at 40 ps (TT, SS/TT, FF/TT)
+   * - Clock-to-output
+     - 1.418 to 1.542
+     - 0.689 to 0.757
+     - 81.4 ps, 1.47, 0.71
+   * - Setup
+     - 1.201 to 1.740
+     - 0.615 to 0.941
+     - 22.3 ps, 1.49, 0.76
+   * - Hold
+     - 1.207 to 2.038
+     - 0.714 to 0.936
+     - 3.1 ps, left out
+
+In OpenROAD's timer, ``set_timing_derate -cell_check`` scales a setup check by its ``-late`` value and a hold check by its ``-early`` value.
+On a flop, a macro and a flop, an early check derate of 2.0 doubled the hold check alone and a late one of 2.0 doubled the setup check alone.
+Both check derates therefore lie above 1, so that each check grows.
+An early check derate taken like the delays (FF/TT times 0.90) would have cut the hold check below the typical view's.
+
+.. list-table:: Derates of the macro, rounded outward
+   :header-rows: 1
+
+   * - Derate
+     - Value
+     - Basis
+     - Macro as timed
+   * - ``-cell_delay -late``
+     - 1.70
+     - Highest SS/TT of clock-to-output, 1.542, times 1.10
+     - 370.6 ps clock-to-output
+   * - ``-cell_delay -early``
+     - 0.62
+     - Lowest FF/TT of clock-to-output, 0.689, times 0.90
+     - 135.2 ps clock-to-output
+   * - ``-cell_check -late``
+     - 1.92
+     - Highest SS/TT of setup, 1.740, times 1.10
+     - 96.0 ps setup
+   * - ``-cell_check -early``
+     - 1.10
+     - The 10% margin alone
+     - 55.0 ps hold
+
+The flops' hold at FF is at most 0.94 of TT, but the hold check takes no credit for it, because the same early derate serves the typical corner.
+Each mode has one SDC for every corner, so the late derates cover SS and the early ones FF, and each is pessimistic at the other corners.
+Hold at SS is the exception, since the flops' hold grows by 1.21 to 2.04 there, more than the check's 1.10.
+The routed layouts of both grades, as the flow builds them at this revision, keep 61.6 ps (1.06 GHz) and 86.1 ps (1.2 GHz) of hold at SS on the paths into the banks with these derates.
+A hold check derate of 2.25 (2.04 times 1.10) would take 57.5 ps more, which both still cover.
+
+Before the change these layouts read setup and hold as runs r23 and r26 did.
+Timed with the new derates on OpenROAD's timer, they no longer meet setup at SS.
+The bank read of every probe path takes 130.8 ps more, which leaves the table below, and hold at FF stays at 5.0 and 5.1 ps.
+Shift mode times no path through the banks and does not change.
+
+.. list-table:: Setup at SS in functional mode, before and after the derates
+   :header-rows: 1
+
+   * - Layout
+     - Worst slack before
+     - Worst slack after
+     - Failing ends after
+     - Total negative slack after
+     - Worst bank input after
+   * - 1.06 GHz
+     - +39.8 ps
+     - -89.1 ps
+     - 2,949
+     - -131.7 ns
+     - -3.3 ps
+   * - 1.2 GHz
+     - +21.7 ps
+     - -109.1 ps
+     - 3,578
+     - -270.4 ns
+     - -21.2 ps
+
+Every timing figure that rests on the macro's typical-only view is an estimate.
+This covers the probe paths and the bank inputs, and hold from and into the banks, in every grade.
+You can rerun the derivation with ``python3 scripts/corner_ratios.py``.
 
 Clocks, resets and modes
 ------------------------
