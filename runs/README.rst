@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off command that decided something.
-Timing is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% OCV, the SRAM's 10% derate and 28 ps of setup uncertainty, and hold is the worst of the slow and fast corners.
+Timing is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% OCV, the SRAM's derate and 28 ps of setup uncertainty, and hold is the worst of the slow and fast corners.
+The SRAM's derate is 10% on its delays up to run r26, and from run r27 on the corner derates of the specification's section SRAM timing derates (1.70 and 0.62 on its delays, 1.92 and 1.10 on its checks).
 The flow's own figures come from its stage reports, and the sign-off figures from ``report.json`` of the named run.
 A record beside this table gives the cause and the fix for each run that changed the design or the flow.
 
