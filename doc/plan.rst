@@ -217,35 +217,11 @@ An early check derate taken like the delays (FF/TT times 0.90) would have cut th
 The flops' hold at FF is at most 0.94 of TT, but the hold check takes no credit for it, because the same early derate serves the typical corner.
 Each mode has one SDC for every corner, so the late derates cover SS and the early ones FF, and each is pessimistic at the other corners.
 Hold at SS is the exception, since the flops' hold grows by 1.21 to 2.04 there, more than the check's 1.10.
-The routed layouts of both grades, as the flow builds them at this revision, keep 61.6 ps (1.06 GHz) and 86.1 ps (1.2 GHz) of hold at SS on the paths into the banks with these derates.
-A hold check derate of 2.25 (2.04 times 1.10) would take 57.5 ps more, which both still cover.
+On the layouts of release 1.5 the paths into the banks keep 73.2 ps (1.06 GHz) and 79.6 ps (1.2 GHz) of hold at SS with these derates, and a hold check derate of 2.25 (2.04 times 1.10) would take 57.5 ps of it.
 
-Before the change these layouts read setup and hold as runs r23 and r26 did.
-Timed with the new derates on OpenROAD's timer, they no longer meet setup at SS.
-The bank read of every probe path takes 130.8 ps more, which leaves the table below, and hold at FF stays at 5.0 and 5.1 ps.
-Shift mode times no path through the banks and does not change.
-
-.. list-table:: Setup at SS in functional mode, before and after the derates
-   :header-rows: 1
-
-   * - Layout
-     - Worst slack before
-     - Worst slack after
-     - Failing ends after
-     - Total negative slack after
-     - Worst bank input after
-   * - 1.06 GHz
-     - +39.8 ps
-     - -89.1 ps
-     - 2,949
-     - -131.7 ns
-     - -3.3 ps
-   * - 1.2 GHz
-     - +21.7 ps
-     - -109.1 ps
-     - 3,578
-     - -270.4 ns
-     - -21.2 ps
+Synthesis, placement, repair and the ECO all read these derates, so the layouts are built against the bank read of 370.6 ps at SS.
+At SS the 400 worst setup ends of the 1.2 GHz grade are all bank reads of the probe, from +2.0 ps, and those of the 1.06 GHz engine are 360 bank reads from +38.6 ps and 28 bank inputs from +44.7 ps (OpenROAD's timer through the setup-class scripts on the layouts of runs r27 and r28).
+The layouts of commit 198817d, built against the 10% derate, fall to -89.1 and -109.1 ps of setup at SS with these derates (run r27).
 
 Every timing figure that rests on the macro's typical-only view is an estimate.
 This covers the probe paths and the bank inputs, and hold from and into the banks, in every grade.
@@ -1027,14 +1003,14 @@ Build of a grade
 Each grade has its own design file (``design.json``, ``design_1200.json``), sign-off configuration (``signoff/cep_top.toml``, ``signoff/cep_top_1200.toml``), constraints, flow settings and build folders (``build/flow``, ``build/flow_1200``).
 The design file gives the first clock's period, which the sign-off hands the testbench as ``+period_ns`` and which every own script reads from the design file of its build and prints.
 The power check, the power breakdown and the IR activity also stop when the grade's constraints give ``clk`` another period than its design file.
-The revision is the define ``CEP_REVISION`` of the design file, 8'h05 where none is given, so the 1.06 GHz netlist is byte for byte 1.4's.
+The revision is the define ``CEP_REVISION`` of the design file, 8'h05 where none is given; ``design.json`` gives 8'h07 and ``design_1200.json`` 8'h06.
 The model takes the revision as a value, each grade has its own ``registers`` case (``registers`` and ``registers_1200``), and the four-state run and the metal trial expect the model's ID at the design file's revision.
 
 The constraints of both grades are written from one set of templates by ``constraints/grades.py``, which holds the grade table above and checks that each delay is the 1.06 GHz share of the cycle, rounded up.
 A grade's flow settings are a file of their own (``flow/settings_1200.tcl``), read after ``flow/settings.tcl`` in every layout session, so that a setting of the grade leaves the 1.06 GHz stages and their hashes as they are.
 The floorplan, pins, grid, spares and revision settings stay the shared ones, and the floorplan and spare checks read them from ``flow/settings.tcl``.
-While the RTL and the shared scripts leave the 1.06 GHz build as it is, that build gives r23's routed DEF byte for byte, and ``make def-unchanged`` compares its checksum.
-A change that reaches it (an RTL change, or a shared flow script that changes a result) makes a new layout of the 1.06 GHz engine, which takes the revision 0x07 and is signed off again against 1.4's power targets.
+A change that reaches the 1.06 GHz build (an RTL change, or a shared flow script or constraint that changes a result) makes a new layout of that engine, with a revision of its own and a new sign-off against 1.4's power targets.
+The interface mends and the SRAM's corner derates of release 1.5 did so, and the 1.06 GHz engine of 1.5 reads 0x07.
 
 Trial at 833 ps
 ^^^^^^^^^^^^^^^
@@ -1088,6 +1064,7 @@ Paths into and out of the banks lie 1.2 ps apart, so the banks' clock already si
 The derates cost 12 to 22 ps a path after the reconvergence credit.
 ``m_axis_match_tready`` keeps far more than the 11 ps that 1.4's 73.0 ps at 943 ps less the 62 ps of its shorter inside budget suggests, because synthesis at 833 ps gives its path 263.5 ps inside the block.
 ``make GRADE=1200 setup-classes`` writes this table for any layout of the grade.
+The trial timed the SRAM with the 10% derate. With the corner derates (section SRAM timing derates) the bank read takes 130.8 ps more at SS, and every one of the 400 worst ends of the grade's layout is a probe path.
 
 Timing budgets at 833 ps
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1101,31 +1078,39 @@ The period is 833 ps, and 28 ps of setup uncertainty leaves 805 ps at SS before 
      - 1.06 GHz
      - 1.2 GHz
      - Trial, worst end
+     - Release 1.5 at 1.2 GHz, worst end
    * - Probe
      - 915 ps
      - 805 ps
      - +57.0 ps
+     - +2.0 ps
    * - Bucket-state loop and bank inputs
      - 915 ps
      - 805 ps
      - +58.2 ps
+     - above the 400 worst ends
    * - Event input, inside
      - 535 ps
      - 469 ps
+     - above the 400 worst ends
      - above the 400 worst ends
    * - Match output and ``m_axis_match_tready``, inside
      - 495 ps
      - 433 ps
      - +75.2 ps
+     - above the 400 worst ends
    * - AXI4-Lite, inside, on the configuration clock
      - 958 ps
      - 842 ps
      - above the 400 worst ends
+     - above the 400 worst ends
+
+The trial's figures carry the SRAM's 10% derate and those of release 1.5 its corner derates, on the layout of run r28 before the sign-off's extraction.
 
 Closure at the grade
 ^^^^^^^^^^^^^^^^^^^^
 
-No class missed 833 ps in the trial, so none of the fixes in order of cost was needed: the grade keeps 1.4's clock tree, placement and RTL, and the release proof against 1.4's RTL still pairs every register.
+No class missed 833 ps in the trial, so none of the fixes in order of cost was needed: the grade keeps 1.4's clock tree and placement, and takes the RTL of the 1.06 GHz engine.
 The tree on the grade's netlist holds 749 buffers with a mean insertion of 416.0 ps at SS and a spread of 56.8 ps in the trial, against 1.4's 399.9 and 55.9 ps.
 Shortening it (the queue gates moved into their nodes, or the entries' flops grouped) would cut the 12 to 22 ps that the derates take after the reconvergence credit, which no class needs at this grade, and was not tried.
 
@@ -1134,8 +1119,10 @@ The record check lets a slack move by 2% of the period, 16.7 ps, between the rec
 A margin of 20 ps covers both with a few picoseconds to spare.
 1.4's margin of 40 ps also held room for a faster grade that starts from the same slack, and the 1.2 GHz grade has none above it.
 Leakage recovery follows the setup repair as in 1.4 and keeps every end at 20 ps or at the routed layout's worst slack, and hold is mended to 5 ps on OpenROAD's timer as in 1.4.
+With the SRAM's corner derates the routed grade starts the ECO at +2.5 ps, and sizing brings its bank reads only to +8.0 ps on the flow's extraction, which the sign-off reads as +2.0 ps (run r28).
+The grade therefore meets setup without the 20 ps margin. A rebuild from the same sources gives the same layout, so the record check still holds, but a change that moves a probe path by a few picoseconds needs closure work.
 
-What limits the speed of the grade is the distance between the banks' pins and the bucket-state rows and queues above them, and the logic depth of the root-gate enables, which the trial puts 46 to 58 ps inside the period.
+What limits the speed of the grade is the bank read of the probe: 370.6 ps of clock-to-output at SS under the corner derates, then about 90 um from the banks' pins to the bucket-state rows and queues above them.
 
 Results at the grade
 ^^^^^^^^^^^^^^^^^^^^
@@ -1180,7 +1167,7 @@ The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow c
      - Budget
    * - Probe
      - SRAM clock-to-output, four lanes (tag equality, 32-bit modular subtract and compare, attribute compare), hit rotation, push register
-     - 915 ps, about 770 ps estimated before placement
+     - 915 ps, about 770 ps estimated before placement, 784 ps of data path at the median of the 360 worst probe ends of release 1.5 with the SRAM's corner derates
    * - Bucket state loop
      - 256-to-1 select of the row, ring-pointer arithmetic, bank enables (``ce_in``) and the row update
      - 915 ps, about 680 ps estimated before placement
