@@ -1167,7 +1167,7 @@ The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow c
      - Budget
    * - Probe
      - SRAM clock-to-output, four lanes (tag equality, 32-bit modular subtract and compare, attribute compare), hit rotation, push register
-     - 915 ps, about 770 ps estimated before placement, 784 ps of data path at the median of the 360 worst probe ends of release 1.5 with the SRAM's corner derates
+     - 915 ps, about 770 ps estimated before placement, about 784 ps of data path on the worst probe ends of release 1.5 with the SRAM's corner derates
    * - Bucket state loop
      - 256-to-1 select of the row, ring-pointer arithmetic, bank enables (``ce_in``) and the row update
      - 915 ps, about 680 ps estimated before placement
