@@ -3,18 +3,19 @@ cep_top,bench_cycles_per_event,2
 cep_top,bench_latency_cycles,9
 cep_top,bench_window_end_ns,4006.57
 cep_top,bench_window_start_ns,990.857
-cep_top,cell_area_um2,10202.9
+cep_top,cell_area_um2,10248.5
 cep_top,core_area_um2,32251.4
 cep_top,die_area_um2,33843.8
-cep_top,excepted_endpoints,0
-cep_top,exceptions,6
-cep_top,hold_slack_ns,0.005002
+cep_top,excepted_endpoints,2
+cep_top,exceptions,8
+cep_top,hold_slack_ns,0.005126
+cep_top,multicycles,3
 cep_top,period_ns,0.943
-cep_top,power_mw,25.2804
-cep_top,setup_slack_ns,0.039806
-cep_top,synth_cells,51205
+cep_top,power_mw,25.3379
+cep_top,setup_slack_ns,0.038578
+cep_top,synth_cells,50969
 cep_top,timed_endpoints,62680
-cep_top,wire_length_um,504724
+cep_top,wire_length_um,500479
 cep_top_1200,bench_cycles_per_event,2
 cep_top_1200,bench_latency_cycles,9
 cep_top_1200,bench_window_end_ns,3534.96
