@@ -20,15 +20,16 @@ cep_top_1200,bench_cycles_per_event,2
 cep_top_1200,bench_latency_cycles,9
 cep_top_1200,bench_window_end_ns,3534.96
 cep_top_1200,bench_window_start_ns,874.225
-cep_top_1200,cell_area_um2,10383.8
+cep_top_1200,cell_area_um2,10383.1
 cep_top_1200,core_area_um2,32251.4
 cep_top_1200,die_area_um2,33843.8
-cep_top_1200,excepted_endpoints,0
-cep_top_1200,exceptions,6
-cep_top_1200,hold_slack_ns,0.00508
+cep_top_1200,excepted_endpoints,2
+cep_top_1200,exceptions,8
+cep_top_1200,hold_slack_ns,0.005008
+cep_top_1200,multicycles,3
 cep_top_1200,period_ns,0.833
-cep_top_1200,power_mw,29.1533
-cep_top_1200,setup_slack_ns,0.021735
-cep_top_1200,synth_cells,52134
+cep_top_1200,power_mw,29.3313
+cep_top_1200,setup_slack_ns,0.002031
+cep_top_1200,synth_cells,51460
 cep_top_1200,timed_endpoints,62680
-cep_top_1200,wire_length_um,514350
+cep_top_1200,wire_length_um,517065
