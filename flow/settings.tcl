@@ -148,12 +148,12 @@ set setup_margin 15
 set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # Post-route ECO
-# Setup under 40 ps on the extracted wires is repaired, and leakage recovery after it keeps every end
+# Setup under 25 ps on the extracted wires is repaired, and leakage recovery after it keeps every end
 # at that margin or at the worst slack that the routed layout already had. The margin covers the
 # record's window, 2% of the period (18.9 ps), within which a later run of the same release must stay,
-# and a speed grade 2% faster, which starts from the same slack. The flow's extraction reads setup a
-# few picoseconds below sign-off's, which adds to it.
-set eco_setup_margin 40
+# and the 6 ps by which the flow's extraction read setup above the sign-off's on the 1.2 GHz grade.
+# The faster grade is a layout of its own, so no allowance for one is kept here.
+set eco_setup_margin 25
 # Hold keeps 5 ps as OpenROAD's timer reads it on the routed DEF, one mode at one corner a session, with
 # the port budgets counted as the sign-off counts them. Two sessions run at a time, each on four threads.
 # An end under the margin gets delay cells in front of it, at most three, sized by the router's timer to
