@@ -11,8 +11,8 @@ cep_top,exceptions,8
 cep_top,hold_slack_ns,0.005126
 cep_top,multicycles,3
 cep_top,period_ns,0.943
-cep_top,power_mw,25.3379
-cep_top,setup_slack_ns,0.038578
+cep_top,power_mw,25.3076
+cep_top,setup_slack_ns,0.022717
 cep_top,synth_cells,50969
 cep_top,timed_endpoints,62680
 cep_top,wire_length_um,500479
