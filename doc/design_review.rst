@@ -229,24 +229,24 @@ Rows K1 to K5 come from a simulation of release 1.5 at commit 198817d against th
      - The AXI4-Lite ready registers run on ``cfg_clk`` and saw a clear only through ``clearing``, the registered state of the clear. After a write that raised ENABLE nothing held them low once B was taken, so AWREADY and WREADY were high in the first two cycles of the clear, and at the clear that ends a march they were high for one or two cycles, by the parity of its first edge.
      - serious
      - ``cep_bist`` gives the configuration port ``clear_ahead``, high from the ENABLE rise, in the drain, in the last march cycle and the check state, and at an abort, so that the readies are low from the first cycle of every clear.
-     - The locked testbench's check of the readies after every write that raises ENABLE, the four-state run's check of every AXI4-Lite handshake in the clear after ENABLE and after a march, and the release fault ``clear_ports_late`` (runs r27 and r28)
+     - The locked testbench's check of the readies after every write that raises ENABLE, the four-state run's check of every AXI4-Lite handshake in the clear after ENABLE and after a march, and the release fault ``clear_ports_late`` (runs r27 to r29)
    * - K2
      - Ingress judged a beat in the cycle after its acceptance with the core copy of ENABLE, which changes at that same edge, so the beat accepted in the last cycle of the old value took the new one. A discarded beat at a rising ENABLE loaded ``now`` and made the next events late, and a counted beat at a falling ENABLE was lost with its match.
      - serious
      - Ingress keeps with each beat the ENABLE of its acceptance cycle.
-     - The ENABLE-edge steps of the ``config_reset`` run, a beat offered in the cycle of the write's BVALID in both directions, with EVENT_COUNT, LATE_COUNT and the matches checked, and the release fault ``enable_beat_new_value`` (runs r27 and r28)
+     - The ENABLE-edge steps of the ``config_reset`` run, a beat offered in the cycle of the write's BVALID in both directions, with EVENT_COUNT, LATE_COUNT and the matches checked, and the release fault ``enable_beat_new_value`` (runs r27 to r29)
    * - K3
      - A rising ENABLE started the clear at once, while items queued before it issued after the clear had passed their rows and wrote entries that outlived it, so an event of the new enable period matched one from before it, and events in flight lost partial matches under the clear.
      - serious
      - The clear of a rising ENABLE waits in a drain state until the engine is empty, as a BIST start does before its march, and the ports stay closed meanwhile.
-     - The drain steps of the ``backpressure`` run (24 matches of the earlier events in order, no match of key 0x2222 after the clear) and the release fault ``clear_without_drain`` (runs r27 and r28)
+     - The drain steps of the ``backpressure`` run (24 matches of the earlier events in order, no match of key 0x2222 after the clear) and the release fault ``clear_without_drain`` (runs r27 to r29)
    * - K4
      - The event ready register saw a configuration reset only through its registered copy, so ``s_axis_evt_tready`` was high in the first cycle of the reset, and the beat accepted then was discarded without setting STATUS.STALLED.
      - serious
      - The event ready register takes ``s_axil_aresetn`` at configuration edges and masks it at the edges between them, with a two-cycle setup relation in the constraints.
-     - The stall steps of the ``registers`` run (STALLED reads 1 after a beat offered in the first cycle of the reset), the four-state run with ``s_axil_aresetn`` unknown between configuration edges, and the release fault ``four_state_reset_unmasked`` (runs r27 and r28)
+     - The stall steps of the ``registers`` run (STALLED reads 1 after a beat offered in the first cycle of the reset), the four-state run with ``s_axil_aresetn`` unknown between configuration edges, and the release fault ``four_state_reset_unmasked`` (runs r27 to r29)
    * - K5
      - The SRAM's only timing view is typical, and the constraints gave its delays a 10% derate at every corner and its checks none. The kit's flops are 1.42 to 1.54 times slower at SS than at TT, so a bank's clock-to-output at SS was timed about 80 ps short, more than the worst setup slack of either grade.
      - serious
      - The SRAM's delays and checks take derates from the kit's flop corner ratios times the typical-only 10% (specification, section Memories), in both modes of both grades, and every timing figure on a path through a bank is marked as an estimate.
-     - The layouts of both grades built and signed off with the new derates (runs r27 and r28); on the layouts of 198817d they cost 89.1 and 109.1 ps of setup at SS
+     - The layouts of both grades built and signed off with the new derates (runs r27 to r29); on the layouts of 198817d they cost 89.1 and 109.1 ps of setup at SS

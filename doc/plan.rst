@@ -220,7 +220,7 @@ Hold at SS is the exception, since the flops' hold grows by 1.21 to 2.04 there, 
 On the layouts of release 1.5 the paths into the banks keep 73.2 ps (1.06 GHz) and 79.6 ps (1.2 GHz) of hold at SS with these derates, and a hold check derate of 2.25 (2.04 times 1.10) would take 57.5 ps of it.
 
 Synthesis, placement, repair and the ECO all read these derates, so the layouts are built against the bank read of 370.6 ps at SS.
-At SS the 400 worst setup ends of the 1.2 GHz grade are all bank reads of the probe, from +2.0 ps, and those of the 1.06 GHz engine are 360 bank reads from +38.6 ps and 28 bank inputs from +44.7 ps (OpenROAD's timer through the setup-class scripts on the layouts of runs r27 and r28).
+At SS the 400 worst setup ends of the 1.2 GHz grade are all bank reads of the probe, from +2.0 ps, and those of the 1.06 GHz engine are 356 bank reads from +22.7 ps and 30 bank inputs from +29.9 ps (OpenROAD's timer through the setup-class scripts on the layouts of runs r29 and r28).
 The layouts of commit 198817d, built against the 10% derate, fall to -89.1 and -109.1 ps of setup at SS with these derates (run r27).
 
 Every timing figure that rests on the macro's typical-only view is an estimate.
@@ -763,6 +763,8 @@ Setup margin and leakage recovery
 The ECO repairs setup to one margin, 40 ps at SS, and no step after it repairs setup.
 The sign-off's record check lets a slack move by 2% of the period, 18.9 ps, between the recorded run and a later run of the same release, and a speed grade 2% faster starts from the same slack and needs another 18.9 ps.
 Their sum, 37.8 ps, rounds up to 40 ps, and the flow's extraction, which reads setup a few picoseconds below the sign-off's, adds to it.
+From release 1.5 the 1.2 GHz grade is a layout of its own, so the 1.06 GHz engine keeps no share for it, and its margin is 25 ps: the record's 18.9 ps and the 6 ps by which the flow's extraction read setup above the sign-off's on the grade (run r28).
+With the SRAM's corner derates the probe paths reach that margin, and at 40 ps recovery kept 1,585 SLVT cells and 0.307 mW of leakage at full load (run r27), where 25 ps gives 1,435 cells and 0.292 mW (run r29).
 After the setup repair is routed, the ECO raises data cells one threshold step at a time (SLVT to LVT, LVT to RVT) on the extracted wires, cells with the most slack first, and keeps a step only while every path through the cell keeps the margin.
 A path that still ends under the margin takes back every change on its cells and on the nets of its cells.
 Flops and every cell on a clock net keep their threshold, because a flop of another threshold loads its clock leaf differently.
@@ -1117,7 +1119,7 @@ Shortening it (the queue gates moved into their nodes, or the entries' flops gro
 The ECO repairs setup to 20 ps at SS in the grade.
 The record check lets a slack move by 2% of the period, 16.7 ps, between the recorded run and a later run of the grade, and the flow's extraction read setup 0.2 ps below the sign-off's in r23.
 A margin of 20 ps covers both with a few picoseconds to spare.
-1.4's margin of 40 ps also held room for a faster grade that starts from the same slack, and the 1.2 GHz grade has none above it.
+1.4's margin of 40 ps also held room for a faster grade that starts from the same slack, and the 1.2 GHz grade has none above it; the 1.06 GHz engine of 1.5 keeps 25 ps (section Setup margin and leakage recovery).
 Leakage recovery follows the setup repair as in 1.4 and keeps every end at 20 ps or at the routed layout's worst slack, and hold is mended to 5 ps on OpenROAD's timer as in 1.4.
 With the SRAM's corner derates the routed grade starts the ECO at +2.5 ps, and sizing brings its bank reads only to +8.0 ps on the flow's extraction, which the sign-off reads as +2.0 ps (run r28).
 The grade therefore meets setup without the 20 ps margin. A rebuild from the same sources gives the same layout, so the record check still holds, but a change that moves a probe path by a few picoseconds needs closure work.
@@ -1167,7 +1169,7 @@ The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow c
      - Budget
    * - Probe
      - SRAM clock-to-output, four lanes (tag equality, 32-bit modular subtract and compare, attribute compare), hit rotation, push register
-     - 915 ps, about 770 ps estimated before placement, about 784 ps of data path on the worst probe ends of release 1.5 with the SRAM's corner derates
+     - 915 ps, about 770 ps estimated before placement, about 800 ps of data path on the worst probe ends of release 1.5 (run r29) with the SRAM's corner derates
    * - Bucket state loop
      - 256-to-1 select of the row, ring-pointer arithmetic, bank enables (``ce_in``) and the row update
      - 915 ps, about 680 ps estimated before placement
@@ -1182,7 +1184,7 @@ The period is 943 ps, and 28 ps of setup uncertainty leaves 915 ps at the slow c
      - 958 ps inside
 
 Hold is repaired before routing with a margin of -1 ps, so that ends which already meet hold take no cells.
-The post-route ECO stage then times the routed layout on its extracted wires and repairs every end with less than 40 ps of setup slack at the slow corner.
+The post-route ECO stage then times the routed layout on its extracted wires and repairs every end with less than 25 ps of setup slack at the slow corner (40 ps up to release 1.4).
 It raises the threshold of data cells where their paths keep that margin (section Release 1.4, Setup margin and leakage recovery), and then mends every end with less than 5 ps of hold slack with delay cells that take no end below the setup margin.
 Hold is read there by OpenROAD's timer on the routed DEF, one mode at one corner a session, which counts the port budgets from the same reference register as the sign-off and credits clock reconvergence on paths from the ports.
 The margin of 5 ps is therefore the sign-off's.
