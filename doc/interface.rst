@@ -448,7 +448,7 @@ With matching enabled, the port refuses beats, and so sets the flag, in these ca
 
 * under output backpressure, once egress, the nodes and the queues are full back to the first queue,
 * during a purge hold, once the queues in front of the holding node are full,
-* during the bucket clear sequence that a rising CTRL.ENABLE starts, from the first cycle in which the core sees ENABLE,
+* after a rising CTRL.ENABLE, from the first cycle in which the core sees ENABLE until the bucket clear sequence ends, with the drain before it,
 * from a BIST start until the BIST ends, if CTRL.ENABLE is set,
 * in the first three cycles of a configuration reset, and from the end of a core reset until its clear sequence ends.
 
