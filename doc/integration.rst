@@ -5,7 +5,7 @@ These notes tell you how to place ``cep_top`` in a chip and how to read its view
 The function of the ports is specified in the Danang-CEP interface, and the floorplan, clocks and budgets in the Danang-CEP specification.
 They describe release 1.4, whose ``ID`` reads 0x4345_5005.
 Every figure in the body comes from run r23, the record sign-off of the release 1.4 layout (commit 8ae32ae) with its spare cells and revision ties, and the release run r24 built the same layout from a clean clone (its routed DEF equal byte for byte).
-The sections Release 1.2, Release 1.3 and Release 1.4 tell you what changed from one release to the next, with the figures of the runs that signed off each.
+The sections Release 1.2, Release 1.3 and Release 1.4 tell you what changed from one release to the next, with the figures of the runs that signed off each, and the section Release 1.5 gives both grades of release 1.5 with their interface mends.
 
 Views
 -----
@@ -758,60 +758,69 @@ The views of r23 (``make views`` and ``make ir-maps`` in that run):
 
 Scan patterns written for an earlier release do not fit 1.4, since the chains are stitched anew, so the patterns must come from the 1.4 netlist.
 
-Release 1.5: the 1.2 GHz grade
-------------------------------
+Release 1.5: the 1.2 GHz grade and the interface mends
+-----------------------------------------------------
 
-The grade ``cep_top_1200`` is a layout of its own for a card whose stream switch runs ``clk`` at 1.2 GHz (833 ps).
-It takes the same engine slot as the 1.06 GHz engine: its outline is 216.864 x 156.060 um, and its 517 signal pins stand on the same sides, layers and places, which ``make GRADE=1200 pins-unchanged`` compares name by name with ``doc/cep_top_pins.csv`` and which its LEF abstract shows pin by pin.
-Build the views with ``make GRADE=1200 views ir-maps``; they lie in ``build/flow_1200/views/``.
+Release 1.5 has two grades, each a layout of its own from the same RTL: the 1.06 GHz engine ``cep_top`` and the grade ``cep_top_1200`` for a card whose stream switch runs ``clk`` at 1.2 GHz (833 ps).
+Both take the same engine slot: the outline is 216.864 x 156.060 um, and the 517 signal pins stand on the same sides, layers and places, which ``make pins-unchanged`` compares name by name with ``doc/cep_top_pins.csv`` for each grade and which each LEF abstract shows pin by pin.
+Build the views with ``make views ir-maps`` or ``make GRADE=1200 views ir-maps``; they lie in ``build/flow/views/`` and ``build/flow_1200/views/``.
 
 What software sees
 ~~~~~~~~~~~~~~~~~~
 
-``ID`` (0x000) reads 0x4345_5006, where the 1.06 GHz engine reads 0x4345_5005.
-Every other register and its behaviour is that of release 1.4, so ``ID.REVISION`` is the only way that software can tell the grades apart.
+``ID`` (0x000) reads 0x4345_5007 on the 1.06 GHz engine and 0x4345_5006 on the grade, where release 1.4 reads 0x4345_5005.
+Both grades differ from release 1.4 at the ports in four cases, which the interface states: a beat accepted in the cycle that begins at the configuration edge raising BVALID of a CTRL write is judged with the old CTRL.ENABLE; a rising ENABLE with events in the engine lets them complete before the bucket clear, with both ports closed from the write until the clear ends; the AXI4-Lite readies are low from the first cycle of every clear; and ``s_axis_evt_tready`` falls in the cycle after the configuration edge that samples ``s_axil_aresetn`` low, so a beat offered then sets STATUS.STALLED.
+Note that after a write that raises ENABLE with a stalled match output, the configuration port stays closed until your match sink takes the waiting matches.
 
 What the chip sees
 ~~~~~~~~~~~~~~~~~~
 
-Drive ``clk`` at 833 ps and the configuration clock at 1666 ps (600 MHz), rising with every second rising edge of ``clk``, and drive ``cfg_phase`` high in each core cycle that begins on a rising edge of the 600 MHz clock.
-The budgets outside the block keep the share of the cycle that they have at 1.06 GHz: 336 ps for the event port, 372 ps for the match port, 796 ps for AXI4-Lite on the configuration clock, 266 ps for ``rst_n`` and ``cfg_phase``, and 416 ps for the scan ports in mode ``func``.
-The chip-level constraints (``cep_top.chip.sdc``) give these at 833 and 1666 ps.
+Drive ``clk`` at 943 or 833 ps and the configuration clock at 1886 ps (530 MHz) or 1666 ps (600 MHz), rising with every second rising edge of ``clk``, and drive ``cfg_phase`` high in each core cycle that begins on a rising edge of the configuration clock.
+The budgets outside the grade keep the share of the cycle that they have at 1.06 GHz: 336 ps for the event port, 372 ps for the match port, 796 ps for AXI4-Lite on the configuration clock, 266 ps for ``rst_n`` and ``cfg_phase``, and 416 ps for the scan ports in mode ``func``.
+The chip-level constraints (``cep_top.chip.sdc``) give these at the grade's periods.
+``s_axil_aresetn`` now also reaches the event ready register on ``clk``, which uses it only at configuration edges. Its path has two core cycles, and the chip-level constraints' relation of the AXI4-Lite pins covers it, so time it against the configuration clock as the rest of the port.
 
-.. list-table:: Views of the grade (run r26)
+.. list-table:: Views of release 1.5 (runs r29 and r28)
    :header-rows: 1
 
    * - Figure
-     - 1.06 GHz (r23)
-     - 1.2 GHz (r26)
+     - 1.06 GHz, release 1.4 (r23)
+     - 1.06 GHz (r29)
+     - 1.2 GHz (r28)
    * - Mean arrival of ``clk`` at the registers after the pin, SS, TT, FF
      - 354.5, 258.2 and 203.7 ps
-     - 355.6, 262.9 and 210.5 ps
+     - 359.6, 265.6 and 212.4 ps
+     - 360.6, 266.8 and 213.5 ps
    * - Mean arrival of ``cfg_clk``, SS, TT, FF
      - 361.3, 258.3 and 199.6 ps
-     - 345.4, 254.4 and 204.1 ps
+     - 362.9, 267.5 and 214.2 ps
+     - 369.4, 270.9 and 214.9 ps
    * - Port check, least setup at SS and hold at FF
      - 73.0 ps (``m_axis_match_tready``) and 25.6 ps
-     - 61.7 ps (``m_axis_match_tready``) and 27.6 ps (``s_axil_bready``)
+     - 62.5 ps (``m_axis_match_tready``) and 29.3 ps (``s_axis_evt_tdata[45]``)
+     - 42.0 ps (``m_axis_match_tready``) and 27.2 ps (``m_axis_match_tready``)
    * - Own IR maps, worst drop of ``VDD`` and ``VSS``
      - 1.171% and 0.928%
-     - 0.89% and 0.95%, at 29.37 mW with 16.74 mW in the SRAMs
+     - 0.84% and 1.12%, at 25.49 mW with 14.76 mW in the SRAMs
+     - 0.95% and 0.93%, at 29.55 mW with 16.74 mW in the SRAMs
    * - Worst static drop in sign-off
      - 1.16% and 0.95%
-     - 0.83% and 0.94%
+     - 0.82% and 1.00%
+     - 0.90% and 0.90%
    * - GDS
      - 90.6 MB
-     - 91.9 MB
+     - 90.4 MB
+     - 92.4 MB
 
-Each bank read or written in every cycle draws 2.26 mW at the grade, 1.886 pJ an access, and the IR figures take that.
-The timing models are 1.38 MB (slow), 1.39 MB (typical) and 1.38 MB (fast), each from a session with its corner alone.
-Scan patterns of the 1.06 GHz engine do not fit the grade, whose chains are stitched in its own layout.
+Each bank read or written in every cycle draws 2.26 mW at 1.2 GHz and 2.0 mW at 1.06 GHz, 1.886 pJ an access, and the IR figures take that.
+Each timing model comes from a session with its corner alone, and carries the SRAM's corner derates (specification, section SRAM timing derates).
+Scan patterns of one grade do not fit the other, whose chains are stitched in its own layout.
 
 What the views leave out
 ------------------------
 
 * The timing models cover mode ``func`` alone. ``test_mode``, ``scan_en`` and ``test_clk`` are held there and have no arcs, and neither have the ignored inputs ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and ``s_axil_wstrb``.
-* The SRAM has only a typical timing view, so every path through it takes a 10% derate at every corner, and its power rests on the specification's access energy. The power and IR figures are therefore estimates.
+* The SRAM has only a typical timing view. In release 1.5 every path through it takes derates from the kit's flop corner ratios (1.70 and 0.62 on its delays, 1.92 and 1.10 on its checks), and in release 1.4 a 10% derate. Its power rests on the specification's access energy. The timing figures of paths through a bank, and the power and IR figures, are therefore estimates.
 * The models hold no noise, crosstalk or power data, and no view carries electromigration limits, since the kit's LEF has none. The IR figures are static, with no decap or package model.
 * The abstract blocks every layer from M1 to M9 over the whole die, so you can route nothing over the block. The kit has no antenna rules, and the abstract carries no antenna data.
 * The SDC files and the netlists name this layout's instances and reference registers, so they change with every layout.

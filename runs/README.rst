@@ -307,3 +307,36 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,384
      - 63,789
      - ``r26_grade_1200_record.rst``
+   * - r27
+     - 40b733a (run at f5d5b1c)
+     - record sign-off of the 1.06 GHz engine with the interface mends, revision 0x07 and the SRAM's corner derates, SIGNOFF PASS, every own check PASS; leakage 0.307 mW misses 1.4's 0.292 mW
+     - +38.6
+     - 0
+     - +5.13
+     - 0
+     - 0
+     - 10,249
+     - 62,400
+     - ``r27_release_1_5_record.rst``
+   * - r28
+     - 40b733a (run at 6061dbb)
+     - record sign-off of the 1.2 GHz grade with the interface mends and the SRAM's corner derates, SIGNOFF PASS, every own check PASS but ``eco-corners`` (router's timer, shift hold at FF -3.1 ps)
+     - +2.0
+     - 0
+     - +5.01
+     - 0
+     - 0
+     - 10,383
+     - 63,587
+     - ``r28_grade_1200_mends_record.rst``
+   * - r29
+     - 40b733a (run at bdb927f)
+     - record sign-off of the 1.06 GHz engine with the ECO's setup floor at 25 ps, in a clone of bdb927f, SIGNOFF PASS, every own check PASS, leakage 0.2917 mW within 1.4's 0.292 mW
+     - +22.7
+     - 0
+     - +5.13
+     - 0
+     - 0
+     - 10,249
+     - 62,400
+     - ``r29_release_1_5_floor.rst``
