@@ -168,7 +168,7 @@ Every other event sets ``now`` to its timestamp.
 With TICK not zero and TIME_VALID set, ``now`` also advances by one every TICK cycles while the engine is empty.
 The first step comes TICK cycles after the first cycle in which the engine is empty, and the count restarts whenever the engine becomes busy.
 The engine is empty when no event or match is held in ingress, the queues, the nodes, egress or the output register.
-It becomes empty at most 12 cycles after the last event is accepted, if the output is not stalled and no event is held for a purge pass (see below).
+It becomes empty at most 12 cycles after the last event is accepted, if no match beats wait for the output, the output is not stalled and no event is held for a purge pass (see below).
 A testbench that depends on the tick should leave gaps that keep every decision at least two ticks from its boundary.
 
 Purge holds
@@ -278,7 +278,7 @@ Configuration registers
 
 The AXI4-Lite slave takes one transaction at a time.
 A write needs its address and its data, which may come in either order or together, and completes with one B response.
-If a read and a write are both ready to start in one cycle, the write goes first.
+A read waits while AWVALID or WVALID is high, so a write goes first.
 WSTRB is ignored: every write sets the whole word.
 Address bits 1 and 0 are ignored.
 A read of an unmapped address returns zero with SLVERR, and a write to one returns SLVERR.
@@ -384,6 +384,7 @@ They change only at configuration edges, so they rise again at the first configu
 Bits not listed read as zero and ignore writes.
 Counters are 32 bits and wrap.
 They are cleared by a core reset and by writing COUNTER_CLEAR.
+An increment that falls within two core cycles of the clear may be counted before or after it.
 
 ID.REVISION is held by tie cells, and a metal-only fix changes it by rewiring them.
 Software tells such a fix from the base release of the same layers by these bits.
@@ -534,9 +535,9 @@ Both resets are synchronous and active low.
    * - Reset
      - Effect
    * - Core reset alone
-     - Clears ingress, queues, nodes, egress, counters, ``now``, TIME_VALID and STALLED, drops an offered match beat, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends, for 257 cycles from the first cycle after the reset ends. The configuration registers keep their values, CTRL.ENABLE included.
+     - Clears ingress, queues, nodes, egress, counters, ``now``, TIME_VALID and STALLED, drops an offered match beat, stops a BIST in progress and clears its status bits, and then runs the 256-cycle bucket clear sequence. ``s_axis_evt_tready`` stays low until the sequence ends, for 257 cycles from the first cycle after the reset ends. The configuration registers keep their values, CTRL.ENABLE included.
    * - Configuration reset alone
-     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now``, TIME_VALID and STALLED keep their values. A BIST in progress stops, and the bucket clear sequence then runs.
+     - Returns every register to its reset value, so matching is disabled. Every event and partial match held in ingress, the queues and the nodes, and every match held in egress behind the offered beat, is discarded. A match beat already offered stays offered until it is accepted. Counters, ``now``, TIME_VALID and STALLED keep their values. A BIST in progress, or the drain before the clear of a rising ENABLE, stops, and only then does the bucket clear sequence run. A clear sequence already running goes on to its end.
    * - Both
      - The effects of both.
 
@@ -554,7 +555,7 @@ STATUS.BIST_RUN is set from the write until the test and the bucket clear that f
 STATUS.BIST_DONE and BIST_PASS are then set, and BIST_FAIL holds a fail bit for each bank.
 A new start or either reset clears them.
 The march writes and reads every word with all zeros and all ones: up (write 0), up (read 0, write 1), up (read 1, write 0), down (read 0, write 1), down (read 1, write 0), up (read 0).
-It takes about 2,600 cycles.
+The march takes 2,560 cycles, ten accesses a word, and STATUS.BIST_RUN stays set for about 2,820 cycles from the write's response, the clear included.
 
 Scan
 ----
