@@ -153,7 +153,7 @@ The points that the `rtl` check leaves to random runs (150 in 1.1, 137 in 1.3, 1
 
 ### Metal-only change
 
-From 1.4 on, the metal-only stage's trial flips revision bit 7, which no release reaches, so each layout's trial reads its revision with bit 7 set (`make metal-trial`, review row I4): 0x4345_5087 on the 1.06 GHz engine of 1.5, 0x4345_5086 on the 1.2 GHz grade and 0x4345_5085 on 1.4. The stage times hold and setup before and after with OpenROAD's timer, one mode at one corner a session. On the layouts of 1.5 in runs r27 and r28 and on 1.4's (r23, r24) the trial routed one net again, left every cell unchanged, passed its sign-off with the frozen check and the spare check, and read its value from the changed netlist, where the unchanged netlist failed that read.
+From 1.4 on, the metal-only stage's trial flips revision bit 7, which no release reaches, so each layout's trial reads its revision with bit 7 set (`make metal-trial`, review row I4): 0x4345_5087 on the 1.06 GHz engine of 1.5, 0x4345_5086 on the 1.2 GHz grade and 0x4345_5085 on 1.4. The stage times hold and setup before and after with OpenROAD's timer, one mode at one corner a session. On the layouts of 1.5 in runs r27, r28 and r29 and on 1.4's (r23, r24) the trial routed one net again, left every cell unchanged, passed its sign-off with the frozen check and the spare check, and read its value from the changed netlist, where the unchanged netlist failed that read.
 On 1.3's layout (r20) the trial moved revision bit 0, routed one net again, left every cell, pin, supply wire and untouched net unchanged, and `signoff/cep_top_metal.toml` passed its frozen check.
 Release 1.2 was the first real metal-only change (runs r17 and r18): 21 nets routed again on the 1.1 layout; a picture stands in `doc/images/cep_top_1_2_change.png`.
 
