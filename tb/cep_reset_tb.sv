@@ -327,8 +327,7 @@ module cep_reset_tb;
   // Offer a write of ID and a read of STATUS in turn, each as soon as the one before is answered
   task automatic offer_traffic(output logic [31:0] status);
     logic [1:0] response;
-    axi_write(ID, 32'hFFFF_FFFF, response);
-    if (response !== 2'b00) fail($sformatf("write of ID answered %b", response));
+    write_okay(ID, 32'hFFFF_FFFF);
     axi_read(STATUS, status, response);
     if (response !== 2'b00) fail($sformatf("read of STATUS answered %b", response));
   endtask
