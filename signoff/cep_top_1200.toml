@@ -44,9 +44,7 @@ load_ff = 10
 figure = "power_mw"
 max = 30.1
 
-# Release faults of the own checks at the grade, each planted in a copy of the project and its build
-
-# Interface mends, each taken back in a copy of the project
+# Release faults of the grade: the interface mends, each taken back in a copy of the project
 [[fault]]
 name = "enable_beat_new_value"
 patch = "tests/faults/enable_beat_new_value.patch"
