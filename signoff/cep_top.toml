@@ -109,6 +109,13 @@ patch = "tests/faults/clear_ports_late.patch"
 fails = "bench"
 release = true
 
+# Predicate register kept through a configuration reset
+[[fault]]
+name = "predicate_no_reset"
+patch = "tests/faults/predicate_no_reset.patch"
+fails = "bench"
+release = true
+
 # Event ready register sampling the configuration reset input at every core edge
 [[fault]]
 name = "four_state_reset_unmasked"

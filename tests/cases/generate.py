@@ -1389,6 +1389,11 @@ def registers(name="registers", revision=m.REVISION):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
 
+    case.note("Reset every writable bit")
+    case.config_reset()
+    for address in readable:
+        case.read(address)
+
     case.note("Ignore strobes and low addresses")
     case.write(m.WINDOW | 2, 0x12345678, strobe=0x0)
     case.read(m.WINDOW | 1)
