@@ -226,11 +226,13 @@ ci-grade-flow: place check-floorplan equiv-placed early
 equiv-placed: $(BUILD)/2_2_scan_stitch.odb
 	$(MAKE) --no-print-directory equiv EQUIV_LAYOUT=$(BUILD)/2_2_scan_stitch EQUIV_DIR=$(BUILD)/equiv_placed
 
-# Whole sign-off from the sources, of both grades side by side: for each, the layout to GDS, the
-# sign-off command and every own check, then the metal-only stage's trial on the result. Each part runs
-# to its end, so that the summary lists every miss; make signoff SIGNOFF_FLAGS=--record writes the runs'
-# figures to runs/signoff.csv. The worst paths are timed on the sign-off's parasitics. make signoff-grade
-# GRADE=... signs off one grade alone.
+# Whole sign-off from the sources, of one grade after the other: for each, the layout to GDS, the
+# sign-off command and every own check, then the metal-only stage's trial on the result. The grades run
+# in turn because each layout takes eight threads and the sign-off command runs one at a time. Each part
+# runs to its end, so that the summary lists every miss; make signoff SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv. The worst paths are timed on the sign-off's parasitics. make
+# signoff-grade GRADE=... signs off one grade alone. The grades' logs go to build/, which a clean checkout
+# lacks, so the target makes it first.
 SIGNOFF_DIR := build/signoff$(GRADE_SUFFIX)
 SIGNOFF_OUT := $(SIGNOFF_DIR)/$(GRADE_NAME)
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
@@ -239,9 +241,15 @@ SIGNOFF_CHECKS := four-state clock-report eco-corners check-floorplan check-shar
     equiv netlist-bench worst-paths views pins-unchanged ir-maps metal-trial
 .PHONY: signoff-grade $(addprefix signoff-,$(GRADES)) def-unchanged
 signoff:
-	@echo "signoff: both grades side by side, summaries build/signoff/summary.txt and build/signoff_1200/summary.txt"
-	@status=0; $(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(GRADES)) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=$$?; \
-	    cat build/signoff/summary.txt build/signoff_1200/summary.txt; exit $$status
+	@echo "signoff: one grade after the other, summaries build/signoff/summary.txt and build/signoff_1200/summary.txt"
+	@mkdir -p build
+	@rm -f build/signoff/summary.txt build/signoff_1200/summary.txt
+	@status=0; for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory signoff-$$grade SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=$$?; \
+	done; \
+	for summary in build/signoff/summary.txt build/signoff_1200/summary.txt; do \
+	    cat $$summary || echo "signoff: no $$summary, see build/signoff-cep_top.log and build/signoff-cep_top_1200.log"; \
+	done; exit $$status
 signoff-cep_top:
 	@$(MAKE) --no-print-directory signoff-grade GRADE= SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/signoff-cep_top.log 2>&1
 signoff-cep_top_1200:
