@@ -10,6 +10,7 @@ Rows H1 to H4 are findings on the plan of release 1.3, which folds that flag int
 Rows I1 to I5 are findings on the plan of release 1.4, which cuts power on the function of 1.3.
 Rows J1 to J5 are findings on the plan of release 1.5, which adds the 1.2 GHz grade ``cep_top_1200`` beside the 1.06 GHz engine.
 Rows K1 to K5 come from a simulation of release 1.5 at commit 198817d against the interface document, and from a comparison of the SRAM's timing view with the kit's corner views.
+Rows K6 and K7 come from a one-line fault of the RTL that every test passed, and from ``make signoff`` in a clean checkout of commit 7b3341f.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +251,13 @@ Rows K1 to K5 come from a simulation of release 1.5 at commit 198817d against th
      - serious
      - The SRAM's delays and checks take derates from the kit's flop corner ratios times the typical-only 10% (specification, section Memories), in both modes of both grades, and every timing figure on a path through a bank is marked as an estimate.
      - The layouts of both grades built and signed off with the new derates (runs r27 to r29); on the layouts of 198817d they cost 89.1 and 109.1 ps of setup at SS
+   * - K6
+     - A configuration reset that left the predicate register as it was passed every test. The runs read only CTRL, PATTERN, WINDOW, the first filter and HASH_SEED of the configuration registers after a configuration reset, and wrote PREDICATE again before they matched, so a configuration register other than those that kept its value through the reset went unseen.
+     - serious
+     - The ``registers`` run sets every writable bit, resets the configuration and reads every register.
+     - The release fault ``predicate_no_reset`` of both grades, which fails the ``registers`` run with "read of 018 gave 00000777, expected 00000000"; the run passes on the RTL (run r30)
+   * - K7
+     - ``make signoff`` in a clean checkout stopped at once with exit 2 and no sign-off of either grade: each grade's target wrote its log into ``build/``, which a clean checkout lacks.
+     - serious
+     - The target makes ``build/`` first, removes the summaries of an earlier run, names the grades' logs when a summary is missing, and signs off the grades one after the other.
+     - ``make signoff`` in a clean checkout of commit 2b5357f (run r30)

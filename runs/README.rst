@@ -340,3 +340,14 @@ A record beside this table gives the cause and the fix for each run that changed
      - 10,249
      - 62,400
      - ``r29_release_1_5_floor.rst``
+   * - r30
+     - 40b733a (run at 2b5357f)
+     - ``make signoff`` of both grades in a clean clone of 2b5357f: SIGNOFF PASS for both with the figures of r28 and r29, every own check PASS but the grade's ``eco-corners`` (shift hold at FF -3.1 ps), so make exits non-zero
+     - +22.7 / +2.0
+     - 0
+     - +5.13 / +5.01
+     - 0
+     - 0
+     - 10,249 / 10,383
+     - 62,400 / 63,587
+     - ``r30_signoff_clean_checkout.rst``

@@ -7,7 +7,7 @@ The block, `cep_top`, is one flat ASAP7 layout at 1.06 GHz with about 62,000 cel
 
 ![Routed layout of cep_top](doc/images/cep_top_routed.png)
 
-**Status: Release 1.5 is in progress. Both grades are built again with four interface mends and the SRAM's corner derates, and each is signed off by its record run with SIGNOFF PASS: the 1.06 GHz engine `cep_top` (`ID` 0x4345_5007) by r29, in a clone of commit bdb927f, and the 1.2 GHz grade `cep_top_1200` (0x4345_5006) by r28, started at commit 6061dbb. One own check of the grade fails (`eco-corners`, listed in `signoff/pending`), and the release run of both grades from a clean clone is not yet made. Release 1.4 stays signed off by its release run r24 (commit b19bdd4).**
+**Status: Release 1.5 is in progress. Both grades are built again with four interface mends and the SRAM's corner derates, and each is signed off by its record run with SIGNOFF PASS: the 1.06 GHz engine `cep_top` (`ID` 0x4345_5007) by r29, in a clone of commit bdb927f, and the 1.2 GHz grade `cep_top_1200` (0x4345_5006) by r28, started at commit 6061dbb. Run r30, `make signoff` in a clean clone of commit 2b5357f, built both grades from the sources and signed off each with SIGNOFF PASS and the same figures. One own check of the grade fails (`eco-corners`, listed in `signoff/pending`), so `make signoff` exits non-zero, and the release run of both grades (`--release`) is not yet made. Release 1.4 stays signed off by its release run r24 (commit b19bdd4).**
 Release 1.3 is signed off by its release run r21 (commit 6177413).
 
 | Grade | `clk` | `cfg_clk` | Event, match, AXI4-Lite outside | Revision | Power goal | Signed off by |
@@ -17,7 +17,7 @@ Release 1.3 is signed off by its release run r21 (commit 6177413).
 
 ## Release 1.5: the 1.2 GHz grade, interface mends and SRAM derates
 
-Release 1.5 adds a faster speed grade for a card whose stream switch runs at 1.2 GHz, built as its own layout with 1.4's outline, pins, pin order and bank placement, so that the card takes either grade into the same engine slot. Both grades share one RTL, testbench and case data. The specification describes the grade in section Release 1.5: the 1.2 GHz grade, the mends in sections Clear sequence and the ports and SRAM timing derates, and the review table in rows J1 to J5 and K1 to K5.
+Release 1.5 adds a faster speed grade for a card whose stream switch runs at 1.2 GHz, built as its own layout with 1.4's outline, pins, pin order and bank placement, so that the card takes either grade into the same engine slot. Both grades share one RTL, testbench and case data. The specification describes the grade in section Release 1.5: the 1.2 GHz grade, the mends in sections Clear sequence and the ports and SRAM timing derates, and the review table in rows J1 to J5 and K1 to K7.
 
 - The configuration port is closed from the first cycle of every bucket clear, whichever parity its first edge has, through a clear-ahead signal of the clear controller (row K1).
 - Each beat is judged with the CTRL.ENABLE that the core saw in the cycle that accepted it, so the beat at a CTRL write takes the old value (row K2).
@@ -162,7 +162,7 @@ Release 1.2 was the first real metal-only change (runs r17 and r18): 21 nets rou
 The RTL was frozen at commit 04da5f2 with a die of 216.864 x 156.060 um and a core of 212.544 x 151.740 um, which the floorplan settings hold.
 Commit c1a2382 changed the RTL to fix a purge stall (design review row F1, run r09), commit d9acaf6 added the revision ties (row E3), commit 03b9639 folded in the input-stall flag of 1.2 with revision 0x04 (rows H1 to H4), the 1.4 RTL (commits 02e7d24 to 76011c9) adds the row-group, entry and head gates with revision 0x05 (rows I1 to I5), and commit 40b733a makes the four interface mends of 1.5 (rows K1 to K4), with revision 0x07 for the 1.06 GHz engine in commit 0a8b8b9.
 Closed in 1.4 (r23, r24): the three power targets; the power breakdown of 1.3 and 1.4; the release proof; the ECO's one setup margin with threshold recovery after it; hold mended, reported and read by the metal stage on the timer that reads the port budgets as the sign-off does; a spare flop of its own beside each unit on the free-running clock, with CI stopping on the spare check again; the clock tree planned and built in five attempts, with lower clock power than r22's; the worst-path report, the views, the IR maps and the bit-7 metal trial on the 1.4 layout; a release run from a clean clone.
-Closed in 1.5 so far: the grade's limits, configuration, design file, constraints and settings; the revision as a define of each design file; every own script at the period of its build's design file; the trial at 833 ps read by class (r25); the four interface mends, each with a test in the project's testbench that fails on the RTL before the mend (the `config_reset`, `backpressure` and `registers` runs, the four-state run, and the locked testbench's check of the readies), and with a release fault that takes it back; the SRAM's corner derates, derived from the kit and applied in both modes of both grades; new layouts of both grades with SIGNOFF PASS, the power goals met, and every own check on their layouts, the views, IR maps, spare check and metal trial included, but for the grade's `eco-corners` below (r28, r29); 1.4's leakage target on the 1.06 GHz engine, with the ECO's setup floor at 25 ps (r29, after r27 missed it at 40 ps); release faults of the grade's own; CI with the grade through placement.
+Closed in 1.5 so far: the grade's limits, configuration, design file, constraints and settings; the revision as a define of each design file; every own script at the period of its build's design file; the trial at 833 ps read by class (r25); the four interface mends, each with a test in the project's testbench that fails on the RTL before the mend (the `config_reset`, `backpressure` and `registers` runs, the four-state run, and the locked testbench's check of the readies), and with a release fault that takes it back; the SRAM's corner derates, derived from the kit and applied in both modes of both grades; new layouts of both grades with SIGNOFF PASS, the power goals met, and every own check on their layouts, the views, IR maps, spare check and metal trial included, but for the grade's `eco-corners` below (r28, r29); 1.4's leakage target on the 1.06 GHz engine, with the ECO's setup floor at 25 ps (r29, after r27 missed it at 40 ps); release faults of the grade's own; CI with the grade through placement; a read of every register after a configuration reset that follows a write of every writable bit, in the `registers` run, with the release fault `predicate_no_reset` (row K6); `make signoff` in a clean checkout, which makes `build/` and signs off the grades one after the other (row K7, run r30).
 
 Still open in 1.5:
 
@@ -170,7 +170,7 @@ Still open in 1.5:
 - The 1.2 GHz grade meets setup by +2.0 ps at sign-off, below its ECO margin of 20 ps: every one of its 400 worst setup ends is a bank read of the probe, which sizing no longer shortens. A rebuild of the same sources gives the same layout, but a change that slows a probe path needs closure work (placement of the bucket-state rows nearer the banks, or an earlier bank clock).
 - The 1.06 GHz engine meets 1.4's leakage target of 0.292 mW with 0.3 uW to spare (0.2917 mW in r29), so a change that puts more paths at the ECO's floor can miss it again.
 - Every timing figure on a path through a bank rests on the SRAM's typical view with derates from the kit's flop ratios, and is an estimate. Hold at SS into the banks keeps 73.2 and 79.6 ps, more than the 57.5 ps that the flops' largest SS hold ratio would add to the bank's check.
-- The release run of both grades from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) is not yet made, so 1.5 is not released. Run r28 ran in the working checkout and run r29 in a clone whose first stages came from a build of the same sources, not a clean clone with an empty build. The listed miss above keeps such a run open until it is closed.
+- The release run of both grades from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) is not yet made, so 1.5 is not released, and its release faults (`predicate_no_reset` among them) have not run in a release run; `predicate_no_reset` was seen to fail the bench in a copy of the project (run r30's record). Run r30 made plain `make signoff` in a clean clone of commit 2b5357f: both grades SIGNOFF PASS, every own check PASS but the grade's `eco-corners`, so the command exits non-zero. The listed miss above keeps a release run open until it is closed.
 - The locked testbench steps its clock in whole picoseconds, so every simulation of the grade runs `clk` at 832 ps, not 833 ps; the sign-off accepts that within 1%, and the power figures are for the 0.12% faster clock.
 - The enable check's run on the RTL reads the RTL without the design file's defines, so it simulates revision 0x05; that run reads no `ID`.
 - The grade's clock tree keeps 1.4's plan; no shorter tree was tried.
@@ -199,7 +199,7 @@ The test command is `make ci`, which `.ci/run` calls.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, then the flow to the routed layout, the floorplan check of the placed layout, the equivalence proof from the RTL to the routed netlist, the spare check and the early sign-off on the placed DEF.
 It then runs the metal-only trial's stage on the routed layout and reads the trial's `ID` from its netlist; the trial's sign-off, the netlist runs, the power breakdown, views and IR maps are left to `make signoff`.
 Last, it takes the 1.2 GHz grade through placement (`make ci-grade`): synthesis at 833 ps, the floorplan check, the proof of the placed netlist against the RTL and the early sign-off; the grade's routed checks and metal trial are left to `make signoff`.
-The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time. `.ci/run` from a clean checkout with an empty `HOME` and `build/` an empty link took 80 minutes on this machine at commit 7d04c60 and passed, with both grades' layouts and then the grade's record run sharing its cores, and CI of commit 198817d took 67 minutes. `.ci/run` from a clone of commit bdb927f, the last commit that changes what CI runs, with an empty `HOME` and `build/` an empty link, passed in 46 minutes, sharing the machine with run r29 and a rebuild of the grade. The spare check stops CI again when it fails.
+The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time. `.ci/run` from a clean checkout with an empty `HOME` and `build/` an empty link took 80 minutes on this machine at commit 7d04c60 and passed, with both grades' layouts and then the grade's record run sharing its cores, and CI of commit 198817d took 67 minutes. `.ci/run` from a clone of commit bdb927f with an empty `HOME` and `build/` an empty link passed in 46 minutes, sharing the machine with run r29 and a rebuild of the grade, and from a clone of commit 2b5357f, the last commit that changes what CI runs, in 45 minutes, sharing it with run r30. The spare check stops CI again when it fails.
 
 | Target | What it does |
 |---|---|
@@ -215,7 +215,7 @@ The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a 
 | `make four-state` | Four-state run after reset, with `s_axil_aresetn` unknown between configuration edges and every AXI4-Lite handshake checked against the clear sequence |
 | `make views`, `make ir-maps` | Hand-off views (GDS, LEF abstract, Liberty model of each corner, netlists, SPEF, SDC of both modes, chip-level port constraints with their check, pin order) and IR maps of both rails, under `build/flow/views/` |
 | `make eco-corners` | Slack of the post-route ECO's layout at each corner alone |
-| `make signoff` | Whole sign-off of both grades side by side: for each, the layout to GDS, the sign-off command, every own check, the views and the IR maps, then the metal trial, with summaries in `build/signoff/summary.txt` and `build/signoff_1200/summary.txt`; `make signoff-grade GRADE=...` signs off one grade; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | Whole sign-off of both grades, one after the other: for each, the layout to GDS, the sign-off command, every own check, the views and the IR maps, then the metal trial, with summaries in `build/signoff/summary.txt` and `build/signoff_1200/summary.txt`; `make signoff-grade GRADE=...` signs off one grade; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make equiv` | Equivalence of the RTL with the synthesized netlist, and of that with the routed netlist |
 | `make release-equiv` | Equivalence of 1.4's RTL, from its release commit b19bdd4 with its revision ties set to the grade's, and of today's RTL with today's synthesized netlist; holds up to commit 198817d, and `make signoff` no longer runs it |
 | `make netlist-bench` | The main bench's `registers` run (`registers_1200` for the grade) on the routed netlist |
