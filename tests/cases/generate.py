@@ -1389,7 +1389,9 @@ def registers(name="registers", revision=m.REVISION):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
 
+    # Every register then holds other than its reset value, HASH_SEED once it is written with zeros
     case.note("Reset every writable bit")
+    case.write(m.HASH_SEED, 0)
     case.config_reset()
     for address in readable:
         case.read(address)
