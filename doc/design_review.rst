@@ -254,8 +254,8 @@ Rows K6 and K7 come from a one-line fault of the RTL that every test passed, and
    * - K6
      - A configuration reset that left the predicate register as it was passed every test. The runs read only CTRL, PATTERN, WINDOW, the first filter and HASH_SEED of the configuration registers after a configuration reset, and wrote PREDICATE again before they matched, so a configuration register other than those that kept its value through the reset went unseen.
      - serious
-     - The ``registers`` run sets every writable bit, resets the configuration and reads every register.
-     - The release fault ``predicate_no_reset`` of both grades, which fails the ``registers`` run with "read of 018 gave 00000777, expected 00000000"; the run passes on the RTL (run r30)
+     - The ``registers`` run sets every writable bit, writes HASH_SEED with zeros, since its ones are its reset value, resets the configuration and reads every register.
+     - The release fault ``predicate_no_reset`` of both grades, which fails the ``registers`` run with "read of 018 gave 00000777, expected 00000000"; a copy without the hash seed's reset fails it too; the run passes on the RTL and on the routed netlists of both grades (run r30)
    * - K7
      - ``make signoff`` in a clean checkout stopped at once with exit 2 and no sign-off of either grade: each grade's target wrote its log into ``build/``, which a clean checkout lacks.
      - serious

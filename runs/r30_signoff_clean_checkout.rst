@@ -19,15 +19,19 @@ Fix
 
 ``make signoff`` makes ``build/`` first, removes the summaries of an earlier run so that a grade which stops early shows none, names the grades' logs when a summary is missing, and runs the grades one after the other, since each layout takes eight threads and the sign-off command runs one at a time (commit 2b5357f).
 
-The ``registers`` run, after its write of every writable bit, resets the configuration and reads every register (commit 5339b58).
-A copy of the project without the predicate's reset fails it:
+The ``registers`` run, after its write of every writable bit, writes HASH_SEED with zeros (its ones are its reset value), resets the configuration and reads every register (commits 5339b58 and f335f9e), so every register holds other than its reset value when the reset comes.
+A copy of the project without the predicate's reset fails it, and so does a copy without the hash seed's:
 
 .. code-block:: text
 
-   ERROR at 1138.437 ns, cycle 1206: read of 018 gave 00000777, expected 00000000
+   ERROR at 1145.981 ns, cycle 1214: read of 018 gave 00000777, expected 00000000
    BENCH FAIL
 
-The sign-off command's bench on the sources passes 16 of 16 items, and the mutants stay at 26 of 30 and 15 of 20.
+   ERROR at 1164.841 ns, cycle 1234: read of 020 gave 00000000, expected ffffffff
+   BENCH FAIL
+
+At commit f335f9e the sign-off command's bench on the sources passes 16 of 16 items, and the mutants stay at 26 of 30 and 15 of 20.
+The run below used commit 5339b58's case, which lacks the seed's write; ``make netlist-bench`` of both grades with commit f335f9e's case then passed on this run's routed netlists.
 The release fault ``predicate_no_reset`` of both grades' configurations takes that reset out; this run, without ``--release``, does not plant the faults.
 
 Sign-off

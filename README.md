@@ -162,7 +162,7 @@ Release 1.2 was the first real metal-only change (runs r17 and r18): 21 nets rou
 The RTL was frozen at commit 04da5f2 with a die of 216.864 x 156.060 um and a core of 212.544 x 151.740 um, which the floorplan settings hold.
 Commit c1a2382 changed the RTL to fix a purge stall (design review row F1, run r09), commit d9acaf6 added the revision ties (row E3), commit 03b9639 folded in the input-stall flag of 1.2 with revision 0x04 (rows H1 to H4), the 1.4 RTL (commits 02e7d24 to 76011c9) adds the row-group, entry and head gates with revision 0x05 (rows I1 to I5), and commit 40b733a makes the four interface mends of 1.5 (rows K1 to K4), with revision 0x07 for the 1.06 GHz engine in commit 0a8b8b9.
 Closed in 1.4 (r23, r24): the three power targets; the power breakdown of 1.3 and 1.4; the release proof; the ECO's one setup margin with threshold recovery after it; hold mended, reported and read by the metal stage on the timer that reads the port budgets as the sign-off does; a spare flop of its own beside each unit on the free-running clock, with CI stopping on the spare check again; the clock tree planned and built in five attempts, with lower clock power than r22's; the worst-path report, the views, the IR maps and the bit-7 metal trial on the 1.4 layout; a release run from a clean clone.
-Closed in 1.5 so far: the grade's limits, configuration, design file, constraints and settings; the revision as a define of each design file; every own script at the period of its build's design file; the trial at 833 ps read by class (r25); the four interface mends, each with a test in the project's testbench that fails on the RTL before the mend (the `config_reset`, `backpressure` and `registers` runs, the four-state run, and the locked testbench's check of the readies), and with a release fault that takes it back; the SRAM's corner derates, derived from the kit and applied in both modes of both grades; new layouts of both grades with SIGNOFF PASS, the power goals met, and every own check on their layouts, the views, IR maps, spare check and metal trial included, but for the grade's `eco-corners` below (r28, r29); 1.4's leakage target on the 1.06 GHz engine, with the ECO's setup floor at 25 ps (r29, after r27 missed it at 40 ps); release faults of the grade's own; CI with the grade through placement; a read of every register after a configuration reset that follows a write of every writable bit, in the `registers` run, with the release fault `predicate_no_reset` (row K6); `make signoff` in a clean checkout, which makes `build/` and signs off the grades one after the other (row K7, run r30).
+Closed in 1.5 so far: the grade's limits, configuration, design file, constraints and settings; the revision as a define of each design file; every own script at the period of its build's design file; the trial at 833 ps read by class (r25); the four interface mends, each with a test in the project's testbench that fails on the RTL before the mend (the `config_reset`, `backpressure` and `registers` runs, the four-state run, and the locked testbench's check of the readies), and with a release fault that takes it back; the SRAM's corner derates, derived from the kit and applied in both modes of both grades; new layouts of both grades with SIGNOFF PASS, the power goals met, and every own check on their layouts, the views, IR maps, spare check and metal trial included, but for the grade's `eco-corners` below (r28, r29); 1.4's leakage target on the 1.06 GHz engine, with the ECO's setup floor at 25 ps (r29, after r27 missed it at 40 ps); release faults of the grade's own; CI with the grade through placement; a read of every register after a configuration reset that follows a write of every writable bit and of HASH_SEED with zeros, in the `registers` run, with the release fault `predicate_no_reset` (row K6); `make signoff` in a clean checkout, which makes `build/` and signs off the grades one after the other (row K7, run r30).
 
 Still open in 1.5:
 
@@ -199,7 +199,7 @@ The test command is `make ci`, which `.ci/run` calls.
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, then the flow to the routed layout, the floorplan check of the placed layout, the equivalence proof from the RTL to the routed netlist, the spare check and the early sign-off on the placed DEF.
 It then runs the metal-only trial's stage on the routed layout and reads the trial's `ID` from its netlist; the trial's sign-off, the netlist runs, the power breakdown, views and IR maps are left to `make signoff`.
 Last, it takes the 1.2 GHz grade through placement (`make ci-grade`): synthesis at 833 ps, the floorplan check, the proof of the placed netlist against the RTL and the early sign-off; the grade's routed checks and metal trial are left to `make signoff`.
-The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time. `.ci/run` from a clean checkout with an empty `HOME` and `build/` an empty link took 80 minutes on this machine at commit 7d04c60 and passed, with both grades' layouts and then the grade's record run sharing its cores, and CI of commit 198817d took 67 minutes. `.ci/run` from a clone of commit bdb927f with an empty `HOME` and `build/` an empty link passed in 46 minutes, sharing the machine with run r29 and a rebuild of the grade, and from a clone of commit 2b5357f, the last commit that changes what CI runs, in 45 minutes, sharing it with run r30. The spare check stops CI again when it fails.
+The post-route ECO and the metal stage time hold in OpenROAD sessions, two at a time, which take most of the flow's time. `.ci/run` from a clean checkout with an empty `HOME` and `build/` an empty link took 80 minutes on this machine at commit 7d04c60 and passed, with both grades' layouts and then the grade's record run sharing its cores, and CI of commit 198817d took 67 minutes. `.ci/run` from a clone of commit bdb927f with an empty `HOME` and `build/` an empty link passed in 46 minutes, sharing the machine with run r29 and a rebuild of the grade, from a clone of commit 2b5357f in 45 minutes, sharing it with run r30, and from a clone of commit f335f9e, the last commit that changes what CI runs, in 45 minutes with the machine to itself. The spare check stops CI again when it fails.
 
 | Target | What it does |
 |---|---|
