@@ -185,7 +185,7 @@ Still open from 1.4:
 - The release proof shows that every register is written in exactly 1.3's cycles, not that a gate stays closed when none of its registers is written; the breakdown's open share of each gate is the only check of that.
 - The partial-load ratio is 36.8% of a 40% limit and idle 10.8% of 15%, since the gates cut full load more than the ungated trunk and leakage, which dominate those runs.
 - The mutant bars pass with no margin on the all-modules draw (26 of 30 against 26) and 15 of 20 against 14 on control logic; a later RTL change may need the pending list for them. The survivors are listed in the specification, section Release 1.4, Mutants.
-- The post-route ECO stage and the metal stage's timing spend most of the flow's time in OpenROAD sessions, two at a time, and CI takes 66 to 97 minutes against the 20 that it aims at (80 minutes with the grade, on a shared machine).
+- The post-route ECO stage and the metal stage's timing spend most of the flow's time in OpenROAD sessions, two at a time, and CI takes 45 minutes against the 20 that it aims at (commit f335f9e, with the machine to itself).
 - The own IR maps and the sign-off's IR solver build different meshes, so their figures differ (integration notes, section IR drop).
 - The core-reset, configuration-reset and time-wrap runs withdraw an offered beat at a core reset, as a source that shares the block's reset would; the bench's other one-cycle offers are the stated probes.
 - The Liberty models time the AXI4-Lite ports against `clk` within one core cycle, since a model can't hold the internal `cfg_clk`. The chip-level constraints that `make views` writes time them against the 530 MHz clock with a two-cycle relation, and `make check-ports` checks every port against them.
